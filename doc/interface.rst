@@ -450,10 +450,10 @@ stated.
    * - ``scan_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, in, out
      - scan; ``scan_out`` is 0 until the chains are stitched
-   * - ``wd_valid``, ``wd_walk[118:0]``, ``wd_credit``
+   * - ``wd_valid``, ``wd_walk[106:0]``, ``wd_credit``
      - in, in, out
      - walk dispatch: ``{error[3:0], context[6:0], total_length[31:0],
-       head_address[63:0], function[15:0]}``; ``error`` non-zero is a code
+       head_address[63:0]}``; ``error`` non-zero is a code
        found by the dispatcher. The lane pulses ``wd_credit`` for each entry
        it takes from its admission queue of four; the dispatcher starts with
        four credits per lane.
