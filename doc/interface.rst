@@ -306,6 +306,9 @@ back to the start of the squashed line (the state that it had when it began
 parsing that line), refetches it and resumes. Fragments from admission
 errors carry no slot and are released when written.
 
+A full FIFO stalls the engines, so a late release answer costs throughput
+and never loses a fragment.
+
 Only a fragment that passed the check in the clk cycle before a clk_q edge
 moves toward the DMA port, so every fragment that reaches the port is from a
 released line, no snoop can give that line up any more, and a snoop
@@ -329,8 +332,8 @@ Resets
      - clears
      - keeps
    * - ``por_n``
-     - everything in the clk family
-     - the pclk domain
+     - everything in the clk family but the dividers
+     - the pclk domain, the divider phase
    * - ``rst_n``
      - lanes, dispatcher, arbiter, tag valid bits, configuration
      - ORT pending and squashed state, owed snoop responses
@@ -341,6 +344,8 @@ Resets
      - nothing
      -
 
+- The dividers have no reset. Their phase is set by ``div_sync`` alone, so
+  the chip must pulse ``div_sync`` before ``por_n`` ends.
 - ``rst_n`` and ``por_n`` are synchronized in clk, and the clk_h and clk_q
   resets are taken from that synchronizer synchronously, so all three end on
   the same clk_q edge. The dividers run through every reset.
