@@ -263,6 +263,11 @@ squash comes meanwhile.
   Segment descriptor elsewhere) is released unparsed once it is resident. If
   its read is still pending, the slot stays allocated until its data has
   arrived, including a reissued read, and is then released unparsed.
+- A demand request can take only a resident prefetched line. A pending one
+  keeps its way until its data has arrived. The prefetcher works for a walk
+  only until the walk has parsed its current line, and when that line's
+  release is sent, the walk's prefetched lines that it will not parse are
+  released unparsed.
 
 Top side:
 
@@ -291,7 +296,20 @@ Top side:
 - Ordering point. The ORT moves a tag from pending to resident in the stage
   that also takes the snoops' pending check, and from there data and squash
   reach the lane over pipelines of equal depth. A lane therefore sees a
-  slot's data before any squash ordered after it.
+  slot's data before any squash ordered after it. Data and a SnpInv accepted
+  on the same clk_h edge are ordered data first: the data's ORT check is one
+  clk cycle ahead of the snoop's compare, so the snoop finds the slot
+  resident, squashes it and answers hit.
+- The hit bit and the squash are decided at the clear. A resident match
+  whose valid bit a release cleared just ahead of the snoop answers miss and
+  sends no squash.
+- The tag and ORT write of an allocation waits while a snoop to that set is
+  in its compare or clear stage. A snoop in its tag read stage sees the
+  allocation through the bypass. A squash is in flight from the clear until
+  the top captures its acknowledgement. When a snoop and a release both wait
+  for the tag pipeline, the snoop enters first. Squashes reach a lane in
+  order, and the top matches each ``sq_ack`` to the oldest response that
+  waits for that lane.
 
 Fragment check
 --------------
@@ -307,7 +325,17 @@ parsing that line), refetches it and resumes. Fragments from admission
 errors carry no slot and are released when written.
 
 A full FIFO stalls the engines, so a late release answer costs throughput
-and never loses a fragment.
+and never loses a fragment. A lane starts parsing a line only when the FIFO
+has a free entry, not reserved by another line being parsed, for each
+descriptor left in the line (four at most), and reserves them. A line being
+parsed therefore never waits for FIFO space, because a line that waits
+behind its own unreleased fragment would never be released.
+
+A squash applied in the cycle in which an engine writes a fragment of that
+slot marks the fragment squashed, and a release of the slot decided in that
+cycle is not sent. The walk of a squashed releasing slot goes back at the
+squash and may refetch its line into the other way while the squashed slot
+waits for its release answer.
 
 Only a fragment that passed the check in the clk cycle before a clk_q edge
 moves toward the DMA port, so every fragment that reaches the port is from a
@@ -319,8 +347,9 @@ Snoop bound
 
 A snoop accepted at the port gives its response at the response port within
 8 clk_h cycles when ``cxl_rsp_ready`` is high and no snoop is ahead of it.
-Responses leave in snoop order. The response queue holds eight responses;
-``cxl_snp_ready`` falls while it is full.
+Responses leave in snoop order. The response queue holds eight responses.
+``cxl_snp_ready`` is low while the queue entries in use plus the snoops
+accepted and not yet in the queue reach eight.
 
 Resets
 ------
@@ -354,9 +383,14 @@ Resets
   ``rst_n``, and for the APB port during ``presetn``.
 - After ``rst_n`` alone, every read that was outstanding stays outstanding as
   owed: its data is dropped when it comes, and its tag is freed then, and
-  not before. A tag is never reused while its read is outstanding.
+  not before. A tag is never reused while its read is outstanding. A
+  squashed pending entry becomes owed too, and its RdShared is not sent
+  again. ``rst_n`` drops the line request and release queues and everything
+  on its way to the lanes.
 - After ``rst_n`` alone, every snoop that was accepted and not answered is
-  answered, in order, with hit 1 if it had matched a resident slot.
+  answered, in order, with hit 1 if it had matched a resident slot. A
+  response that waited for a squash acknowledgement is sent with the hit
+  bit it had.
 - An APB access to a clk-side register while the clk side is in reset ends
   with ``apb_pslverr`` and has no effect. A reset of ``presetn`` alone leaves
   the walker running on the configuration that it holds.
