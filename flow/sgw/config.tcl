@@ -1,0 +1,60 @@
+# FLOORPLAN
+set site_name asap7sc7p5t
+set edge_strip 6.0
+set lane_channel 10.0
+set max_lane_channel 12.0
+set band_height 44.0
+set lane_pin_layers {M3 M5}    ;# vertical layers of the lane's pins
+
+# BAND MACROS
+set tag_macro fakeregfile_32x46
+set ort_macro fakeregfile_128x64
+set pin_channel 5.0            ;# between the pin edges of a macro pair
+set pair_gap 1.0               ;# between the backs of two pairs
+set center_gap 12.0            ;# from the clock center to the nearest macro
+set macro_halo 1.0
+
+# UNIT REGIONS
+# Patterns are regular expressions on instance names, backslashes removed.
+set column_pattern {^u_rsp_path\.u_column_%d\.}
+set column_half_width 25.0
+set clock_pattern {^u_clocks\.}
+set clock_half_width 8.0
+
+# M7 RESERVATION
+set m7_period 78               ;# tracks
+set m7_reserved 26             ;# tracks at the start of every period
+
+# PINS
+set north_ports {cxl_*}
+set south_ports {qm_* dma_*}
+set west_ports {clk div_sync pclk scan_clk por_n rst_n presetn scan_mode scan_en scan_in* scan_out* apb_*}
+set north_layers {M7}
+set south_layers {M7}
+set west_layers {M4}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30
+
+# POWER
+# One VDD and one VSS M7 strap in the kept tracks of every reserved period.
+set m7_strap_width 0.544
+set m7_vdd_track 39            ;# track within the period, at the strap centre
+set m7_vss_track 65
+set v6_cut_pitch {0.078 0.078}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+
+# SCAN
+set scan_flop_pattern {DFFHQNx*}
+set scan_exclude {}
+set scan_tie_cell TIELOx1_ASAP7_75t_R

@@ -1,0 +1,174 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/sgw/config.tcl
+set_thread_count $::env(THREADS)
+
+read_libraries
+if {[file exists $::env(LANE_LIB)]} {
+  read_liberty $::env(LANE_LIB)
+} else {
+  puts "WARNING: no lane timing view, paths into and out of the lanes are untimed"
+}
+read_db $::env(RESULTS_DIR)/2_scan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+# Scan flops are in the netlist by now, so repair may size them.
+set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# UNIT REGIONS
+# The column copies of the response and squash registers sit between the
+# lane pair that they feed, and the muxes and dividers at the clock center.
+# Regions are inclusive: their members stay inside and other cells may
+# enter. They are made here because the scan swap drops group members.
+set block [ord::get_db_block]
+set columns {}
+set band_y0 0
+set band_y1 [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sgw_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    lappend columns [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set band_y0 [expr {max($band_y0, [$box yMax])}]
+  } else {
+    set band_y1 [expr {min($band_y1, [$box yMin])}]
+  }
+}
+set columns [lsort -real $columns]
+set center_x [um [expr {[[$block getDieArea] xMax] / 2}]]
+
+proc add_region {name x0 x1 y0 y1 pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] $y0 [dbu $x1] $y1
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp -- $pattern [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    $group addInst $inst
+    incr count
+  }
+  puts "REGION $name: $count instances of $pattern"
+}
+
+foreach x $columns index {0 1 2 3} {
+  add_region column_$index [expr {$x - $column_half_width}] [expr {$x + $column_half_width}] \
+    $band_y0 $band_y1 [format $column_pattern $index]
+}
+add_region clock_center [expr {$center_x - $clock_half_width}] [expr {$center_x + $clock_half_width}] \
+  $band_y0 $band_y1 $clock_pattern
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# REPAIR AND LEGALIZATION
+# The tie nets of the unstitched scan inputs stay unbuffered, since stitching
+# replaces them.
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {[string match scan_tie_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_design
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
+
+set summary [open $reports/3_place_timing.rpt w]
+puts $summary "Setup at SS with placement parasitics\n"
+foreach clock_name {clk clk_h clk_q pclk} {
+  set clock [get_clocks -quiet $clock_name]
+  if {$clock eq ""} {
+    puts $summary [format "CLOCK %-6s missing from the SDC" $clock_name]
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -path_group $clock_name \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  set wns inf
+  set tns 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set wns [expr {min($wns, $slack)}]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
+  }
+  set period [get_property $clock period]
+  if {$wns == inf} {
+    puts $summary [format "CLOCK %-6s period %7.1f ps  no timed endpoint" $clock_name $period]
+    continue
+  }
+  puts $summary [format "CLOCK %-6s period %7.1f ps  WNS %7.1f ps (%+5.1f%% of period)  TNS %10.1f ps  failing %5d of %d endpoints" \
+    $clock_name $period $wns [expr {100.0 * $wns / $period}] $tns $failing [llength $paths]]
+}
+
+# Failing endpoints by the units at both ends of their worst path. A unit
+# is the first level of the instance name, so a lane is u_lane_N. The
+# distance is between the two pins, in um.
+proc unit_of {pin} {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[regexp {^([^./]+)[./]} $name -> unit]} {
+    return [regsub {^(u_lane)_\d+$} $unit {\1}]
+  }
+  return port
+}
+
+proc pin_location {pin} {
+  if {[$pin is_top_level_port]} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  }
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set groups {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set key "[unit_of $start] -> [unit_of $end]"
+  if {![dict exists $groups $key]} {
+    lassign [pin_location $start] x0 y0
+    lassign [pin_location $end] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    dict set groups $key [list [get_property $path slack] 0 $distance \
+      [get_full_name $start] [get_full_name $end]]
+  }
+  set entry [dict get $groups $key]
+  lset entry 1 [expr {[lindex $entry 1] + 1}]
+  dict set groups $key $entry
+}
+puts $summary "\nFailing endpoints by unit, with the worst path of each group"
+puts $summary [format "%-36s %9s %9s %9s  %s" "start -> end" "WNS ps" endpoints "distance" "worst path"]
+dict for {key entry} $groups {
+  lassign $entry slack count distance start end
+  puts $summary [format "%-36s %9.1f %9d %9.1f  %s -> %s" $key $slack $count $distance $start $end]
+}
+close $summary
+set summary [open $reports/3_place_timing.rpt]
+puts [read $summary]
+close $summary
+
+# SAVE
+set results $::env(RESULTS_DIR)
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog -remove_cells [list $tap_cell] $results/3_place.v

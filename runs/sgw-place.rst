@@ -1,0 +1,154 @@
+Top scan swap and placement
+===========================
+
+These runs took the top's floorplan through the scan flop swap and
+timing-driven placement with the lanes' SS timing view loaded, and timed the
+result at SS with the functional SDC and placement parasitics. They ran with
+``make sgw`` at four threads. The first runs used our own synthesis of the
+top RTL with the lane as a black box (27,542 cells, 7,667 registers), the
+last one the project's synthesized netlist (27,438 cells, 7,675 registers).
+All used the lane's views from its placement.
+
+Scan swap
+---------
+
+Every positive-edge flop of the top became a scan flop of the same drive.
+The ten flops of the reset synchronizers keep their asynchronous clear and
+are not swapped. The dividers are clocked from the clk scan mux, so they are
+swapped like any other flop.
+
+.. code-block:: text
+
+   SCAN 7665 flops swapped to scan flops
+   PASS scan_flops: 7665 scan flops, 10 synchronizer flops, 0 plain flops
+
+Result
+------
+
+On the project's netlist and the lane's latest views (128.736 x 108.540 um):
+
+==========  ========  =========  ==========  ======================
+clock       period    WNS        TNS         failing endpoints
+==========  ========  =========  ==========  ======================
+clk         781.2 ps  -264.4 ps  -31,276 ps  586 of 13,150
+clk_h       1562.5    +217.0     0           0 of 697
+clk_q       3125.0    +504.9     0           0 of 996
+pclk        10000     +4104.6    0           0 of 119
+==========  ========  =========  ==========  ======================
+
+The divided clocks and pclk meet with margin. clk misses by 34% of its
+period, against the goal of 5% at placement. The floorplan check passes.
+Our own netlist gave -148.6, -189.4 and -281.9 ps on this and the earlier
+lane views, which shows how far one draw of the placer moves the result.
+
+Failing endpoints by unit
+-------------------------
+
+The worst value of each group over the last four runs:
+
+===========================  =========  =========  ========  =========================================
+start and end unit           WNS (ps)   endpoints  distance  cause
+===========================  =========  =========  ========  =========================================
+u_cxl_port to u_rsp_path     -281.9     40         386 um    ``data_line`` to the far column copy
+u_ort to u_req_arb           -272.1     3          177 um    ORT read data into the arbiter's FIFO
+u_req_arb to u_req_arb       -264.4     462        100 um    logic depth from ``ready`` to ``queue_set``
+u_clocks to u_req_arb        -257.3     15         179 um    ``phase`` fan-out into the arbiter
+u_snoop to u_rsp_path        -213.9     12         243 um    ``s3_set`` decode to the column squash
+u_cxl_port to u_rsp_path     -144.1     4          93 um     ORT check of ``data_tag``, logic depth
+u_dispatch to u_lane         -122.4     38         449 um    one ``wd_walk`` register for all lanes
+u_snoop to u_snoop           -152.2     50         152 um    ``s3_set`` decode to the response
+===========================  =========  =========  ========  =========================================
+
+The misses need RTL changes more than floorplan ones:
+
+- ``u_snoop.s3_set`` drives the set decode for 512 valid bits, 512 ORT
+  squash bits, the response and the column squash registers in one cycle.
+  Its worst paths spend about 250 ps in logic and 400 ps in buffers. A
+  one-hot set register in the stage before, and a copy of it for each of
+  those destinations, would take most of that out. An extra stage toward the
+  column copies fits in the snoop bound, which uses 8 of 16 clk cycles.
+- ``u_req_arb`` has 300 to 440 ps of logic between its queues and its
+  ready and stage registers, over 30 to 80 um. That needs another stage or a
+  shallower round robin.
+- ``u_dispatch.wd_walk`` is one register that feeds all eight lanes, up to
+  450 um away. It needs column copies like the response bus.
+- ``u_cxl_port.data_line`` is one register for the four column copies, so
+  whichever end it lands nearer, the far column is 390 um away within one
+  clk cycle. A west and an east copy of it, each feeding two columns, would
+  halve that. The squash path must keep the same depth as the data path.
+- The path from ``u_cxl_port.data_tag`` through the ORT check into
+  ``u_rsp_path.held_*`` has about 360 ps of logic from clk_h into clk.
+- ``u_clocks.phase`` reaches the arbiter's FIFO 180 um away through logic.
+  A local copy of the phase in the arbiter, or a registered enable, would
+  end that path at the clock center.
+
+Lane status into ``u_apb_regs`` (up to 520 um from lane 7 to the west
+edge) and ``cfg_prefetch`` out of it missed by up to 109 ps.
+A register stage at each column would settle those too.
+
+Placement trials
+----------------
+
+Results moved by hundreds of ps between placement seeds on one netlist, so we
+compared settings over three seeds each, on a fixed copy of the lane's views.
+
+==================================================  ==================================
+setting (clk WNS in ps for seeds 1, 2, 3)           result
+==================================================  ==================================
+column regions ±15 um, 12 um center gap, 0.60       -609, -119, -564
+18 um center gap                                    -597, -489, -746
+24 um center gap                                    -1241, -39, -619
+24 um center gap, density 0.45                      -992, -191, -1330
+24 um center gap, density 0.80                      -388, -387, -394
+12 um center gap, density 0.80                      -810, -157, -114
+no column regions                                   -331, -190, -464
+column regions ±25 um                               -258, -107, -137 (kept)
+column regions ±35 um                               -368, -239, -343
+column regions ±25 um, density 0.80                 -180, -91, -375
+==================================================  ==================================
+
+Single trials on earlier lane views were worse too: an 80 um region at the
+band center for the dispatcher's and CXL.cache port's registers (-601 against
+-423 ps), and one for the 512 data line registers alone (-705 against
+-208 ps). Capping cell density at 15% outside the band, to keep the band's
+logic out of the channels, gave -1138, -438 and -714 ps against -189, -917
+and -211 ps. A higher placer effort changed nothing.
+
+The ±25 um column regions give the steadiest result and are kept. Even so,
+seed 3 on the views of one update before gave -917 ps with 3,285 failing
+endpoints, against -189, -201 and -211 ps for seeds 1, 2 and 4. In that
+draw the band's middle logic spilled up and down the channels beside the
+center. We keep seed 1 and expect this to settle once the RTL changes above
+take the deep and wide cones out of the middle of the band.
+
+Congestion
+----------
+
+A trial global route of the placed top reports it unlikely to route:
+
+.. code-block:: text
+
+   tightest area (185.8, 159.6) (188.1, 161.9) um asks for 393% of capacity,
+   21% of the die over 100%, 62,107 gcell edges short of tracks
+
+The tightest spot lies on the inner edge of lane 5, among its pins. The
+figure counts the unbuffered clock nets (up to 6,851 sinks) and the scan tie
+nets, which the tree and the stitching replace,
+so it is pessimistic at this stage. The estimated congestion picture
+(``build/sgw/reports/congestion.png``) shows most of the band at 40 to 80%,
+highest around the tag array and along the inner edges of the middle lanes,
+and the lanes high only because they block M1 to M6. A band of 60 um in place of
+44 um gave the same 21% over capacity, with its tightest spot in a channel,
+so the band's height is not what limits. Routing is the next stage and will
+tell.
+
+Not run or not met
+------------------
+
+- clk WNS is -264.4 ps against the goal of about -39 ps at placement.
+- The early sign-off run on ``3_place.def`` could not start: the project
+  has no ``design.json`` yet, so every check but lock stopped there.
+- The settings were chosen on our own synthesis of the top RTL, and the
+  lane's views changed between runs. Only the last run used the project's
+  netlist.
+- Scan chains are not stitched yet, and no hold repair or routing was run.
