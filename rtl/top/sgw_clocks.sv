@@ -1,0 +1,165 @@
+// Clock center of the walker: scan muxes, dividers, phase counter and reset registers.
+module sgw_clocks (
+  input  logic       clk_in,
+  input  logic       pclk_in,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       div_sync,
+  input  logic       por_n,
+  input  logic       rst_n,
+  input  logic       presetn,
+  output logic       clk,
+  output logic       clk_h,
+  output logic       clk_q,
+  output logic       pclk,
+  output logic [1:0] phase,             // 0 in the clk cycle that starts at a clk_q edge
+  output logic       rst_clk_n,
+  output logic       rst_h_n,
+  output logic       rst_q_n,
+  output logic       por_clk_n,
+  output logic       por_h_n,
+  output logic [7:0] lane_rst_n,
+  output logic [7:0] lane_rst_q_n,
+  output logic       prst_n,
+  output logic       apb_reset_clk_n,   // pclk side out of reset, seen in clk
+  output logic       core_reset_pclk_n  // clk side out of reset, seen in pclk
+);
+
+  logic clk_h_divider;
+  logic clk_q_divider;
+  logic warm_n;
+  logic por_synced_n;
+  logic warm_synced_n;
+  logic por_release;
+  logic warm_release;
+  logic core_async_n;
+  logic core_running;
+
+  // CLOCK MUXES
+  sgw_clock_mux u_clk_mux (
+    .clk_func    (clk_in),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk)
+  );
+
+  sgw_clock_mux u_clk_h_mux (
+    .clk_func    (clk_h_divider),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_h)
+  );
+
+  sgw_clock_mux u_clk_q_mux (
+    .clk_func    (clk_q_divider),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_q)
+  );
+
+  sgw_clock_mux u_pclk_mux (
+    .clk_func    (pclk_in),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (pclk)
+  );
+
+  // DIVIDERS AND PHASE
+  // The dividers and the phase counter have no reset, because they must run
+  // through every reset. A clk edge that samples div_sync restarts them so that
+  // clk_h and clk_q rise together at the next clk edge.
+  always_ff @(posedge clk) begin
+    clk_h_divider <= !div_sync && !clk_h_divider;
+    if (div_sync) begin
+      clk_q_divider <= 1'b0;
+    end else if (!clk_h_divider) begin
+      clk_q_divider <= !clk_q_divider;
+    end
+    if (div_sync) begin
+      phase <= 2'd3;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // RESET SYNCHRONIZERS
+  assign warm_n = rst_n && por_n;
+
+  sgw_reset_sync u_por_sync (
+    .clk      (clk),
+    .reset_n  (por_n),
+    .synced_n (por_synced_n)
+  );
+
+  sgw_reset_sync u_warm_sync (
+    .clk      (clk),
+    .reset_n  (warm_n),
+    .synced_n (warm_synced_n)
+  );
+
+  sgw_reset_sync u_presetn_sync (
+    .clk      (pclk),
+    .reset_n  (presetn),
+    .synced_n (prst_n)
+  );
+
+  sgw_reset_sync u_apb_state_sync (
+    .clk      (clk),
+    .reset_n  (presetn),
+    .synced_n (apb_reset_clk_n)
+  );
+
+  // RESET RELEASE ON A CLK_Q EDGE
+  // The release registers rise in the clk cycle before a clk_q edge, so the
+  // clk, clk_h and clk_q reset registers all leave reset on that edge. They
+  // change only at clk edges without a clk_h edge, like every clk register
+  // that a divided clock samples, so simulation sees no race at the
+  // crossing.
+  always_ff @(posedge clk) begin
+    if (!phase[0] && !por_synced_n) begin
+      por_release <= 1'b0;
+    end else if (phase == 2'd2) begin
+      por_release <= 1'b1;
+    end
+    if (!phase[0] && !warm_synced_n) begin
+      warm_release <= 1'b0;
+    end else if (phase == 2'd2) begin
+      warm_release <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rst_clk_n <= warm_release;
+    por_clk_n <= por_release;
+    lane_rst_n <= {8{warm_release}};
+  end
+
+  always_ff @(posedge clk_h) begin
+    rst_h_n <= warm_release;
+    por_h_n <= por_release;
+  end
+
+  always_ff @(posedge clk_q) begin
+    rst_q_n <= warm_release;
+    lane_rst_q_n <= {8{warm_release}};
+  end
+
+  // CLK STATE FOR THE APB SIDE
+  // The asynchronous path catches a reset pulse too short for pclk to sample,
+  // and the synchronized reset register holds the pclk side off until the clk
+  // side has really left reset.
+  sgw_reset_sync u_core_state_sync (
+    .clk      (pclk),
+    .reset_n  (warm_n),
+    .synced_n (core_async_n)
+  );
+
+  sgw_sync u_core_running_sync (
+    .clk (pclk),
+    .in  (rst_clk_n),
+    .out (core_running)
+  );
+
+  assign core_reset_pclk_n = core_async_n && core_running;
+
+endmodule

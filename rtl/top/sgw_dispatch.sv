@@ -1,0 +1,139 @@
+// Walk dispatcher: queue manager port in clk_q, dispatcher checks and credit routing to the lanes.
+module sgw_dispatch (
+  input  logic             clk,
+  input  logic             clk_q,
+  input  logic             rst_n,
+  input  logic             rst_q_n,
+  input  logic [1:0]       phase,
+
+  // queue manager
+  input  logic             qm_valid,
+  output logic             qm_ready,
+  input  logic [127:0]     qm_req,
+
+  // configuration
+  input  logic             cfg_enable,
+  input  logic [3:0]       win_enable,
+  input  logic [3:0][15:0] win_base,
+  input  logic [3:0][15:0] win_limit,
+
+  // lanes
+  output logic [7:0]       wd_valid,
+  output logic [106:0]     wd_walk,
+  input  logic [7:0]       wd_credit
+);
+
+  logic             accept;
+  logic             port_valid;
+  logic [127:0]     port_req;
+  logic             port_next;
+  logic             taken;
+  logic [15:0]      walk_context;
+  logic [15:0]      walk_function;
+  logic [31:0]      walk_length;
+  logic [63:0]      walk_head;
+  logic [2:0]       lane;
+  logic [3:0]       in_window;
+  logic [3:0]       error;
+  logic             dispatch;
+  logic [7:0]       credit_seen;
+  logic [7:0][2:0]  credits;
+
+  // PORT REGISTER
+  // The register is free again at the clk_q edge after the clk side has taken
+  // its walk, so qm_ready stays low while the target lane has no credit.
+  assign accept = qm_valid && qm_ready;
+  assign port_next = accept || (port_valid && !taken);
+
+  always_ff @(posedge clk_q) begin
+    if (!rst_q_n) begin
+      port_valid <= 1'b0;
+      qm_ready <= 1'b0;
+    end else begin
+      port_valid <= port_next;
+      qm_ready <= !port_next;
+    end
+  end
+
+  always_ff @(posedge clk_q) begin
+    if (accept) begin
+      port_req <= qm_req;
+    end
+  end
+
+  // CHECKS
+  assign walk_context = port_req[127:112];
+  assign walk_function = port_req[111:96];
+  assign walk_length = port_req[95:64];
+  assign walk_head = port_req[63:0];
+  assign lane = walk_context[9:7];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      in_window[w] = win_enable[w] && walk_function >= win_base[w] && walk_function <= win_limit[w];
+    end
+  end
+
+  // DISABLED covers every walk, and a malformed context is named before the
+  // function it carries.
+  always_comb begin
+    if (!cfg_enable) begin
+      error = 4'(sgw_pkg::ERR_DISABLED);
+    end else if (walk_context[15:10] != 6'd0) begin
+      error = 4'(sgw_pkg::ERR_CONTEXT);
+    end else if (in_window == 4'd0) begin
+      error = 4'(sgw_pkg::ERR_FUNCTION);
+    end else if (walk_length == 32'd0) begin
+      error = 4'(sgw_pkg::ERR_ZERO);
+    end else begin
+      error = 4'd0;
+    end
+  end
+
+  // DISPATCH
+  // The clk side looks at the port once per clk_q cycle, in its first clk
+  // cycle, and holds taken until the next clk_q edge has sampled it.
+  assign dispatch = port_valid && phase == 2'd0 && credits[lane] != 3'd0 && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      wd_valid <= '0;
+    end else begin
+      if (phase == 2'd0) begin
+        taken <= dispatch;
+      end
+      for (int l = 0; l < 8; l++) begin
+        wd_valid[l] <= dispatch && lane == 3'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      wd_walk <= {error, walk_context[6:0], walk_length, walk_head};
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_seen <= '0;
+    end else begin
+      credit_seen <= wd_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 8; l++) begin
+        credits[l] <= 3'd4;
+      end
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        credits[l] <= credits[l] + {2'd0, credit_seen[l]} - {2'd0, dispatch && lane == 3'(l)};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+// Response path: ORT check of every line, reissue of squashed reads and the column copies to the lanes.
+module sgw_rsp_path (
+  input  logic              clk,
+  input  logic              por_n,
+  input  logic              phase_h,  // 1 in the second clk cycle of a clk_h cycle
+
+  // H2D data port register
+  input  logic              data_valid,
+  input  logic [8:0]        data_tag,
+  input  logic [511:0]      data_line,
+
+  // ORT
+  output logic [8:0]        check_tag,
+  input  logic              check_pending,
+  input  logic              check_squashed,
+  input  logic              check_owed,
+  output logic              update_valid,
+  output logic [8:0]        update_tag,
+  output logic              update_reissue,
+  output logic              reissue_valid,
+  output logic [8:0]        reissue_tag,
+
+  // snoop pipeline
+  input  logic              flight_valid,
+  input  logic [4:0]        flight_set,
+  input  logic [15:0]       flight_pending,
+  input  logic [7:0]        lane_squash,
+  input  logic [4:0]        lane_squash_set,
+  input  logic [15:0]       lane_squash_ways,
+  input  logic [7:0]        answer_lanes,
+  input  logic [5:0]        answer_slot,
+  input  logic              answer_squashed,
+
+  // lanes
+  output logic [7:0]        rsp_valid,
+  output logic [7:0][5:0]   rsp_slot,
+  output logic [7:0][511:0] rsp_data,
+  output logic [7:0]        sq_valid,
+  output logic [7:0][4:0]   sq_set,
+  output logic [7:0][1:0]   sq_ways,
+  output logic [7:0]        rel_ack_valid,
+  output logic [7:0][5:0]   rel_ack_slot,
+  output logic [7:0]        rel_ack_squashed
+);
+
+  logic             check_valid;
+  logic             held_valid;
+  logic [8:0]       held_tag;
+  logic             held_pending;
+  logic             held_squashed;
+  logic             held_owed;
+  logic             squashed_now;
+  logic             forward;
+  logic             reissue;
+  logic             free_owed;
+  logic [7:0]       data_lanes;
+  logic [3:0][5:0]  column_rsp_slot;
+  logic [3:0][4:0]  column_sq_set;
+  logic [3:0][3:0]  column_sq_ways;
+  logic [3:0][5:0]  column_ack_slot;
+  logic [3:0]       column_ack_squashed;
+  logic [3:0][511:0] column_data;
+
+  // ORT READ
+  // The line is checked in the first clk cycle of its clk_h cycle and decided
+  // in the second, both while the port register still holds it.
+  assign check_valid = data_valid && !phase_h;
+  assign check_tag = data_tag;
+
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_tag <= data_tag;
+    held_pending <= check_pending;
+    held_squashed <= check_squashed;
+    held_owed <= check_owed;
+  end
+
+  // ORDERING POINT
+  // A snoop that marked this tag squashed in the read cycle is only in the
+  // flight register yet, so it is added here.
+  assign squashed_now = held_squashed || (flight_valid && flight_set == held_tag[4:0] && flight_pending[held_tag[8:5]]);
+  assign forward = held_valid && held_pending && !squashed_now;
+  assign reissue = held_valid && held_pending && squashed_now;
+  assign free_owed = held_valid && !held_pending && held_owed;
+
+  assign update_valid = forward || reissue || free_owed;
+  assign update_tag = held_tag;
+  assign update_reissue = reissue;
+  assign reissue_valid = reissue;
+  assign reissue_tag = held_tag;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      data_lanes[l] = forward && held_tag[8:6] == 3'(l);
+    end
+  end
+
+  // COLUMN COPIES
+  sgw_rsp_column u_column_0 (
+    .clk              (clk),
+    .por_n            (por_n),
+    .line             (data_line),
+    .data_lanes       ({data_lanes[4], data_lanes[0]}),
+    .data_slot        (held_tag[5:0]),
+    .squash_lanes     ({lane_squash[4], lane_squash[0]}),
+    .squash_set       (lane_squash_set),
+    .squash_ways      ({lane_squash_ways[9:8], lane_squash_ways[1:0]}),
+    .answer_lanes     ({answer_lanes[4], answer_lanes[0]}),
+    .answer_slot      (answer_slot),
+    .answer_squashed  (answer_squashed),
+    .rsp_data         (column_data[0]),
+    .rsp_valid        ({rsp_valid[4], rsp_valid[0]}),
+    .rsp_slot         (column_rsp_slot[0]),
+    .sq_valid         ({sq_valid[4], sq_valid[0]}),
+    .sq_set           (column_sq_set[0]),
+    .sq_ways          (column_sq_ways[0]),
+    .rel_ack_valid    ({rel_ack_valid[4], rel_ack_valid[0]}),
+    .rel_ack_slot     (column_ack_slot[0]),
+    .rel_ack_squashed (column_ack_squashed[0])
+  );
+
+  sgw_rsp_column u_column_1 (
+    .clk              (clk),
+    .por_n            (por_n),
+    .line             (data_line),
+    .data_lanes       ({data_lanes[5], data_lanes[1]}),
+    .data_slot        (held_tag[5:0]),
+    .squash_lanes     ({lane_squash[5], lane_squash[1]}),
+    .squash_set       (lane_squash_set),
+    .squash_ways      ({lane_squash_ways[11:10], lane_squash_ways[3:2]}),
+    .answer_lanes     ({answer_lanes[5], answer_lanes[1]}),
+    .answer_slot      (answer_slot),
+    .answer_squashed  (answer_squashed),
+    .rsp_data         (column_data[1]),
+    .rsp_valid        ({rsp_valid[5], rsp_valid[1]}),
+    .rsp_slot         (column_rsp_slot[1]),
+    .sq_valid         ({sq_valid[5], sq_valid[1]}),
+    .sq_set           (column_sq_set[1]),
+    .sq_ways          (column_sq_ways[1]),
+    .rel_ack_valid    ({rel_ack_valid[5], rel_ack_valid[1]}),
+    .rel_ack_slot     (column_ack_slot[1]),
+    .rel_ack_squashed (column_ack_squashed[1])
+  );
+
+  sgw_rsp_column u_column_2 (
+    .clk              (clk),
+    .por_n            (por_n),
+    .line             (data_line),
+    .data_lanes       ({data_lanes[6], data_lanes[2]}),
+    .data_slot        (held_tag[5:0]),
+    .squash_lanes     ({lane_squash[6], lane_squash[2]}),
+    .squash_set       (lane_squash_set),
+    .squash_ways      ({lane_squash_ways[13:12], lane_squash_ways[5:4]}),
+    .answer_lanes     ({answer_lanes[6], answer_lanes[2]}),
+    .answer_slot      (answer_slot),
+    .answer_squashed  (answer_squashed),
+    .rsp_data         (column_data[2]),
+    .rsp_valid        ({rsp_valid[6], rsp_valid[2]}),
+    .rsp_slot         (column_rsp_slot[2]),
+    .sq_valid         ({sq_valid[6], sq_valid[2]}),
+    .sq_set           (column_sq_set[2]),
+    .sq_ways          (column_sq_ways[2]),
+    .rel_ack_valid    ({rel_ack_valid[6], rel_ack_valid[2]}),
+    .rel_ack_slot     (column_ack_slot[2]),
+    .rel_ack_squashed (column_ack_squashed[2])
+  );
+
+  sgw_rsp_column u_column_3 (
+    .clk              (clk),
+    .por_n            (por_n),
+    .line             (data_line),
+    .data_lanes       ({data_lanes[7], data_lanes[3]}),
+    .data_slot        (held_tag[5:0]),
+    .squash_lanes     ({lane_squash[7], lane_squash[3]}),
+    .squash_set       (lane_squash_set),
+    .squash_ways      ({lane_squash_ways[15:14], lane_squash_ways[7:6]}),
+    .answer_lanes     ({answer_lanes[7], answer_lanes[3]}),
+    .answer_slot      (answer_slot),
+    .answer_squashed  (answer_squashed),
+    .rsp_data         (column_data[3]),
+    .rsp_valid        ({rsp_valid[7], rsp_valid[3]}),
+    .rsp_slot         (column_rsp_slot[3]),
+    .sq_valid         ({sq_valid[7], sq_valid[3]}),
+    .sq_set           (column_sq_set[3]),
+    .sq_ways          (column_sq_ways[3]),
+    .rel_ack_valid    ({rel_ack_valid[7], rel_ack_valid[3]}),
+    .rel_ack_slot     (column_ack_slot[3]),
+    .rel_ack_squashed (column_ack_squashed[3])
+  );
+
+  // LANE FAN-OUT
+  // Column c serves lane c in the south row and lane c+4 in the north row.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      rsp_data[c] = column_data[c];
+      rsp_data[c + 4] = column_data[c];
+      rsp_slot[c] = column_rsp_slot[c];
+      rsp_slot[c + 4] = column_rsp_slot[c];
+      sq_set[c] = column_sq_set[c];
+      sq_set[c + 4] = column_sq_set[c];
+      sq_ways[c] = column_sq_ways[c][1:0];
+      sq_ways[c + 4] = column_sq_ways[c][3:2];
+      rel_ack_slot[c] = column_ack_slot[c];
+      rel_ack_slot[c + 4] = column_ack_slot[c];
+      rel_ack_squashed[c] = column_ack_squashed[c];
+      rel_ack_squashed[c + 4] = column_ack_squashed[c];
+    end
+  end
+
+endmodule
