@@ -183,8 +183,9 @@ Error codes
      - DISABLED
      - the walker is disabled (``CTRL.ENABLE`` is 0)
 
-Codes 1, 2, 9 and 10 are found by the dispatcher, 3, 4 and 5 (head address)
-by walk admission, the rest while parsing. An error found at admission or
+Codes 1, 2, 9 and 10 are found by the dispatcher, in the order DISABLED,
+CONTEXT, FUNCTION, ZERO, and 3, 4 and 5 (head address) by walk admission,
+the rest while parsing. An error found at admission or
 dispatch gives one error fragment with ``last`` set and no line read.
 
 Descriptors
@@ -347,7 +348,8 @@ Snoop bound
 
 A snoop accepted at the port gives its response at the response port within
 8 clk_h cycles when ``cxl_rsp_ready`` is high and no snoop is ahead of it.
-Responses leave in snoop order. The response queue holds eight responses.
+Responses leave in snoop order. The bound does not hold for a snoop
+answered after a warm reset, which waits for the reset to end. The response queue holds eight responses.
 ``cxl_snp_ready`` is low while the queue entries in use plus the snoops
 accepted and not yet in the queue reach eight.
 
@@ -379,6 +381,10 @@ Resets
   resets are taken from that synchronizer synchronously, so all three end on
   the same clk_q edge. The dividers run through every reset.
 - While the logic behind a port is in reset, its ready and its valid are low.
+  Readies are registered, so they rise one cycle of their clock after the
+  reset ends.
+- ``cxl_data_ready`` also falls while squashed reads wait for their
+  RdShared behind a held ``cxl_req_ready``.
   That holds for every CXL.cache, queue manager and DMA port during
   ``rst_n``, and for the APB port during ``presetn``.
 - After ``rst_n`` alone, every read that was outstanding stays outstanding as
@@ -407,8 +413,9 @@ APB registers
 -------------
 
 32-bit registers; byte address ``apb_paddr[11:0]``, word aligned. An access
-to an unlisted address reads 0, ignores the write and ends with
-``apb_pslverr``. Registers marked clk live in clk registers and are written
+to an unlisted or misaligned address reads 0, ignores the write and ends
+with ``apb_pslverr``. A write to a read-only register is ignored and ends
+without ``apb_pslverr``. Registers marked clk live in clk registers and are written
 and read through the handshake crossing, so their accesses take several pclk
 cycles (``apb_pready`` low meanwhile).
 
@@ -446,7 +453,8 @@ cycles (``apb_pready`` low meanwhile).
      - RO
      - clk
      - 0
-     - walks ended, all lanes, wraps at 2^32
+     - walks ended after admission, all lanes, wraps at 2^32; walks
+       refused by the dispatcher or at admission are not counted
    * - 0x024
      - SNOOPS
      - RO
