@@ -184,8 +184,11 @@ Error codes
      - the walker is disabled (``CTRL.ENABLE`` is 0)
 
 Codes 1, 2, 9 and 10 are found by the dispatcher, in the order DISABLED,
-CONTEXT, FUNCTION, ZERO, and 3, 4 and 5 (head address) by walk admission,
-the rest while parsing. An error found at admission or
+CONTEXT, FUNCTION, ZERO, and 3, 4 and 5 (head address) by walk admission, in
+the order BUSY, RANGE, ALIGN, the rest while parsing. A refused walk's error
+fragment leaves on the lane that ``context[9:7]`` names, with
+``context[6:0]``, also when ``context[15:10]`` is not zero. The address field
+of an error fragment holds bits 51 to 0 of the address that failed. An error found at admission or
 dispatch gives one error fragment with ``last`` set and no line read.
 
 Descriptors
@@ -225,10 +228,13 @@ Walk rules:
 - A segment of ``length`` bytes holds ``length/16`` descriptors. A
   non-last segment that runs out of descriptors, or a last segment that runs
   out while ``remaining`` is not zero, ends the walk with SHORT.
-- A Data Block or Bit Bucket of length zero is skipped and gives no fragment.
+- A Data Block or Bit Bucket of length zero is skipped and gives no fragment,
+  after its TYPE and RANGE checks.
 - ``remaining`` starts at ``total_length`` and falls by each fragment's
   length. The fragment that brings it to zero has ``last`` set, and the walk
   ends without reading further descriptors.
+- A SHORT error fragment carries the address of the last descriptor of the
+  segment that ran out.
 - Errors are checked in this order for each descriptor: TYPE, RANGE (Data
   Block address at or above 2^52; the fragment's end is not checked),
   then for Segment and Last Segment: SEGMENT, RANGE, ALIGN.
@@ -256,10 +262,12 @@ squash comes meanwhile.
   for each walk (the next lines of a bounded or unbounded segment), when
   ``CTRL.PREFETCH`` is set. It never takes the last free way of a set that a
   demand request (a walk's current line, or a refetch) is waiting for.
-- When a demand request finds both ways of its set held by lines that no
-  walk can parse before it (prefetched lines of walks that are not at them),
-  the lane releases one of them unparsed and gives its way to the demand
-  request, ahead of any prefetch.
+- When a demand request finds no free way in its set, the lane releases a
+  resident prefetched line of that set that no walk can parse before it,
+  unparsed, and gives its way to the demand request, ahead of any prefetch.
+- The prefetcher does not fetch ahead inside the unbounded first segment,
+  which often ends in its first line, nor past a current line whose read is
+  still pending.
 - A prefetched line that is no longer needed (its walk ended, or took a
   Segment descriptor elsewhere) is released unparsed once it is resident. If
   its read is still pending, the slot stays allocated until its data has
@@ -338,7 +346,7 @@ cycle is not sent. The walk of a squashed releasing slot goes back at the
 squash and may refetch its line into the other way while the squashed slot
 waits for its release answer.
 
-Only a fragment that passed the check in the clk cycle before a clk_q edge
+Only a fragment that passed the check in a clk cycle before a clk_q edge
 moves toward the DMA port, so every fragment that reaches the port is from a
 released line, no snoop can give that line up any more, and a snoop
 response never waits on DMA ready.
@@ -382,7 +390,9 @@ Resets
   the same clk_q edge. The dividers run through every reset.
 - While the logic behind a port is in reset, its ready and its valid are low.
   Readies are registered, so they rise one cycle of their clock after the
-  reset ends.
+  reset ends, and fall within three clk cycles after ``rst_n`` falls (its
+  synchronizer). A transfer that a port takes before they fall is
+  honoured.
 - ``cxl_data_ready`` also falls while squashed reads wait for their
   RdShared behind a held ``cxl_req_ready``.
   That holds for every CXL.cache, queue manager and DMA port during
@@ -524,8 +534,8 @@ stated.
      - squash of the slots ``{w, sq_set}`` for each set bit w
    * - ``sq_ack``
      - out
-     - one pulse for each ``sq_valid``, exactly three clk cycles after the
-       squash is captured
+     - one pulse for each ``sq_valid``, exactly three clk cycles after
+       ``sq_valid`` at the pins (capture, apply and acknowledge registers)
    * - ``cfg_prefetch``
      - in
      - prefetcher enable (``CTRL.PREFETCH``)
