@@ -28,3 +28,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lane port budgets. Every lane port is flop to flop with the top, and the
+# top's wire and register take 40% of the clk period outside the pin.
+[[timing.port]]
+name = "rst_q_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "frag_*"
+modes = ["func"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.78125]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3125]
+output_ns = [0.0, 0.3125]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

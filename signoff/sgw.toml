@@ -43,3 +43,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n", "por_n", "presetn"]
 reason = "asynchronous resets from the chip, each into its own reset synchronizer"
+
+# Budgets of the ports that the limits leave open: div_sync comes from the
+# chip clock controller, and resets and scan ports are not timed in
+# functional mode beyond their bounds.
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [0.0, 0.3125]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.078125]
+output_ns = [0.0, 0.078125]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
