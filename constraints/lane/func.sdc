@@ -1,0 +1,66 @@
+# CLOCKS
+create_clock -name clk -period 781.25 [get_ports clk]
+
+# clk_q is made from clk at the top's clock center, so the two are one family
+# with a common edge at 0 and every path between them is timed.
+create_clock -name clk_q -period 3125 [get_ports clk_q]
+
+set_clock_uncertainty -setup 23.4375 [get_clocks clk]
+set_clock_uncertainty -setup 93.75 [get_clocks clk_q]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_q}]
+
+# MODE
+# Functional mode holds the scan controls low.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan enable is low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+source constraints/derates.tcl
+sgw_derate {fakeram7_64x256 fakeregfile_128x64}
+
+# PINS
+# The partition views are written without driving cells, because the timing
+# model would add the driver to every arc. constraints/lane/view.sdc sets
+# lane_view to leave them out.
+if {![info exists ::lane_view]} {
+  source constraints/lane/drive.sdc
+}
+set_load 5 [all_outputs]
+
+# TOP INTERFACE IN CLK
+source /opt/signoff/sdc.tcl
+
+# The top's registers get 40% of the cycle on their side of a pin, and the
+# lane keeps the rest.
+set clk_outside [expr {0.4 * 781.25}]
+set clk_edge [at_mean_arrival clk]
+
+# The scan ports are idle in functional mode and get the same budget, which
+# their paths of one register meet without an exception.
+set clk_inputs [get_ports {rst_n scan_in wd_valid wd_walk lr_credit rel_ack_valid rel_ack_slot rel_ack_squashed
+  rsp_valid rsp_slot rsp_data sq_valid sq_set sq_ways cfg_prefetch}]
+set_input_delay {*}$clk_edge -max $clk_outside $clk_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_inputs
+
+set clk_outputs [get_ports {scan_out wd_credit lr_valid lr_addr lr_way rel_valid rel_slot sq_ack
+  st_busy st_walk_done st_squash}]
+set_output_delay {*}$clk_edge -max $clk_outside $clk_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_outputs
+
+# FRAGMENT STREAM IN CLK_Q
+set clk_q_edge [at_mean_arrival clk_q]
+
+# The reset of the output stage comes from a top clk_q register.
+set_input_delay {*}$clk_q_edge -max [expr {0.4 * 3125}] [get_ports rst_q_n]
+set_input_delay {*}$clk_q_edge -min 0 [get_ports rst_q_n]
+
+# The output register reaches its pin within 250 ps, and the top's wire to
+# the DMA port and the 1.7 ns outside share the rest of the cycle.
+set_output_delay {*}$clk_q_edge -max [expr {3125 - 93.75 - 250}] [get_ports {frag_valid frag_data}]
+set_output_delay {*}$clk_q_edge -min 0 [get_ports {frag_valid frag_data}]
+
+# dma_ready arrives 1.7 ns after the edge and takes up to 600 ps of top wire
+# to reach the lane.
+set_input_delay {*}$clk_q_edge -max [expr {1700 + 600}] [get_ports frag_ready]
+set_input_delay {*}$clk_q_edge -min 0 [get_ports frag_ready]

@@ -1,0 +1,37 @@
+# CLOCKS
+# In shift mode the top's clock center sends scan_clk out on both lane
+# clock pins.
+create_clock -name scan_clk -period 10000 [get_ports {clk clk_q}]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# MODE
+# Shift mode selects scan_clk at the top.
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan register shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+source constraints/derates.tcl
+sgw_derate {fakeram7_64x256 fakeregfile_128x64}
+
+# PINS
+if {![info exists ::lane_view]} {
+  source constraints/lane/drive.sdc
+}
+set_load 5 [all_outputs]
+
+# PORTS IN SCAN_CLK
+source /opt/signoff/sdc.tcl
+
+set scan_outside [expr {0.4 * 10000}]
+set scan_edge [at_mean_arrival scan_clk]
+
+set inputs [get_ports {scan_in rst_n rst_q_n wd_valid wd_walk lr_credit rel_ack_valid rel_ack_slot
+  rel_ack_squashed rsp_valid rsp_slot rsp_data sq_valid sq_set sq_ways cfg_prefetch frag_ready}]
+set_input_delay {*}$scan_edge -max $scan_outside $inputs
+set_input_delay {*}$scan_edge -min 0 $inputs
+
+set_output_delay {*}$scan_edge -max $scan_outside [all_outputs]
+set_output_delay {*}$scan_edge -min 0 [all_outputs]

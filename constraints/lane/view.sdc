@@ -1,0 +1,2 @@
+set ::lane_view 1
+source constraints/lane/func.sdc
