@@ -1,0 +1,90 @@
+# LANE LAYOUT
+LANE_DIR := $(BUILD)/lane
+LANE_VIEWS := $(LANE_DIR)/views
+LANE_LOGS := $(LANE_DIR)/logs
+LANE_REPORTS := $(LANE_DIR)/reports
+LANE_THREADS := 4
+LANE_SETTINGS := flow/lane/config.tcl flow/common/load.tcl
+
+# Another netlist, such as one of make synth-engines, is placed with
+# LANE_PNR_NETLIST=build/synth/engines-1/sgw_lane.v LANE_DIR=build/lane-1.
+LANE_PNR_NETLIST ?= $(LANE_NETLIST)
+
+OPENROAD ?= openroad
+
+# Each stage runs in a session of its own from the project's root, since the
+# SDC files source their helpers by relative path. Pictures and the
+# floorplan check run in openroad, which reads the DEF.
+lane_env = FLOW_DIR=$(ROOT)/flow THREADS=$(LANE_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+  TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+  LIB_FILES="$(LIBS_SS)" NETLIST=$(LANE_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
+  SDC_FILE=constraints/lane/func.sdc VIEW_SDC_FILE=constraints/lane/view.sdc \
+  RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_REPORTS) VIEWS_DIR=$(LANE_VIEWS)
+
+lane_pnr = $(lane_env) $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS)
+lane_dirs = mkdir -p $(LANE_LOGS) $(LANE_REPORTS) $(LANE_VIEWS)
+
+.PHONY: lane lane-floorplan lane-scan lane-place lane-views lane-picture \
+  lane-check lane-check-fails lane-early
+
+lane: lane-views lane-picture lane-check
+
+# STAGES
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+lane-scan: $(LANE_DIR)/2_scan.odb
+lane-place: $(LANE_DIR)/3_place.odb
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_PNR_NETLIST) $(LANE_SETTINGS) flow/lane/floorplan.tcl \
+  flow/lane/pdn.tcl flow/lane/pins.tcl flow/lane/abstract.tcl
+	@$(lane_dirs)
+	@echo laypnr $(notdir $@)
+	@$(lane_pnr) -log $(LANE_LOGS)/2_floorplan.log flow/lane/floorplan.tcl
+	@STAGE=2_floorplan $(lane_pnr) -log $(LANE_LOGS)/2_floorplan_abstract.log flow/lane/abstract.tcl \
+	  || (rm -f $@; false)
+
+$(LANE_DIR)/2_scan.odb: $(LANE_DIR)/2_floorplan.odb flow/lane/scan.tcl flow/common/scan.tcl
+	@echo laypnr $(notdir $@)
+	@$(lane_pnr) -log $(LANE_LOGS)/2_scan.log flow/lane/scan.tcl
+
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl constraints/lane/func.sdc
+	@echo laypnr $(notdir $@)
+	@$(lane_pnr) -log $(LANE_LOGS)/3_place.log flow/lane/place.tcl
+
+# VIEWS
+# Each corner's timing view is written in a session with that corner alone.
+lane-views: $(LANE_VIEWS)/sgw_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/sgw_lane_$(corner).lib)
+
+$(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/3_place.odb
+	@echo laypnr $(notdir $@)
+	@STAGE=3_place $(lane_pnr) -log $(LANE_LOGS)/3_place_abstract.log flow/lane/abstract.tcl
+
+$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lane/timing_view.tcl constraints/lane/view.sdc
+	@$(lane_dirs)
+	@echo laypnr $(notdir $@)
+	@$(lane_env) LIB_FILES="$(LIBS_$*)" CORNER=$* $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) \
+	  -log $(LANE_LOGS)/timing_view_$*.log flow/lane/timing_view.tcl
+
+# PICTURE AND CHECK
+lane-picture: $(LANE_DIR)/lane_place.png
+
+$(LANE_DIR)/lane_place.png: $(LANE_DIR)/3_place.odb flow/lane/picture.tcl
+	@echo openroad $(notdir $@)
+	@$(lane_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash \
+	  -log $(LANE_LOGS)/picture.log flow/lane/picture.tcl
+
+lane-check:
+	@$(lane_env) DEF_FILE=$(LANE_DIR)/3_place.def $(OPENROAD) -exit -no_splash \
+	  -log $(LANE_LOGS)/check.log flow/lane/check.tcl
+
+# A copy of the placed DEF with one macro turned the wrong way must fail.
+lane-check-fails:
+	tests/cases/lane_bad_macro.sh $(LANE_DIR)/3_place.def $(LANE_DIR)/check_bad_macro.def
+	@! $(lane_env) DEF_FILE=$(LANE_DIR)/check_bad_macro.def $(OPENROAD) -exit -no_splash \
+	  flow/lane/check.tcl > $(LANE_LOGS)/check_bad_macro.log 2>&1
+	@grep '^FAIL' $(LANE_LOGS)/check_bad_macro.log
+	@echo "floorplan check refused the damaged copy"
+
+lane-early:
+	$(SIGNOFF) run signoff/lane.toml --early $(LANE_DIR)/3_place.def

@@ -1,0 +1,90 @@
+# TOP LAYOUT
+# laypnr runs each stage script of flow/sgw in a session of its own, from
+# the project's root, since the SDC files source their helpers by relative
+# path. The picture and the floorplan check run in openroad, from the DEF.
+
+SGW_DIR := $(BUILD)/sgw
+SGW_LOGS := $(SGW_DIR)/logs
+SGW_REPORTS := $(SGW_DIR)/reports
+SGW_SCRATCH := $(SGW_DIR)/scratch
+SGW_THREADS := 4
+SGW_FLOW := flow/sgw/*.tcl flow/common/*.tcl
+
+# The synthesized netlist; before the first synthesis pass
+# SGW_PNR_NETLIST=$(SGW_SCRATCH)/sgw.v.
+SGW_PNR_NETLIST ?= $(SGW_NETLIST)
+SGW_LANE_LEF ?= $(BUILD)/lane/views/sgw_lane.lef
+SGW_LANE_LIB ?= $(BUILD)/lane/views/sgw_lane_SS.lib
+SGW_SDC_FILE ?= constraints/sgw/func.sdc
+
+OPENROAD ?= openroad
+
+sgw_env = FLOW_DIR=$(ROOT)/flow THREADS=$(SGW_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+  TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+  LIB_FILES="$(LIBS_SS)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
+  LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) \
+  SDC_FILE=$(SGW_SDC_FILE) \
+  RESULTS_DIR=$(SGW_DIR) REPORTS_DIR=$(SGW_REPORTS)
+
+sgw_pnr = $(sgw_env) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS)
+sgw_dirs = mkdir -p $(SGW_LOGS) $(SGW_REPORTS)
+
+.PHONY: sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-check \
+  sgw-check-fails sgw-early sgw-routability sgw-lane-views
+
+sgw: sgw-place sgw-picture sgw-check
+
+sgw-scratch:
+	mkdir -p $(SGW_SCRATCH)
+	LIBS="$(LIBS_SS)" LEFS="$(LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(SGW_THREADS) \
+	  $(GATESYN) tools/synth.tcl sgw $(ENGINES) $(SGW_SCRATCH) > $(SGW_SCRATCH)/synth.log 2>&1
+
+# STAGES
+sgw-floorplan: $(SGW_DIR)/2_floorplan.odb
+sgw-scan: $(SGW_DIR)/2_scan.odb
+sgw-place: $(SGW_DIR)/3_place.odb
+
+# The lane's views are read where they stand, so make never rebuilds the lane
+# from here. A change of their contents alone starts the top again.
+$(SGW_DIR)/lane_views.sum: sgw-lane-views
+	@mkdir -p $(@D)
+	@cat $(SGW_LANE_LEF) $(wildcard $(SGW_LANE_LIB)) | md5sum | cmp -s - $@ \
+	  || cat $(SGW_LANE_LEF) $(wildcard $(SGW_LANE_LIB)) | md5sum > $@
+
+$(SGW_DIR)/2_floorplan.odb: $(SGW_PNR_NETLIST) $(SGW_SDC_FILE) $(SGW_FLOW) $(SGW_DIR)/lane_views.sum
+	$(sgw_dirs)
+	$(sgw_pnr) -log $(SGW_LOGS)/2_floorplan.log flow/sgw/floorplan.tcl || (rm -f $@; false)
+
+$(SGW_DIR)/2_scan.odb: $(SGW_DIR)/2_floorplan.odb
+	$(sgw_pnr) -log $(SGW_LOGS)/2_scan.log flow/sgw/scan.tcl || (rm -f $@; false)
+
+$(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb $(SGW_SDC_FILE)
+	$(sgw_pnr) -log $(SGW_LOGS)/3_place.log flow/sgw/place.tcl || (rm -f $@; false)
+
+# PICTURE AND CHECK
+sgw-picture: $(SGW_DIR)/sgw_place.png
+
+$(SGW_DIR)/sgw_place.png: $(SGW_DIR)/3_place.odb flow/sgw/picture.tcl
+	$(sgw_env) PICTURE_DEF=$(SGW_DIR)/3_place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
+	  CONGESTION_PNG=$(abspath $(SGW_REPORTS)/congestion.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash -no_init -log $(SGW_LOGS)/picture.log flow/sgw/picture.tcl
+
+sgw-check:
+	$(sgw_env) DEF_FILE=$(SGW_DIR)/3_place.def $(OPENROAD) -exit -no_splash -no_init \
+	  -log $(SGW_LOGS)/check.log flow/sgw/check.tcl
+
+# The check must refuse a layout with one lane moved off its place.
+sgw-check-fails:
+	mkdir -p $(SGW_SCRATCH)
+	tclsh tests/cases/sgw_move_lane.tcl $(SGW_DIR)/3_place.def $(SGW_SCRATCH)/moved_lane.def
+	! $(sgw_env) DEF_FILE=$(SGW_SCRATCH)/moved_lane.def $(OPENROAD) -exit -no_splash -no_init \
+	  -log $(SGW_LOGS)/check_fails.log flow/sgw/check.tcl
+
+sgw-early: $(SGW_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/sgw.toml --early $(SGW_DIR)/3_place.def
+
+# Congestion of the placed top by a trial global route, in laypnr.
+sgw-routability: $(SGW_DIR)/3_place.odb
+	$(sgw_pnr) -log $(SGW_LOGS)/3_place_routability.log tools/sgw_routability.tcl
