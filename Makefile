@@ -6,14 +6,35 @@ BUILD := build
 
 export ROOT := $(CURDIR)
 
-.PHONY: all model bench synth lane sgw early check equiv ci signoff clean
+.PHONY: all model function function-lane function-sgw early check ci clean
 
 all: sgw
 
 include tools/tools.mk
--include tools/synth.mk
--include tools/lane.mk
--include tools/sgw.mk
+include tools/synth.mk
+include tools/lane.mk
+include tools/sgw.mk
+
+# FUNCTION
+# The bench and its mutants at both levels, each run in its own folder.
+function: function-sgw function-lane
+
+function-sgw:
+	$(SIGNOFF) run signoff/sgw.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sgw.function
+
+function-lane:
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/lane.function
+
+# PLACED DESIGN
+early: lane-early sgw-early
+
+check: lane-check lane-check-fails sgw-check sgw-check-fails
+
+# The placed netlists are the last netlists of the flow that CI runs.
+equiv-placed:
+	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/3_place.v SGW_EQUIV_NETLIST=$(SGW_DIR)/3_place.v
+
+ci: function synth lane sgw early check equiv-placed
 
 model:
 	$(MAKE) -C model
