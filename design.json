@@ -96,7 +96,9 @@
    "+test=apb_reset",
    "+test=backpressure",
    "+test=descriptors",
-   "+test=apb"
+   "+test=apb",
+   "+test=backpressure +seed=2",
+   "+test=snoop_rate +seed=3"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1,0 +1,1121 @@
+module sgw_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sgw_pkg::*;
+  import sgw_ref_pkg::*;
+
+  // RUN SETTINGS
+  real   period_ns = 0.78125;
+  real   drive_ns;
+  real   sample_ns;
+  string test = "workload";
+  int    seed = 1;
+  int    watchdog_us = 40;
+  logic [15:0] walk_function = 16'h0001;
+  sgw_random rng;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic pclk = 0;
+  logic clk_h_bench = 0;
+  logic clk_q_bench = 0;
+  logic [1:0] phase = 0;
+  logic div_sync = 0;
+  logic por_n = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  wire  in_reset = !por_n || !rst_n;
+
+  // Ports must be quiet once the reset has passed the clk synchronizer,
+  // which is allowed six clk cycles.
+  int   reset_clks = 0;
+  logic reset_settled = 0;
+
+  always @(posedge clk) begin
+    reset_clks = in_reset ? reset_clks + 1 : 0;
+    reset_settled = clocks_settled && reset_clks >= 6;
+  end
+
+  // DUT PORTS
+  logic         cxl_data_valid;
+  logic         cxl_data_ready;
+  logic [8:0]   cxl_data_tag;
+  logic [511:0] cxl_data;
+  logic         cxl_snp_valid;
+  logic         cxl_snp_ready;
+  logic [45:0]  cxl_snp_addr;
+  logic         cxl_req_valid;
+  logic         cxl_req_ready;
+  logic [45:0]  cxl_req_addr;
+  logic [8:0]   cxl_req_tag;
+  logic         cxl_rsp_valid;
+  logic         cxl_rsp_ready;
+  logic         cxl_rsp_hit;
+  logic         qm_valid;
+  logic         qm_ready;
+  logic [127:0] qm_req;
+  logic [7:0]   dma_valid;
+  logic [7:0]   dma_ready;
+  logic [831:0] dma_frag;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [35:0]  scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_failures=%d", max_failures));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    drive_ns = period_ns / 8.0;
+    sample_ns = period_ns * 3.0 / 8.0;
+  end
+
+  // Edges are placed from the ideal times so that rounding to 1 ps does not
+  // accumulate over the run.
+  realtime next_edge;
+
+  initial begin
+    next_edge = 0.0;
+    #0;
+    forever begin
+      next_edge = next_edge + period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  // pclk runs at 10 ns, 12.8 clk periods, from an offset of 0.3 ns
+  initial begin
+    #0.3ns;
+    forever begin
+      #5.0ns;
+      pclk = ~pclk;
+    end
+  end
+
+  // Bench copies of clk_h and clk_q. A clk edge that samples div_sync high
+  // restarts them, so both rise at the next clk edge, as in the block.
+  always @(posedge clk) begin
+    phase = div_sync ? 2'd3 : phase + 2'd1;
+    clk_h_bench = (phase == 2'd0) || (phase == 2'd2);
+    clk_q_bench = (phase == 2'd0) || (phase == 2'd1);
+  end
+
+  // DESIGN
+  sgw dut (
+    .clk            (clk),
+    .div_sync       (div_sync),
+    .pclk           (pclk),
+    .scan_clk       (1'b0),
+    .por_n          (por_n),
+    .rst_n          (rst_n),
+    .presetn        (presetn),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (36'd0),
+    .scan_out       (scan_out),
+    .cxl_data_valid (cxl_data_valid),
+    .cxl_data_ready (cxl_data_ready),
+    .cxl_data_tag   (cxl_data_tag),
+    .cxl_data       (cxl_data),
+    .cxl_snp_valid  (cxl_snp_valid),
+    .cxl_snp_ready  (cxl_snp_ready),
+    .cxl_snp_addr   (cxl_snp_addr),
+    .cxl_req_valid  (cxl_req_valid),
+    .cxl_req_ready  (cxl_req_ready),
+    .cxl_req_addr   (cxl_req_addr),
+    .cxl_req_tag    (cxl_req_tag),
+    .cxl_rsp_valid  (cxl_rsp_valid),
+    .cxl_rsp_ready  (cxl_rsp_ready),
+    .cxl_rsp_hit    (cxl_rsp_hit),
+    .qm_valid       (qm_valid),
+    .qm_ready       (qm_ready),
+    .qm_req         (qm_req),
+    .dma_valid      (dma_valid),
+    .dma_ready      (dma_ready),
+    .dma_frag       (dma_frag),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr)
+  );
+
+  // BENCH PARTS
+  sgw_tb_host u_host (
+    .clk_h          (clk_h_bench),
+    .in_reset       (in_reset),
+    .reset_settled  (reset_settled),
+    .drive_ns       (drive_ns),
+    .sample_ns      (sample_ns),
+    .cxl_data_valid (cxl_data_valid),
+    .cxl_data_ready (cxl_data_ready),
+    .cxl_data_tag   (cxl_data_tag),
+    .cxl_data       (cxl_data),
+    .cxl_snp_valid  (cxl_snp_valid),
+    .cxl_snp_ready  (cxl_snp_ready),
+    .cxl_snp_addr   (cxl_snp_addr),
+    .cxl_req_valid  (cxl_req_valid),
+    .cxl_req_ready  (cxl_req_ready),
+    .cxl_req_addr   (cxl_req_addr),
+    .cxl_req_tag    (cxl_req_tag),
+    .cxl_rsp_valid  (cxl_rsp_valid),
+    .cxl_rsp_ready  (cxl_rsp_ready),
+    .cxl_rsp_hit    (cxl_rsp_hit)
+  );
+
+  sgw_tb_qm u_qm (
+    .clk_q         (clk_q_bench),
+    .in_reset      (in_reset),
+    .reset_settled (reset_settled),
+    .drive_ns      (drive_ns),
+    .sample_ns     (sample_ns),
+    .qm_valid      (qm_valid),
+    .qm_ready      (qm_ready),
+    .qm_req        (qm_req)
+  );
+
+  sgw_tb_dma u_dma (
+    .clk_q         (clk_q_bench),
+    .in_reset      (in_reset),
+    .reset_settled (reset_settled),
+    .drive_ns      (drive_ns),
+    .sample_ns     (sample_ns),
+    .dma_valid     (dma_valid),
+    .dma_ready     (dma_ready),
+    .dma_frag      (dma_frag)
+  );
+
+  sgw_tb_apb u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // scan_out is checked for a known value only
+  always @(posedge clk_q_bench)
+    if (por_n && rst_n && $isunknown(scan_out))
+      fail("scan_out is unknown out of reset");
+
+  // COMMON STEPS
+  task automatic clk_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(drive_ns);
+  endtask
+
+  task automatic h_cycles(input int count);
+    repeat (count) @(posedge clk_h_bench);
+    #(drive_ns);
+  endtask
+
+  task automatic q_cycles(input int count);
+    repeat (count) @(posedge clk_q_bench);
+    #(drive_ns);
+  endtask
+
+  task automatic power_up();
+    clk_cycles(8);
+    div_sync = 1;
+    clk_cycles(1);
+    div_sync = 0;
+    clk_cycles(8);
+    clocks_settled = 1;
+    clk_cycles(8);
+    por_n = 1;
+    rst_n = 1;
+    powered = 1;
+    @(posedge pclk);
+    #1ns;
+    presetn = 1;
+    clk_cycles(48);
+  endtask
+
+  task automatic wait_until_done(input int limit_q_cycles, input string what);
+    int cycles = 0;
+    while (!(model.all_done() && u_host.quiet())) begin
+      q_cycles(1);
+      cycles++;
+      if (cycles > limit_q_cycles) begin
+        note(model.status());
+        fail($sformatf("%s: walks or snoops still open after %0d clk_q cycles", what, limit_q_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_answered(input int limit_h_cycles);
+    int cycles = 0;
+    while (!u_host.quiet() && cycles < limit_h_cycles) begin
+      h_cycles(1);
+      cycles++;
+    end
+    if (!u_host.quiet())
+      fail($sformatf("snoops still open after %0d clk_h cycles", limit_h_cycles));
+  endtask
+
+  task automatic wait_received(input logic [45:0] line, input int lane, input int limit_h_cycles,
+                               input string what);
+    int cycles = 0;
+    while (!u_host.line_received(line, lane)) begin
+      h_cycles(1);
+      cycles++;
+      if (cycles > limit_h_cycles) begin
+        fail($sformatf("%s: line %012h never reached lane %0d (a prefetch the case needs)", what, line, lane));
+        return;
+      end
+    end
+  endtask
+
+  // No read outstanding and no line received for quiet_cycles clk_h cycles.
+  task automatic settle(input int quiet_cycles);
+    int quiet = 0;
+    int seen = model.lines_accepted;
+    while (quiet < quiet_cycles) begin
+      h_cycles(1);
+      if (model.lines_accepted != seen || u_host.line_requested_any()) begin
+        seen = model.lines_accepted;
+        quiet = 0;
+      end else
+        quiet++;
+      if (u_host.edge_count > 400000)
+        break;
+    end
+  endtask
+
+  task automatic wait_requested(input logic [45:0] line, input int limit_h_cycles, input string what);
+    int cycles = 0;
+    while (!u_host.line_requested(line)) begin
+      h_cycles(1);
+      cycles++;
+      if (cycles > limit_h_cycles) begin
+        fail($sformatf("%s: line %012h was never requested", what, line));
+        return;
+      end
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input bit error_expected,
+                            input bit check_data = 1);
+    logic [31:0] data;
+    logic        error;
+    u_apb.read(address, data, error);
+    if (error !== error_expected)
+      fail($sformatf("APB read %03h: pslverr %b, expected %b", address, error, error_expected));
+    else if (check_data && data !== value)
+      fail($sformatf("APB read %03h: %08h, expected %08h", address, data, value));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit error_expected);
+    logic error;
+    u_apb.write(address, value, error);
+    if (error !== error_expected)
+      fail($sformatf("APB write %03h: pslverr %b, expected %b", address, error, error_expected));
+    if (!error_expected) begin
+      if (address == 12'h004)
+        model.ctrl = value;
+      else if (address >= 12'h010 && address <= 12'h01C)
+        model.window[address[3:2]] = value;
+    end
+  endtask
+
+  // LIST BUILDERS
+  function automatic logic [63:0] data_address(input bit aligned);
+    logic [31:0] high;
+    logic [31:0] low;
+    if (aligned)
+      return 64'(rng.range(1, 32'h07FF_FFFF)) << 12;
+    high = rng.next();
+    low = rng.next();
+    return {24'd0, high, low[7:0]};
+  endfunction
+
+  // A head with one Last Segment descriptor that points at a line-aligned
+  // segment of count Data Blocks (or Bit Buckets, at bucket_pct). An
+  // unaligned list has its head inside a line and Data Blocks of any
+  // address and length.
+  function automatic sgw_walk data_walk(input int lane, input int count, input bit aligned, input int bucket_pct,
+                                        input bit truncate, input string label);
+    logic [63:0] base = model.region(512 + 16 * count);
+    logic [63:0] head = aligned ? base : base + 64'(16 * rng.range(1, 3));
+    logic [63:0] segment = base + 64'd256;
+    logic [31:0] total = 0;
+    logic [31:0] length = 0;
+    model.write_descriptor(head, descriptor(DESC_LAST_SEGMENT, segment, 32'(16 * count)));
+    for (int i = 0; i < count; i++) begin
+      bit bucket = rng.chance(bucket_pct);
+      length = aligned ? 32'd4096 : 32'(rng.range(1, 8192));
+      model.write_descriptor(segment + 64'(16 * i),
+                             descriptor(bucket ? DESC_BIT_BUCKET : DESC_DATA_BLOCK,
+                                        bucket ? 64'd0 : data_address(aligned), length));
+      total += length;
+    end
+    if (truncate)
+      total -= 32'(rng.range(0, int'(length) - 1));
+    return model.submit_walk(lane, walk_function, total, head, label);
+  endfunction
+
+  // Head line of three Data Blocks and a Last Segment descriptor to a
+  // segment of eight, so that a new version of the head shows in fragments.
+  function automatic sgw_walk mixed_walk(input int lane, input string label);
+    logic [63:0] base = model.region(1024);
+    for (int i = 0; i < 3; i++)
+      model.write_descriptor(base + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd4096));
+    model.write_descriptor(base + 48, descriptor(DESC_LAST_SEGMENT, base + 256, 32'd128));
+    for (int i = 0; i < 8; i++)
+      model.write_descriptor(base + 256 + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd4096));
+    return model.submit_walk(lane, walk_function, 32'd11 * 4096, base, label);
+  endfunction
+
+  // Chained segments with zero-length entries and Bit Buckets.
+  function automatic sgw_walk chained_walk(input int lane, input int segments, input string label);
+    logic [63:0] base = model.region(256 * (segments + 1));
+    logic [63:0] targets[$];
+    int          counts[$];
+    logic [63:0] address;
+    logic [31:0] total = 0;
+    logic [31:0] length;
+    for (int s = 0; s <= segments; s++) begin
+      targets.push_back(base + 64'(256 * s) + 64'(16 * rng.range(0, 3)));
+      counts.push_back(s == 0 ? rng.range(0, 3) : rng.range(1, 6));
+    end
+    for (int s = 0; s <= segments; s++) begin
+      address = targets[s];
+      for (int i = 0; i < counts[s]; i++) begin
+        int pick = rng.range(0, 9);
+        length = (pick == 0) ? 32'd0 : 32'(rng.range(1, 6000));
+        model.write_descriptor(address, descriptor(pick == 1 ? DESC_BIT_BUCKET : DESC_DATA_BLOCK,
+                                                   pick == 1 ? 64'd0 : data_address(0), length));
+        total += length;
+        address += 64'd16;
+      end
+      if (s < segments)
+        model.write_descriptor(address, descriptor(s + 1 == segments ? DESC_LAST_SEGMENT : DESC_SEGMENT,
+                                                   targets[s + 1],
+                                                   32'(16 * (counts[s + 1] + (s + 1 == segments ? 0 : 1)))));
+    end
+    if (total == 0) begin
+      model.write_descriptor(targets[segments], descriptor(DESC_DATA_BLOCK, data_address(0), 32'd100));
+      total = 32'd100;
+    end
+    if (rng.chance(30))
+      total -= 32'(rng.range(0, int'(total) / 2));
+    return model.submit_walk(lane, 16'h0002, total, targets[0], label);
+  endfunction
+
+  // Head with a Last Segment descriptor to a segment of lines lines of
+  // four Data Blocks each, the segment placed at segment.
+  function automatic sgw_walk segment_walk(input int lane, input logic [63:0] head, input logic [63:0] segment,
+                                           input int lines, input bit write_segment, input string label);
+    logic [31:0] total = 32'(lines * 4 * 512);
+    model.write_descriptor(head, descriptor(DESC_LAST_SEGMENT, segment, 32'(lines * 64)));
+    if (write_segment)
+      for (int i = 0; i < lines * 4; i++)
+        model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+    return model.submit_walk(lane, 16'h0003, total, head, label);
+  endfunction
+
+  function automatic logic [63:0] line_address(input logic [45:0] line);
+    return {12'd0, line, 6'd0};
+  endfunction
+
+  // First line at or after start whose set is set_index.
+  function automatic logic [45:0] line_in_set(input logic [45:0] start, input logic [4:0] set_index);
+    logic [45:0] line = start;
+    while (line_set(line) != set_index)
+      line++;
+    return line;
+  endfunction
+
+  function automatic logic [45:0] far_line();
+    return 46'h3F00_0000_0000 | 46'(rng.next());
+  endfunction
+
+  // RATE WINDOW
+  // The window opens when every walk has sent a fragment, so all head lines
+  // are behind it, and closes when the first walk ends, so every lane still
+  // runs all eight of its walks throughout.
+  real    fragment_rate;
+  real    line_rate;
+
+  task automatic measure_rates(input string label);
+    int     start_fragments[8];
+    int     start_lines;
+    longint start_q;
+    longint start_h;
+    bit     ready;
+    int     slowest;
+    forever begin
+      @(posedge clk_q_bench);
+      #(sample_ns);
+      ready = 1;
+      foreach (model.walks[i])
+        if (model.walks[i].next == 0)
+          ready = 0;
+      if (ready)
+        break;
+    end
+    start_q = u_dma.edge_count;
+    start_h = u_host.edge_count;
+    start_lines = model.lines_accepted;
+    for (int lane = 0; lane < 8; lane++)
+      start_fragments[lane] = model.fragments[lane];
+    while (model.walks_ended == 0) begin
+      @(posedge clk_q_bench);
+      #(sample_ns);
+    end
+    slowest = 0;
+    for (int lane = 1; lane < 8; lane++)
+      if (model.fragments[lane] - start_fragments[lane] < model.fragments[slowest] - start_fragments[slowest])
+        slowest = lane;
+    fragment_rate = 100.0 * real'(model.fragments[slowest] - start_fragments[slowest]) /
+                    real'(u_dma.edge_count - start_q);
+    line_rate = 100.0 * real'(model.lines_accepted - start_lines) / real'(u_host.edge_count - start_h);
+    note($sformatf("%s window: %0d clk_q cycles, slowest lane %0d with %0d fragments, %0d lines in %0d clk_h cycles",
+                   label, u_dma.edge_count - start_q, slowest, model.fragments[slowest] - start_fragments[slowest],
+                   model.lines_accepted - start_lines, u_host.edge_count - start_h));
+    if (u_dma.edge_count - start_q < 64)
+      fail($sformatf("%s window is only %0d clk_q cycles long", label, u_dma.edge_count - start_q));
+  endtask
+
+  // SNOOP TRAFFIC
+  // One snoop every period clk_h cycles on the line that a running walk
+  // works on now, or on a line that was never requested.
+  bit snoop_traffic = 0;
+
+  task automatic snoop_lines_in_use(input int period, input int never_pct);
+    while (snoop_traffic) begin
+      sgw_walk candidates[$];
+      h_cycles(period);
+      if (rng.chance(never_pct)) begin
+        void'(u_host.snoop(far_line(), 0));
+        continue;
+      end
+      foreach (model.walks[i])
+        if (model.walks[i].accepted && !model.walks[i].done && !model.walks[i].abandoned &&
+            model.walks[i].next < model.walks[i].expected.size() && model.walks[i].expected[model.walks[i].next].has_line)
+          candidates.push_back(model.walks[i]);
+      if (candidates.size() != 0) begin
+        sgw_walk w = candidates[rng.range(0, candidates.size() - 1)];
+        int position = w.next + rng.range(0, 4);
+        if (position >= w.expected.size())
+          position = w.expected.size() - 1;
+        void'(u_host.snoop(w.expected[position].line, -1));
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic run_workload(input bit with_snoops);
+    for (int i = 0; i < 64; i++)
+      void'(data_walk(i % 8, 80, (i / 8) % 2 == 0, 0, i % 3 == 0, $sformatf("workload %0d", i)));
+    if (with_snoops) begin
+      snoop_traffic = 1;
+      fork
+        snoop_lines_in_use(32, 0);
+      join_none
+    end
+    measure_rates(with_snoops ? "snoop_rate" : "workload");
+    snoop_traffic = 0;
+    wait_until_done(20000, "workload");
+    if (with_snoops) begin
+      note($sformatf("snoop rate: one snoop per 32 clk_h cycles on lines in use, %0d snoops, %0d hits",
+                     model.snoops_answered, model.hits));
+      $display("FIGURE snoop_fragment_rate_pct %0.1f", fragment_rate);
+    end else begin
+      $display("FIGURE fragment_rate_pct %0.1f", fragment_rate);
+      $display("FIGURE line_rate_pct %0.1f", line_rate);
+    end
+  endtask
+
+  task automatic run_snoops();
+    sgw_walk  w;
+    sgw_walk  pair[2];
+    sgw_snoop s;
+    logic [63:0] base;
+    logic [45:0] head_line;
+    logic [45:0] resident;
+
+    u_host.latency_min = 20;
+    u_host.latency_max = 20;
+
+    // pending line
+    w = mixed_walk(0, "pending");
+    head_line = line_of(w.request[63:0]);
+    u_host.hold_line(head_line);
+    wait_requested(head_line, 200, "pending");
+    void'(u_host.snoop(head_line, 0));
+    wait_answered(40);
+    u_host.release_line(head_line);
+    wait_until_done(600, "pending");
+
+    // in flight, the snoop accepted 0 to 3 cycles after the data
+    for (int delay = 0; delay < 4; delay++) begin
+      w = mixed_walk(1, $sformatf("in flight %0d", delay));
+      void'(u_host.snoop_with_data(line_of(w.request[63:0]), delay, -1));
+      wait_until_done(600, "in flight");
+    end
+
+    // Resident lines. With dma_ready low the fragment FIFO fills and
+    // parsing stops, so once reads settle the highest line that reached
+    // the lane is resident and not yet parsed.
+    base = model.region(2048);
+    pair[0] = segment_walk(2, base, base + 256, 12, 1, "resident");
+    base = model.region(2048);
+    pair[1] = segment_walk(3, base, base + 256, 12, 1, "resident held response");
+    u_dma.ready_low[2] = 1;
+    u_dma.ready_low[3] = 1;
+    settle(300);
+    s = u_host.snoop(pair[0].visits[pair[0].last_received()], 1);
+    s.refetch.push_back(pair[0]);
+    wait_answered(40);
+    u_host.rsp_ready_hold_low = 1;
+    s = u_host.snoop(pair[1].visits[pair[1].last_received()], 1);
+    s.refetch.push_back(pair[1]);
+    h_cycles(12);
+    u_host.rsp_ready_hold_low = 0;
+    wait_answered(40);
+    u_dma.ready_low[2] = 0;
+    u_dma.ready_low[3] = 0;
+    wait_until_done(1500, "resident");
+
+    // one line held by two walks, in two lanes and then in one lane
+    for (int shared = 0; shared < 2; shared++) begin
+      int first_index;
+      int second_index;
+      base = model.region(2048);
+      pair[0] = segment_walk(4, base, base + 512, 12, 1, "shared a");
+      pair[1] = segment_walk(shared == 0 ? 5 : 4, base + 256, base + 512, 12, 0, "shared b");
+      u_dma.ready_low[pair[0].lane] = 1;
+      u_dma.ready_low[pair[1].lane] = 1;
+      settle(300);
+      first_index = pair[0].last_received();
+      second_index = pair[1].last_received();
+      resident = pair[0].visits[first_index < second_index ? first_index : second_index];
+      s = u_host.snoop(resident, 1);
+      if (first_index <= second_index)
+        s.refetch.push_back(pair[0]);
+      if (second_index <= first_index)
+        s.refetch.push_back(pair[1]);
+      wait_answered(40);
+      u_dma.ready_low[pair[0].lane] = 0;
+      u_dma.ready_low[pair[1].lane] = 0;
+      wait_until_done(2000, "shared");
+    end
+
+    // Release and allocation against a snoop on one slot. The blocker walk
+    // holds one way of set_index with a head line that the host keeps back,
+    // so the line that the walk takes after head_line gets the way that
+    // head_line frees, while a snoop of head_line is in flight.
+    begin
+      logic [4:0]  set_index;
+      logic [45:0] blocker_line;
+      logic [45:0] later_line;
+      sgw_walk     blocker;
+      sgw_snoop    race;
+      int          same_slot = 0;
+      base = model.region(1024);
+      blocker_line = line_of(base);
+      set_index = line_set(blocker_line);
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      u_host.hold_line(blocker_line);
+      blocker = model.submit_walk(7, 16'h0001, 32'd512, base, "blocker");
+      wait_requested(blocker_line, 300, "blocker");
+      for (int delay = 2; delay <= 24; delay += 2) begin
+        base = model.region(8192);
+        head_line = line_in_set(line_of(base), set_index);
+        later_line = line_in_set(head_line + 8, set_index);
+        for (int i = 0; i < 3; i++)
+          model.write_descriptor(line_address(head_line) + 64'(16 * i),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(line_address(head_line) + 48,
+                               descriptor(DESC_LAST_SEGMENT, line_address(later_line), 32'd192));
+        for (int i = 0; i < 12; i++)
+          model.write_descriptor(line_address(later_line) + 64'(16 * i),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        w = model.submit_walk(7, 16'h0001, 32'd15 * 512, line_address(head_line), $sformatf("race %0d", delay));
+        race = u_host.snoop_with_data(head_line, delay, -1);
+        wait_received(later_line, 7, 400, "race");
+        if (model.lines[later_line].last_tag == model.lines[head_line].last_tag)
+          same_slot++;
+        wait_answered(60);
+        void'(u_host.snoop(later_line, -1));
+        wait_answered(40);
+        while (!w.done) begin
+          h_cycles(1);
+          if (u_host.edge_count > 400000)
+            break;
+        end
+      end
+      u_host.release_line(blocker_line);
+      wait_until_done(800, "race");
+      note($sformatf("race: the later line took the slot of the head line in %0d of 12 trials", same_slot));
+      if (same_slot == 0)
+        fail("race: the allocation never met the snoop on one slot");
+    end
+
+    // lines never requested
+    for (int i = 0; i < 3; i++)
+      void'(u_host.snoop(far_line(), 0));
+    wait_answered(40);
+
+    // the response queue while responses are held back
+    u_host.rsp_ready_hold_low = 1;
+    for (int i = 0; i < 10; i++)
+      void'(u_host.snoop(far_line(), 0));
+    h_cycles(40);
+    note($sformatf("response queue: %0d snoops accepted with no response taken", u_host.max_unanswered));
+    u_host.rsp_ready_hold_low = 0;
+    wait_answered(80);
+
+    // dma_ready low while a snoop hits the line of a presented fragment, at both clk_q phases
+    w = data_walk(3, 12, 1, 0, 0, "presented");
+    u_dma.ready_low[3] = 1;
+    while (!u_dma.s_valid[3])
+      q_cycles(1);
+    q_cycles(4);
+    for (int phase_index = 0; phase_index < 2; phase_index++) begin
+      @(posedge clk_q_bench);
+      if (phase_index == 1)
+        @(posedge clk_h_bench);
+      void'(u_host.snoop(w.expected[w.next].line, -1));
+      wait_answered(40);
+    end
+    u_dma.ready_low[3] = 0;
+    wait_until_done(800, "presented");
+  endtask
+
+  task automatic run_backpressure();
+    u_host.latency_min = 4;
+    u_host.latency_max = 60;
+    u_host.req_ready_pct = 70;
+    u_host.rsp_ready_pct = 60;
+    u_host.data_gap_pct = 30;
+    u_host.snoop_gap_pct = 30;
+    u_qm.gap_pct = 30;
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_pct[lane] = 30 + 8 * lane;
+    for (int i = 0; i < 24; i++) begin
+      int count = rng.range(4, 12);
+      bit aligned = rng.chance(50);
+      bit truncate = rng.chance(50);
+      if (i % 2 == 0)
+        void'(chained_walk(i % 8, count % 3 + 1, $sformatf("chained %0d", i)));
+      else
+        void'(data_walk(i % 8, count, aligned, 30, truncate, $sformatf("data %0d", i)));
+    end
+    snoop_traffic = 1;
+    fork
+      snoop_lines_in_use(24, 25);
+    join_none
+    wait_until_done(20000, "backpressure");
+    snoop_traffic = 0;
+    wait_answered(200);
+  endtask
+
+  task automatic run_descriptors();
+    logic [63:0] base;
+    logic [63:0] segment;
+    sgw_walk     w;
+    sgw_walk     busy;
+    int          lane = 0;
+    logic [15:0] functions[9] = '{16'h0005, 16'h0010, 16'h00FF, 16'h0100, 16'h0FFF, 16'h1000, 16'h1234,
+                                  16'h1FFF, 16'h2000};
+
+    // every descriptor type, chained segments and zero lengths
+    base = model.region(2048);
+    model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, 64'h0000_0012_3456_7000, 32'd4096));
+    model.write_descriptor(base + 16, descriptor(DESC_BIT_BUCKET, 64'h0, 32'd100));
+    model.write_descriptor(base + 32, descriptor(DESC_DATA_BLOCK, 64'h0000_0000_0000_1000, 32'd0));
+    model.write_descriptor(base + 48, descriptor(DESC_SEGMENT, base + 256 + 32, 32'd80));
+    model.write_descriptor(base + 288, descriptor(DESC_DATA_BLOCK, 64'h000F_FFFF_FFFF_FFF0, 32'd16));
+    model.write_descriptor(base + 304, descriptor(DESC_BIT_BUCKET, 64'h0, 32'd0));
+    model.write_descriptor(base + 320, descriptor(DESC_DATA_BLOCK, 64'h0000_0000_0000_0001, 32'd7));
+    model.write_descriptor(base + 336, descriptor(DESC_BIT_BUCKET, 64'h0000_0000_0000_ABC0, 32'd9));
+    model.write_descriptor(base + 352, descriptor(DESC_LAST_SEGMENT, base + 768, 32'd48));
+    model.write_descriptor(base + 768, descriptor(DESC_DATA_BLOCK, 64'h0000_0000_0040_0000, 32'd1));
+    model.write_descriptor(base + 784, descriptor(DESC_DATA_BLOCK, 64'h0000_0000_0040_1000, 32'd2));
+    model.write_descriptor(base + 800, descriptor(DESC_DATA_BLOCK, 64'h0000_0000_0040_2000, 32'd3));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd4096 + 100 + 16 + 7 + 9 + 6, base, "all types"));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd4096 + 100 + 16 + 7 + 9 + 4, base, "truncated"));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd4096 + 100 + 16 + 7 + 9 + 7, base, "short last"));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd4096, base, "ends on first"));
+
+    // a non-last segment that runs out
+    base = model.region(1024);
+    model.write_descriptor(base, descriptor(DESC_SEGMENT, base + 256, 32'd32));
+    model.write_descriptor(base + 256, descriptor(DESC_DATA_BLOCK, 64'h1000, 32'd64));
+    model.write_descriptor(base + 272, descriptor(DESC_DATA_BLOCK, 64'h2000, 32'd64));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd1000, base, "short segment"));
+
+    // descriptor errors
+    for (int kind = 0; kind < 11; kind++) begin
+      base = model.region(1024);
+      segment = base + 256;
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, 64'h5000, 32'd64));
+      case (kind)
+        0: model.write_descriptor(base + 16, descriptor(4'd4, 64'h6000, 32'd64));
+        1: model.write_descriptor(base + 16, {8'h01, 24'h0, 32'd64, 64'h6000});
+        2: model.write_descriptor(base + 16, {8'hF0, 24'h0, 32'd64, 64'h6000});
+        3: model.write_descriptor(base + 16, descriptor(DESC_DATA_BLOCK, 64'h0010_0000_0000_0000, 32'd64));
+        4: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, 64'h0010_0000_0000_0000, 32'd64));
+        5: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, segment + 8, 32'd64));
+        6: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, segment, 32'd0));
+        7: model.write_descriptor(base + 16, descriptor(DESC_LAST_SEGMENT, segment, 32'd24));
+        8: begin
+          model.write_descriptor(base + 16, descriptor(DESC_LAST_SEGMENT, segment, 32'd64));
+          model.write_descriptor(segment, descriptor(DESC_DATA_BLOCK, 64'h7000, 32'd64));
+          model.write_descriptor(segment + 16, descriptor(DESC_SEGMENT, segment + 256, 32'd64));
+        end
+        9: begin
+          model.write_descriptor(base + 16, descriptor(DESC_LAST_SEGMENT, segment, 32'd64));
+          model.write_descriptor(segment, descriptor(DESC_LAST_SEGMENT, segment + 256, 32'd64));
+        end
+        10: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, 64'h0010_0000_0000_0008, 32'd64));
+      endcase
+      void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd10000, base, $sformatf("error %0d", kind)));
+    end
+    wait_until_done(1500, "descriptors");
+
+    // refused at admission
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd64, 64'h0010_0000_0000_0000, "head range"));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd64, model.region(256) + 8, "head align"));
+    void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd0, model.region(256), "zero"));
+    void'(model.submit(walk_request({6'd1, 3'd2, 7'd100}, 16'h0001, 32'd64, model.region(256)), "context"));
+    void'(model.submit(walk_request({6'd32, 3'd5, 7'd101}, 16'h0001, 32'd64, model.region(256)), "context"));
+    wait_until_done(600, "refused");
+
+    // function windows
+    apb_write(12'h010, 32'h00FF_0010, 0);
+    apb_write(12'h018, 32'h1FFF_1000, 0);
+    apb_write(12'h004, 32'h0000_0053, 0);
+    clk_cycles(16);
+    foreach (functions[i]) begin
+      walk_function = functions[i];
+      void'(data_walk(lane++ % 8, 2, 1, 0, 0, $sformatf("function %04h", functions[i])));
+    end
+    walk_function = 16'h0001;
+    wait_until_done(800, "functions");
+
+    // disabled
+    apb_write(12'h004, 32'h0000_0052, 0);
+    clk_cycles(16);
+    void'(data_walk(lane++ % 8, 2, 1, 0, 0, "disabled"));
+    void'(data_walk(lane++ % 8, 2, 1, 0, 0, "disabled"));
+    wait_until_done(600, "disabled");
+    apb_write(12'h004, 32'h0000_0013, 0);
+    apb_write(12'h010, 32'hFFFF_0000, 0);
+    clk_cycles(16);
+
+    // busy entry
+    busy = data_walk(6, 4, 1, 0, 0, "busy owner");
+    u_host.hold_line(line_of(busy.request[63:0]));
+    wait_requested(line_of(busy.request[63:0]), 300, "busy");
+    q_cycles(8);
+    base = model.region(256);
+    w = model.submit(walk_request(busy.request[127:112], 16'h0001, 32'd777, base), "busy refused");
+    w.expect_busy = 1;
+    while (!w.busy_seen) begin
+      q_cycles(1);
+      if (u_dma.edge_count > 200000)
+        break;
+    end
+    u_host.release_line(line_of(busy.request[63:0]));
+    wait_until_done(600, "busy");
+  endtask
+
+  task automatic run_apb();
+    sgw_walk     w;
+    logic [63:0] base;
+    sgw_snoop    s;
+    logic [11:0] unlisted[7] = '{12'h008, 12'h00C, 12'h030, 12'h040, 12'h100, 12'h800, 12'hFFC};
+
+    // reset values
+    apb_expect(12'h000, 32'h5347_0100, 0);
+    apb_expect(12'h004, 32'h0000_0013, 0);
+    apb_expect(12'h010, 32'hFFFF_0000, 0);
+    apb_expect(12'h014, 32'h0, 0);
+    apb_expect(12'h018, 32'h0, 0);
+    apb_expect(12'h01C, 32'h0, 0);
+    apb_expect(12'h020, 32'h0, 0);
+    apb_expect(12'h024, 32'h0, 0);
+    apb_expect(12'h028, 32'h0, 0);
+    apb_expect(12'h02C, 32'h0, 0);
+
+    // read and write
+    apb_write(12'h014, 32'hA5A5_5A5A, 0);
+    apb_write(12'h018, 32'h1234_8765, 0);
+    apb_write(12'h01C, 32'hFFFF_FFFF, 0);
+    apb_write(12'h010, 32'h0001_0000, 0);
+    apb_write(12'h004, 32'h0000_00F3, 0);
+    apb_expect(12'h014, 32'hA5A5_5A5A, 0);
+    apb_expect(12'h018, 32'h1234_8765, 0);
+    apb_expect(12'h01C, 32'hFFFF_FFFF, 0);
+    apb_expect(12'h010, 32'h0001_0000, 0);
+    apb_expect(12'h004, 32'h0000_00F3, 0);
+    apb_write(12'h004, 32'h0000_0011, 0);
+    apb_expect(12'h004, 32'h0000_0011, 0);
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      apb_expect(unlisted[i], 32'h0, 1);
+      apb_write(unlisted[i], 32'hDEAD_BEEF, 1);
+      apb_expect(unlisted[i], 32'h0, 1);
+    end
+    apb_expect(12'h004, 32'h0000_0011, 0);
+    apb_write(12'h004, 32'h0000_0013, 0);
+    apb_write(12'h010, 32'hFFFF_0000, 0);
+
+    // counters and status
+    for (int i = 0; i < 4; i++)
+      void'(data_walk(i, 4, 1, 0, 0, $sformatf("counted %0d", i)));
+    wait_until_done(600, "counted");
+    for (int i = 0; i < 3; i++)
+      void'(u_host.snoop(far_line(), 0));
+    wait_answered(40);
+    u_host.latency_min = 20;
+    u_host.latency_max = 20;
+    base = model.region(2048);
+    w = segment_walk(5, base, base + 256, 12, 1, "status");
+    u_dma.ready_low[5] = 1;
+    settle(300);
+    s = u_host.snoop(w.visits[w.last_received()], 1);
+    s.refetch.push_back(w);
+    wait_answered(40);
+    clk_cycles(32);
+    apb_expect(12'h02C, 32'h0000_0020, 0);
+    apb_expect(12'h024, 32'd4, 0);
+    apb_expect(12'h028, 32'd1, 0);
+    u_dma.ready_low[5] = 0;
+    wait_until_done(1500, "status");
+    clk_cycles(32);
+    apb_expect(12'h020, 32'd5, 0);
+    apb_expect(12'h02C, 32'h0, 0);
+
+    // clk-side registers while the clk side is in reset
+    apb_write(12'h014, 32'h0000_7777, 0);
+    clk_cycles(2);
+    rst_n = 0;
+    model.warm_reset_start();
+    clk_cycles(80);
+    apb_write(12'h004, 32'h0000_0000, 1);
+    apb_expect(12'h004, 32'h0, 1, 0);
+    apb_expect(12'h014, 32'h0, 1, 0);
+    apb_expect(12'h000, 32'h5347_0100, 0);
+    clk_cycles(2);
+    rst_n = 1;
+    model.warm_reset_end();
+    clk_cycles(96);
+    apb_expect(12'h004, 32'h0000_0013, 0);
+    apb_expect(12'h014, 32'h0, 0);
+    void'(data_walk(0, 4, 1, 0, 0, "after reset"));
+    wait_until_done(600, "after reset");
+  endtask
+
+  // rst_n alone, with every port busy and every valid held through it
+  task automatic run_warm_reset();
+    longint release_q;
+    longint release_h;
+    bit     qm_seen = 0;
+    bit     snoop_seen = 0;
+    logic [2:0] held_valid;
+
+    u_host.latency_min = 10;
+    u_host.latency_max = 40;
+    for (int i = 0; i < 16; i++)
+      void'(data_walk(i % 8, 12, i % 2 == 0, 10, 0, $sformatf("before %0d", i)));
+    snoop_traffic = 1;
+    fork
+      snoop_lines_in_use(6, 20);
+    join_none
+    while (model.fragments[0] + model.fragments[4] < 40)
+      q_cycles(1);
+    for (int i = 0; i < 8; i++)
+      void'(data_walk(i, 6, 1, 0, 0, $sformatf("queued %0d", i)));
+
+    // Assert just after the drive point of a clk_q edge, so that a walk
+    // taken at that edge is already booked, and hold for 12 clk_q cycles.
+    // Data waiting at the host, and two snoops, are kept back until the
+    // CXL.cache ports are surely in reset and then held on them.
+    while (u_host.waiting.size() < 2)
+      h_cycles(1);
+    @(posedge clk_q_bench);
+    #(drive_ns * 1.5);
+    rst_n = 0;
+    u_host.freeze = 1;
+    model.warm_reset_start();
+    snoop_traffic = 0;
+    q_cycles(2);
+    u_host.freeze = 0;
+    u_host.rush = 1;
+    for (int i = 0; i < 2; i++)
+      void'(u_host.snoop(far_line(), 0));
+    q_cycles(1);
+    held_valid = {cxl_data_valid, cxl_snp_valid, qm_valid};
+    q_cycles(9);
+    held_valid &= {cxl_data_valid, cxl_snp_valid, qm_valid};
+    if (held_valid != 3'b111)
+      fail($sformatf("warm reset: valid not held through the reset (data, snoop, walk: %b)", held_valid));
+    rst_n = 1;
+    release_q = u_dma.edge_count;
+    release_h = u_host.edge_count;
+    model.warm_reset_end();
+    u_host.rush = 0;
+
+    // the first transfers after the reset
+    for (int cycle = 0; cycle < 12 && !(qm_seen && snoop_seen); cycle++) begin
+      @(posedge clk_q_bench);
+      #(sample_ns);
+      if (!qm_seen && u_qm.s_ready && qm_valid) begin
+        qm_seen = 1;
+        note($sformatf("warm reset: first walk accepted %0d clk_q cycles after release", u_dma.edge_count - release_q));
+      end
+      if (!snoop_seen && u_host.s_snp_ready) begin
+        snoop_seen = 1;
+        note($sformatf("warm reset: snoop port ready %0d clk_h cycles after release", u_host.edge_count - release_h));
+      end
+    end
+    if (!qm_seen || !snoop_seen)
+      fail("warm reset: queue manager or snoop port not ready within 12 clk_q cycles of the release");
+
+    wait_until_done(20000, "warm reset");
+    wait_answered(200);
+    for (int tag = 0; tag < TAGS; tag++)
+      if (model.outstanding[tag] != null)
+        fail($sformatf("warm reset: tag %03h still has a read outstanding at the end", tag));
+    void'(data_walk(3, 4, 0, 0, 0, "after"));
+    wait_until_done(800, "after warm reset");
+  endtask
+
+  // presetn alone: after an odd number of writes, during a write, and with a
+  // write in the first pclk cycle after it ends
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic        error;
+
+    apb_write(12'h010, 32'h000F_0000, 0);
+    apb_write(12'h014, 32'h01FF_0100, 0);
+    apb_write(12'h004, 32'h0000_0033, 0);
+    clk_cycles(16);
+
+    walk_function = 16'h0150;
+    for (int i = 0; i < 16; i++)
+      void'(data_walk(i % 8, 10, i % 2 == 0, 0, 0, $sformatf("held config %0d", i)));
+    while (model.fragments[1] < 8)
+      q_cycles(1);
+
+    // presetn falls 0 to 5 pclk cycles into a write, early or late in the
+    // cycle, and the next write starts in the first pclk cycle after
+    // presetn rises
+    for (int trial = 0; trial < 12; trial++) begin
+      int          offset = trial / 2;
+      logic [31:0] cut_value = 32'h0000_BE00 | 32'(trial);
+      logic [31:0] next_value = 32'h2FFF_2000 | 32'(trial);
+      fork
+        u_apb.write(12'h01C, cut_value, error);
+        begin
+          repeat (offset + 1) @(posedge pclk);
+          #(trial % 2 == 0 ? 2ns : 7ns);
+          presetn = 0;
+        end
+      join
+      if (!u_apb.aborted)
+        note($sformatf("APB reset: the write ended before presetn fell %0d cycles in", offset));
+      repeat (4) @(posedge pclk);
+      #1ns;
+      presetn = 1;
+      apb_write(12'h018, next_value, 0);
+
+      apb_expect(12'h004, 32'h0000_0033, 0);
+      apb_expect(12'h010, 32'h000F_0000, 0);
+      apb_expect(12'h014, 32'h01FF_0100, 0);
+      apb_expect(12'h018, next_value, 0);
+      u_apb.read(12'h01C, data, error);
+      if (error || (data !== model.window[3] && data !== cut_value))
+        fail($sformatf("APB reset: FUNC_WIN[3] reads %08h after a write cut by presetn", data));
+      model.window[3] = data;
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      walk_function = (i % 2 == 0) ? 16'h0150 : 16'h0020;
+      void'(data_walk(i, 4, 1, 0, 0, $sformatf("after %0d", i)));
+    end
+    wait_until_done(3000, "APB reset");
+  endtask
+
+  // One walk refused by the dispatcher and one short walk.
+  task automatic run_smoke();
+    logic [63:0] base = model.region(256);
+    void'(model.submit_walk(0, 16'h0001, 32'd0, base, "zero"));
+    wait_until_done(400, "smoke zero");
+    model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, 64'h1000, 32'd64));
+    void'(model.submit_walk(1, 16'h0001, 32'd64, base, "one"));
+    wait_until_done(400, "smoke one");
+  endtask
+
+  // MAIN
+  initial begin
+    #0;
+    rng = new(seed);
+    u_host.rng = new(seed * 7 + 1);
+    u_dma.rng = new(seed * 11 + 2);
+    u_qm.rng = new(seed * 13 + 3);
+    model = new();
+    $timeformat(-9, 3, " ns", 0);
+    note($sformatf("test %s, seed %0d, clk period %0.5f ns", test, seed, period_ns));
+
+    fork
+      begin
+        #(watchdog_us * 1us);
+        note(model.status());
+        fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
+        $finish(0);
+      end
+    join_none
+
+    power_up();
+    case (test)
+      "workload":     run_workload(0);
+      "snoop_rate":   run_workload(1);
+      "snoops":       run_snoops();
+      "warm_reset":   run_warm_reset();
+      "apb_reset":    run_apb_reset();
+      "backpressure": run_backpressure();
+      "descriptors":  run_descriptors();
+      "apb":          run_apb();
+      "smoke":        run_smoke();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    clk_cycles(64);
+    model.final_checks();
+    note($sformatf("%0d walks, %0d snoops answered (%0d hits, at most %0d clk_h cycles unobstructed), %0d lines read",
+                   model.walk_count, model.snoops_answered, model.hits, model.worst_latency, model.lines_accepted));
+    $display("FIGURE cycles %0d", u_host.edge_count * 2);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", failures);
+    $finish(0);
+  end
+
+endmodule
