@@ -55,7 +55,7 @@ module sgw (
   logic              clk_q;
   logic              pclk_main;
   logic [1:0]        phase;
-  logic              rst_clk_n;
+  logic [6:0]        band_rst_n;
   logic              rst_h_n;
   logic              rst_q_n;
   logic              por_clk_n;
@@ -86,13 +86,12 @@ module sgw (
   logic [4:0]        tag_read_set;
   logic [45:0]       tag_compare_addr;
   logic [15:0][1:0]  tag_match;
-  logic [4:0]        row_set;
+  logic [4:0]        row_set_next;
   logic [15:0]       valid_row;
-  logic              clear_valid;
   logic [15:0]       clear_ways;
 
   // ORT
-  logic [8:0]        check_tag;
+  logic [2:0][8:0]   check_tag;
   logic              check_pending;
   logic              check_squashed;
   logic              check_owed;
@@ -100,7 +99,6 @@ module sgw (
   logic [8:0]        update_tag;
   logic              update_reissue;
   logic [15:0]       pending_row;
-  logic              squash_valid;
   logic [15:0]       squash_ways;
   logic [511:0]      tag_busy;
   logic              ort_read_valid;
@@ -125,12 +123,14 @@ module sgw (
   logic [4:0]        flight_set;
   logic [15:0]       flight_pending;
   logic [15:0]       flight_resident;
+  logic [7:0]        squash_open;
   logic              snoop_answered;
 
   // ALLOCATION AND REISSUE
   logic              alloc_valid;
   logic [8:0]        alloc_tag;
   logic [45:0]       alloc_addr;
+  logic [45:0]       alloc_tag_addr;
   logic              reissue_valid;
   logic [8:0]        reissue_tag;
 
@@ -141,9 +141,17 @@ module sgw (
   logic [3:0][15:0]  win_base;
   logic [3:0][15:0]  win_limit;
 
+  // WALK DISPATCH AND STATUS
+  logic [7:0]        walk_lanes;
+  logic [106:0]      walk;
+  logic [7:0]        lane_busy;
+  logic [7:0]        lane_walk_done;
+  logic [7:0]        lane_squash_done;
+
   // LANE PORTS
   logic [7:0]        wd_valid;
-  logic [106:0]      wd_walk;
+  logic [7:0][106:0] wd_walk;
+  logic [7:0]        lane_prefetch;
   logic [7:0]        wd_credit;
   logic [7:0]        lr_valid;
   logic [7:0][45:0]  lr_addr;
@@ -180,7 +188,7 @@ module sgw (
     .clk_q             (clk_q),
     .pclk              (pclk_main),
     .phase             (phase),
-    .rst_clk_n         (rst_clk_n),
+    .band_rst_n        (band_rst_n),
     .rst_h_n           (rst_h_n),
     .rst_q_n           (rst_q_n),
     .por_clk_n         (por_clk_n),
@@ -229,38 +237,35 @@ module sgw (
   // TAG ARRAY
   sgw_tag_array u_tag_array (
     .clk          (clk_main),
-    .rst_n        (rst_clk_n),
+    .rst_n        (band_rst_n[0]),
     .read_valid   (tag_read_valid),
     .read_set     (tag_read_set),
     .compare_addr (tag_compare_addr),
     .match        (tag_match),
-    .row_set      (row_set),
+    .row_set_next (row_set_next),
     .valid_row    (valid_row),
-    .clear_valid  (clear_valid),
     .clear_ways   (clear_ways),
     .write_valid  (alloc_valid),
     .write_tag    (alloc_tag),
-    .write_addr   (alloc_addr)
+    .write_addr   (alloc_tag_addr)
   );
 
   // SNOOP AND RELEASE PIPELINE
   sgw_snoop u_snoop (
     .clk              (clk_main),
     .por_n            (por_clk_n),
-    .rst_n            (rst_clk_n),
-    .phase_h          (phase[0]),
+    .rst_n            (band_rst_n[1]),
+    .phase_center     (phase[0]),
     .snoop_valid      (snoop_valid),
     .snoop_addr       (snoop_addr),
     .read_valid       (tag_read_valid),
     .read_set         (tag_read_set),
     .compare_addr     (tag_compare_addr),
     .match            (tag_match),
-    .row_set          (row_set),
+    .row_set_next     (row_set_next),
     .valid_row        (valid_row),
-    .clear_valid      (clear_valid),
     .clear_ways       (clear_ways),
     .pending_row      (pending_row),
-    .squash_valid     (squash_valid),
     .squash_ways      (squash_ways),
     .release_valid    (release_valid),
     .release_tag      (release_tag),
@@ -280,6 +285,7 @@ module sgw (
     .flight_set       (flight_set),
     .flight_pending   (flight_pending),
     .flight_resident  (flight_resident),
+    .squash_open      (squash_open),
     .rsp_valid        (rsp_valid),
     .rsp_hit          (rsp_hit),
     .rsp_taken        (rsp_taken),
@@ -290,7 +296,7 @@ module sgw (
   sgw_ort u_ort (
     .clk            (clk_main),
     .por_n          (por_clk_n),
-    .rst_n          (rst_clk_n),
+    .rst_n          (band_rst_n[2]),
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
     .alloc_addr     (alloc_addr),
@@ -301,9 +307,8 @@ module sgw (
     .update_valid   (update_valid),
     .update_tag     (update_tag),
     .update_reissue (update_reissue),
-    .row_set        (row_set),
+    .row_set_next   (row_set_next),
     .pending_row    (pending_row),
-    .squash_valid   (squash_valid),
     .squash_ways    (squash_ways),
     .busy           (tag_busy),
     .read_valid     (ort_read_valid),
@@ -314,8 +319,10 @@ module sgw (
   // RESPONSE PATH
   sgw_rsp_path u_rsp_path (
     .clk              (clk_main),
+    .clk_h            (clk_h),
     .por_n            (por_clk_n),
-    .phase_h          (phase[0]),
+    .rst_n            (band_rst_n[3]),
+    .phase_center     (phase[0]),
     .data_valid       (data_valid),
     .data_tag         (data_tag),
     .data_line        (data_line),
@@ -337,6 +344,12 @@ module sgw (
     .answer_lanes     (answer_lanes),
     .answer_slot      (answer_slot),
     .answer_squashed  (answer_squashed),
+    .walk_lanes       (walk_lanes),
+    .walk             (walk),
+    .prefetch         (cfg_prefetch),
+    .busy             (lane_busy),
+    .walk_done        (lane_walk_done),
+    .squash_done      (lane_squash_done),
     .rsp_valid        (lane_rsp_valid),
     .rsp_slot         (lane_rsp_slot),
     .rsp_data         (lane_rsp_data),
@@ -345,15 +358,21 @@ module sgw (
     .sq_ways          (sq_ways),
     .rel_ack_valid    (rel_ack_valid),
     .rel_ack_slot     (rel_ack_slot),
-    .rel_ack_squashed (rel_ack_squashed)
+    .rel_ack_squashed (rel_ack_squashed),
+    .wd_valid         (wd_valid),
+    .wd_walk          (wd_walk),
+    .cfg_prefetch     (lane_prefetch),
+    .st_busy          (st_busy),
+    .st_walk_done     (st_walk_done),
+    .st_squash        (st_squash)
   );
 
   // REQUEST ARBITER
   sgw_req_arb u_req_arb (
     .clk             (clk_main),
-    .rst_n           (rst_clk_n),
+    .rst_n           (band_rst_n[4]),
     .por_n           (por_clk_n),
-    .phase_h         (phase[0]),
+    .phase_center    (phase[0]),
     .lr_valid        (lr_valid),
     .lr_addr         (lr_addr),
     .lr_way          (lr_way),
@@ -368,9 +387,11 @@ module sgw (
     .flight_valid    (flight_valid),
     .flight_set      (flight_set),
     .flight_resident (flight_resident),
+    .squash_open     (squash_open),
     .alloc_valid     (alloc_valid),
     .alloc_tag       (alloc_tag),
     .alloc_addr      (alloc_addr),
+    .alloc_tag_addr  (alloc_tag_addr),
     .release_valid   (release_valid),
     .release_tag     (release_tag),
     .release_take    (release_take),
@@ -390,7 +411,7 @@ module sgw (
   sgw_dispatch u_dispatch (
     .clk        (clk_main),
     .clk_q      (clk_q),
-    .rst_n      (rst_clk_n),
+    .rst_n      (band_rst_n[5]),
     .rst_q_n    (rst_q_n),
     .phase      (phase),
     .qm_valid   (qm_valid),
@@ -400,8 +421,8 @@ module sgw (
     .win_enable (win_enable),
     .win_base   (win_base),
     .win_limit  (win_limit),
-    .wd_valid   (wd_valid),
-    .wd_walk    (wd_walk),
+    .wd_valid   (walk_lanes),
+    .wd_walk    (walk),
     .wd_credit  (wd_credit)
   );
 
@@ -411,7 +432,7 @@ module sgw (
     .prst_n            (prst_n),
     .core_reset_pclk_n (core_reset_pclk_n),
     .clk               (clk_main),
-    .rst_n             (rst_clk_n),
+    .rst_n             (band_rst_n[6]),
     .apb_reset_clk_n   (apb_reset_clk_n),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -426,9 +447,9 @@ module sgw (
     .win_enable        (win_enable),
     .win_base          (win_base),
     .win_limit         (win_limit),
-    .st_busy           (st_busy),
-    .st_walk_done      (st_walk_done),
-    .st_squash         (st_squash),
+    .st_busy           (lane_busy),
+    .st_walk_done      (lane_walk_done),
+    .st_squash         (lane_squash_done),
     .snoop_answered    (snoop_answered)
   );
 
@@ -444,7 +465,7 @@ module sgw (
     .scan_in          (scan_in[3:0]),
     .scan_out         (scan_out[3:0]),
     .wd_valid         (wd_valid[0]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[0]),
     .wd_credit        (wd_credit[0]),
     .lr_valid         (lr_valid[0]),
     .lr_addr          (lr_addr[0]),
@@ -462,7 +483,7 @@ module sgw (
     .sq_set           (sq_set[0]),
     .sq_ways          (sq_ways[0]),
     .sq_ack           (sq_ack[0]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[0]),
     .st_busy          (st_busy[0]),
     .st_walk_done     (st_walk_done[0]),
     .st_squash        (st_squash[0]),
@@ -481,7 +502,7 @@ module sgw (
     .scan_in          (scan_in[7:4]),
     .scan_out         (scan_out[7:4]),
     .wd_valid         (wd_valid[1]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[1]),
     .wd_credit        (wd_credit[1]),
     .lr_valid         (lr_valid[1]),
     .lr_addr          (lr_addr[1]),
@@ -499,7 +520,7 @@ module sgw (
     .sq_set           (sq_set[1]),
     .sq_ways          (sq_ways[1]),
     .sq_ack           (sq_ack[1]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[1]),
     .st_busy          (st_busy[1]),
     .st_walk_done     (st_walk_done[1]),
     .st_squash        (st_squash[1]),
@@ -518,7 +539,7 @@ module sgw (
     .scan_in          (scan_in[11:8]),
     .scan_out         (scan_out[11:8]),
     .wd_valid         (wd_valid[2]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[2]),
     .wd_credit        (wd_credit[2]),
     .lr_valid         (lr_valid[2]),
     .lr_addr          (lr_addr[2]),
@@ -536,7 +557,7 @@ module sgw (
     .sq_set           (sq_set[2]),
     .sq_ways          (sq_ways[2]),
     .sq_ack           (sq_ack[2]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[2]),
     .st_busy          (st_busy[2]),
     .st_walk_done     (st_walk_done[2]),
     .st_squash        (st_squash[2]),
@@ -555,7 +576,7 @@ module sgw (
     .scan_in          (scan_in[15:12]),
     .scan_out         (scan_out[15:12]),
     .wd_valid         (wd_valid[3]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[3]),
     .wd_credit        (wd_credit[3]),
     .lr_valid         (lr_valid[3]),
     .lr_addr          (lr_addr[3]),
@@ -573,7 +594,7 @@ module sgw (
     .sq_set           (sq_set[3]),
     .sq_ways          (sq_ways[3]),
     .sq_ack           (sq_ack[3]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[3]),
     .st_busy          (st_busy[3]),
     .st_walk_done     (st_walk_done[3]),
     .st_squash        (st_squash[3]),
@@ -592,7 +613,7 @@ module sgw (
     .scan_in          (scan_in[19:16]),
     .scan_out         (scan_out[19:16]),
     .wd_valid         (wd_valid[4]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[4]),
     .wd_credit        (wd_credit[4]),
     .lr_valid         (lr_valid[4]),
     .lr_addr          (lr_addr[4]),
@@ -610,7 +631,7 @@ module sgw (
     .sq_set           (sq_set[4]),
     .sq_ways          (sq_ways[4]),
     .sq_ack           (sq_ack[4]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[4]),
     .st_busy          (st_busy[4]),
     .st_walk_done     (st_walk_done[4]),
     .st_squash        (st_squash[4]),
@@ -629,7 +650,7 @@ module sgw (
     .scan_in          (scan_in[23:20]),
     .scan_out         (scan_out[23:20]),
     .wd_valid         (wd_valid[5]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[5]),
     .wd_credit        (wd_credit[5]),
     .lr_valid         (lr_valid[5]),
     .lr_addr          (lr_addr[5]),
@@ -647,7 +668,7 @@ module sgw (
     .sq_set           (sq_set[5]),
     .sq_ways          (sq_ways[5]),
     .sq_ack           (sq_ack[5]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[5]),
     .st_busy          (st_busy[5]),
     .st_walk_done     (st_walk_done[5]),
     .st_squash        (st_squash[5]),
@@ -666,7 +687,7 @@ module sgw (
     .scan_in          (scan_in[27:24]),
     .scan_out         (scan_out[27:24]),
     .wd_valid         (wd_valid[6]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[6]),
     .wd_credit        (wd_credit[6]),
     .lr_valid         (lr_valid[6]),
     .lr_addr          (lr_addr[6]),
@@ -684,7 +705,7 @@ module sgw (
     .sq_set           (sq_set[6]),
     .sq_ways          (sq_ways[6]),
     .sq_ack           (sq_ack[6]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[6]),
     .st_busy          (st_busy[6]),
     .st_walk_done     (st_walk_done[6]),
     .st_squash        (st_squash[6]),
@@ -703,7 +724,7 @@ module sgw (
     .scan_in          (scan_in[31:28]),
     .scan_out         (scan_out[31:28]),
     .wd_valid         (wd_valid[7]),
-    .wd_walk          (wd_walk),
+    .wd_walk          (wd_walk[7]),
     .wd_credit        (wd_credit[7]),
     .lr_valid         (lr_valid[7]),
     .lr_addr          (lr_addr[7]),
@@ -721,7 +742,7 @@ module sgw (
     .sq_set           (sq_set[7]),
     .sq_ways          (sq_ways[7]),
     .sq_ack           (sq_ack[7]),
-    .cfg_prefetch     (cfg_prefetch),
+    .cfg_prefetch     (lane_prefetch[7]),
     .st_busy          (st_busy[7]),
     .st_walk_done     (st_walk_done[7]),
     .st_squash        (st_squash[7]),

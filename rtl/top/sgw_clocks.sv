@@ -13,7 +13,7 @@ module sgw_clocks (
   output logic       clk_q,
   output logic       pclk,
   output logic [1:0] phase,             // 0 in the clk cycle that starts at a clk_q edge
-  output logic       rst_clk_n,
+  output logic [6:0] band_rst_n,        // clk reset, one copy for each band unit
   output logic       rst_h_n,
   output logic       rst_q_n,
   output logic       por_clk_n,
@@ -34,6 +34,7 @@ module sgw_clocks (
   logic warm_release;
   logic core_async_n;
   logic core_running;
+  logic rst_clk_n;
 
   // CLOCK MUXES
   sgw_clock_mux u_clk_mux (
@@ -130,6 +131,7 @@ module sgw_clocks (
 
   always_ff @(posedge clk) begin
     rst_clk_n <= warm_release;
+    band_rst_n <= {7{warm_release}};
     por_clk_n <= por_release;
     lane_rst_n <= {8{warm_release}};
   end

@@ -4,7 +4,7 @@ module sgw_dispatch (
   input  logic             clk_q,
   input  logic             rst_n,
   input  logic             rst_q_n,
-  input  logic [1:0]       phase,
+  input  logic [1:0]       phase,  // clock center's phase, followed by a local copy
 
   // queue manager
   input  logic             qm_valid,
@@ -26,6 +26,7 @@ module sgw_dispatch (
   logic             accept;
   logic             port_valid;
   logic [127:0]     port_req;
+  logic [127:0]     walk_copy;
   logic             port_next;
   logic             taken;
   logic [15:0]      walk_context;
@@ -35,9 +36,21 @@ module sgw_dispatch (
   logic [2:0]       lane;
   logic [3:0]       in_window;
   logic [3:0]       error;
+  logic             check_disabled;
+  logic             check_context;
+  logic             check_function;
+  logic             check_zero;
+  logic [1:0]       phase_local;
   logic             dispatch;
   logic [7:0]       credit_seen;
   logic [7:0][2:0]  credits;
+
+  // PHASE COPY
+  // Taken one cycle ahead from the clock center, so it differs from it only
+  // in the cycle after a div_sync, which comes while por_n holds this unit.
+  always_ff @(posedge clk) begin
+    phase_local <= phase + 2'd1;
+  end
 
   // PORT REGISTER
   // The register is free again at the clk_q edge after the clk side has taken
@@ -62,10 +75,19 @@ module sgw_dispatch (
   end
 
   // CHECKS
-  assign walk_context = port_req[127:112];
-  assign walk_function = port_req[111:96];
-  assign walk_length = port_req[95:64];
-  assign walk_head = port_req[63:0];
+  // The clk side copies the port register in the first clk cycle of the
+  // clk_q cycle, next to its own logic, checks the copy in the second and
+  // dispatches in the third.
+  always_ff @(posedge clk) begin
+    if (phase_local == 2'd0) begin
+      walk_copy <= port_req;
+    end
+  end
+
+  assign walk_context = walk_copy[127:112];
+  assign walk_function = walk_copy[111:96];
+  assign walk_length = walk_copy[95:64];
+  assign walk_head = walk_copy[63:0];
   assign lane = walk_context[9:7];
 
   always_comb begin
@@ -74,16 +96,24 @@ module sgw_dispatch (
     end
   end
 
-  // DISABLED covers every walk, and a malformed context is named before the
-  // function it carries.
+  // The checks are registered, so the window compares have a clk cycle of
+  // their own. DISABLED covers every walk, and a malformed context is named
+  // before the function it carries.
+  always_ff @(posedge clk) begin
+    check_disabled <= !cfg_enable;
+    check_context <= walk_context[15:10] != 6'd0;
+    check_function <= in_window == 4'd0;
+    check_zero <= walk_length == 32'd0;
+  end
+
   always_comb begin
-    if (!cfg_enable) begin
+    if (check_disabled) begin
       error = 4'(sgw_pkg::ERR_DISABLED);
-    end else if (walk_context[15:10] != 6'd0) begin
+    end else if (check_context) begin
       error = 4'(sgw_pkg::ERR_CONTEXT);
-    end else if (in_window == 4'd0) begin
+    end else if (check_function) begin
       error = 4'(sgw_pkg::ERR_FUNCTION);
-    end else if (walk_length == 32'd0) begin
+    end else if (check_zero) begin
       error = 4'(sgw_pkg::ERR_ZERO);
     end else begin
       error = 4'd0;
@@ -91,16 +121,16 @@ module sgw_dispatch (
   end
 
   // DISPATCH
-  // The clk side looks at the port once per clk_q cycle, in its first clk
+  // The clk side looks at the port once per clk_q cycle, in its third clk
   // cycle, and holds taken until the next clk_q edge has sampled it.
-  assign dispatch = port_valid && phase == 2'd0 && credits[lane] != 3'd0 && rst_n;
+  assign dispatch = port_valid && phase_local == 2'd2 && credits[lane] != 3'd0 && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
       wd_valid <= '0;
     end else begin
-      if (phase == 2'd0) begin
+      if (phase_local == 2'd2) begin
         taken <= dispatch;
       end
       for (int l = 0; l < 8; l++) begin

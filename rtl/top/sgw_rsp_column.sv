@@ -1,9 +1,9 @@
-// Column copy of the response bus, squash and release answer for one south and one north lane.
+// Column copy of the lane port registers for one south and one north lane.
 module sgw_rsp_column (
   input  logic         clk,
-  input  logic         por_n,
+  input  logic         rst_n,
 
-  // from the ordering point
+  // from the band, south lane in bit 0 and north lane in bit 1
   input  logic [511:0] line,
   input  logic [1:0]   data_lanes,
   input  logic [5:0]   data_slot,
@@ -13,8 +13,14 @@ module sgw_rsp_column (
   input  logic [1:0]   answer_lanes,
   input  logic [5:0]   answer_slot,
   input  logic         answer_squashed,
+  input  logic [1:0]   walk_lanes,
+  input  logic [106:0] walk,
+  input  logic         prefetch,
+  output logic [1:0]   busy,
+  output logic [1:0]   walk_done,
+  output logic [1:0]   squash_done,
 
-  // to the lanes, south in bit 0 and north in bit 1
+  // lane pins
   output logic [511:0] rsp_data,
   output logic [1:0]   rsp_valid,
   output logic [5:0]   rsp_slot,
@@ -23,19 +29,28 @@ module sgw_rsp_column (
   output logic [3:0]   sq_ways,
   output logic [1:0]   rel_ack_valid,
   output logic [5:0]   rel_ack_slot,
-  output logic         rel_ack_squashed
+  output logic         rel_ack_squashed,
+  output logic [1:0]   wd_valid,
+  output logic [106:0] wd_walk,
+  output logic         cfg_prefetch,
+  input  logic [1:0]   st_busy,
+  input  logic [1:0]   st_walk_done,
+  input  logic [1:0]   st_squash
 );
 
   // VALIDS
+  // A warm reset drops everything on its way to the lanes.
   always_ff @(posedge clk) begin
-    if (!por_n) begin
+    if (!rst_n) begin
       rsp_valid <= '0;
       sq_valid <= '0;
       rel_ack_valid <= '0;
+      wd_valid <= '0;
     end else begin
       rsp_valid <= data_lanes;
       sq_valid <= squash_lanes;
       rel_ack_valid <= answer_lanes;
+      wd_valid <= walk_lanes;
     end
   end
 
@@ -49,6 +64,21 @@ module sgw_rsp_column (
     sq_ways <= squash_ways;
     rel_ack_slot <= answer_slot;
     rel_ack_squashed <= answer_squashed;
+    wd_walk <= walk;
+    cfg_prefetch <= prefetch;
+  end
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      walk_done <= '0;
+      squash_done <= '0;
+    end else begin
+      busy <= st_busy;
+      walk_done <= st_walk_done;
+      squash_done <= st_squash;
+    end
   end
 
 endmodule

@@ -10,9 +10,8 @@ module sgw_tag_array (
   output logic [15:0][1:0] match,
 
   // valid bits of one set
-  input  logic [4:0]  row_set,
+  input  logic [4:0]  row_set_next,  // set of the next S3
   output logic [15:0] valid_row,
-  input  logic        clear_valid,
   input  logic [15:0] clear_ways,
 
   // allocation
@@ -27,6 +26,7 @@ module sgw_tag_array (
   logic [3:0]        bypass_way;
   logic [45:0]       bypass_addr;
   logic [1:0]        bypass_hit;
+  logic [3:0][31:0]  row;
 
   // TAG WAYS
   // Tag way w holds lane w/2, lane way w%2, so the tag is {way, set}.
@@ -77,6 +77,16 @@ module sgw_tag_array (
   end
 
   // VALID BITS
+  // The row of the next S3 is read one cycle ahead and registered, with the
+  // clear of the current S3 taken out, so S3 starts from a register. An
+  // allocation never writes that row, because it waits for a snoop to its set
+  // in S2, and a release only reads its own slot.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      row[g] <= 32'd1 << row_set_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_bits <= '0;
@@ -85,7 +95,7 @@ module sgw_tag_array (
         for (int s = 0; s < 32; s++) begin
           if (write_valid && write_tag == {w[3:0], s[4:0]}) begin
             valid_bits[w][s] <= 1'b1;
-          end else if (clear_valid && clear_ways[w] && row_set == 5'(s)) begin
+          end else if (clear_ways[w] && row[w / 4][s]) begin
             valid_bits[w][s] <= 1'b0;
           end
         end
@@ -93,9 +103,13 @@ module sgw_tag_array (
     end
   end
 
-  always_comb begin
-    for (int w = 0; w < 16; w++) begin
-      valid_row[w] = valid_bits[w][row_set];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_row <= '0;
+    end else begin
+      for (int w = 0; w < 16; w++) begin
+        valid_row[w] <= valid_bits[w][row_set_next] && !(clear_ways[w] && row[w / 4][row_set_next]);
+      end
     end
   end
 

@@ -1,0 +1,163 @@
+Top RTL timing changes
+======================
+
+The first placement of the top missed clk by 264 ps at SS (586 failing
+endpoints), against a goal of about 39 ps (5% of the period) at placement.
+The failing groups in the record of that placement pointed at RTL structure
+rather than floorplan: wide decodes in the snoop's S3, deep logic in the
+request arbiter, single registers that fed all four column copies or all
+eight lanes, and a clk_h to clk path through the ORT read. We changed the
+top RTL, synthesized it with the lane as a black box (``make synth-sgw``),
+and placed it with ``make sgw-place`` at four threads on the same floorplan,
+settings and lane views. Ports and their timing are unchanged.
+
+Changes
+-------
+
+- Column copies. Each ``u_rsp_path.u_column_N`` now also holds the lane's
+  walk dispatch (``wd_valid``, ``wd_walk``), ``cfg_prefetch`` and the three
+  status outputs, so every path between the band and a lane pin is at most
+  one column away. The column region of the floorplan places them.
+- Line copies. A west and an east clk_h copy of the H2D line each feed two
+  columns. They hold each line for the clk_h cycle after the port register.
+- Data check. The tag is captured from the clk_h port register into clk
+  first, the ORT is read in the next clk cycle and the line is decided in
+  the third. The decision is registered once in the band before the column
+  copies. The ORT read takes three copies of the tag, one for each state
+  array.
+- Snoop pipeline. The snoop is captured into clk (S0) before its tag read.
+  The valid and pending rows of the next S3 set are read one cycle ahead,
+  with the current clear and the data decided in that cycle taken out, and
+  registered in the tag array and the ORT, so S3 starts from registers.
+  The one-hot set for the clear and the squash decode is registered in four
+  copies, one for each group of four ways. Squashes and release answers
+  are registered in S4 before the column copies, which keeps their depth to
+  the lane equal to the data's. The response queue records the outcome from
+  S4.
+- Request arbiter. Line requests and releases sit in circular queues, so a
+  pop only moves a pointer. The round robin works from registered
+  eligibility with a one-hot priority mask, and its grant is registered
+  before it selects a queue head. The busy bit of each head is registered.
+  The ORT's read data is registered before the RdShared FIFO, which now has
+  four entries, and the FIFO's next head is picked from two candidates that
+  depend on registers only.
+- Dispatcher. The walk is copied into clk in the first clk cycle of its clk_q
+  cycle, checked in the second and dispatched in the third.
+- Phase and reset. The arbiter, snoop, response path and dispatcher keep
+  their own copy of the divider phase, taken one cycle ahead from the clock
+  center. The clock center gives each band unit its own copy of the clk
+  reset register. Every clk register sampled by a clk_h or clk_q register
+  still changes only at clk edges where that clock does not rise.
+
+The snoop bound costs one clk_h cycle more: the testbench measured 4 clk_h
+cycles for a miss and 7 for a hit on a resident line (3 and 6 before),
+within the 8 allowed.
+
+Interface rules
+---------------
+
+We checked the top RTL against the current interface specification and
+changed it where it differed:
+
+- ``rst_n`` now clears the column copies, S4 and the data stage, which drops
+  everything on its way to the lanes. A squashed read whose data is decided
+  in a warm reset is not sent again, and its tag is freed. The ORT turns
+  pending and squashed entries into owed ones and clears the squashed bits.
+- The allocation waits for a squash of its lane from the clear until the
+  acknowledgement is captured (before, only for the one cycle after S3).
+- Data and a SnpInv accepted on the same clk_h edge: the ORT read of the
+  data is one clk cycle ahead of the snoop's compare, and the pending row
+  of the snoop's set has the data's decision taken out, so the snoop finds
+  the line resident, squashes it and answers hit.
+
+The other rules held already: the snoop's ready counts every snoop accepted
+and not answered at the port, the hit and squash are decided at the clear
+from the valid row, the allocation waits for a snoop to its set in compare
+or clear, a snoop enters the tag pipeline ahead of a waiting release, each
+``sq_ack`` clears the oldest response waiting on that lane, the dispatcher's
+checks run in the order DISABLED, CONTEXT, FUNCTION, ZERO, and the APB
+registers answer misaligned addresses with ``apb_pslverr`` and ignore
+writes to read-only ones without it. WALKS counts the lanes' walk-done
+pulses, which the lane gives only for admitted walks.
+
+Results
+-------
+
+=====================  =========  ==========  =========  ================
+run                    clk WNS    clk TNS     failing    cells, registers
+=====================  =========  ==========  =========  ================
+first top RTL          -264.4 ps  -31,276 ps  586        27,438, 7,675
+column and S3 changes  -125.3 ps  -13,417 ps  363        31,316, 9,611
+S3 rows read ahead     -199.0 ps  -7,226 ps   155        31,082, 9,846
+copies of rows, reset  -296.3 ps  -3,607 ps   103        30,134, 10,063
+=====================  =========  ==========  =========  ================
+
+clk_h, clk_q and pclk meet in every run (clk_h +156 ps in the last). The
+number of failing endpoints and the TNS fell in every run, while the WNS
+moved with whichever single wide path the placer spread worst. Worst path
+of each failing group, first RTL against the last run:
+
+=============================  ========  ========  ==================================
+start and end unit             before    after     worst path after
+=============================  ========  ========  ==================================
+u_req_arb to u_req_arb         -264.4    -272.5    ``queue_read`` to ``head_busy``
+u_clocks to u_req_arb          -257.3    met
+u_snoop to u_rsp_path          -213.9    met
+u_snoop to u_snoop             -152.2    met
+u_cxl_port to u_rsp_path       -92.2     met
+u_lane to u_apb_regs           -80.0     met
+u_rsp_path to u_ort            -51.1     met
+u_snoop to u_tag_array         -50.2     -78.7     ``s2_valid`` to ``valid_row``
+u_ort to u_req_arb             -40.3     met
+u_snoop to u_ort               -28.8     -192.2    ``s2_valid`` to ``pending_row``
+u_apb_regs to u_lane           -27.7     met
+u_dispatch to u_dispatch       -24.3     -137.4    ``walk_copy`` to ``check_function``
+u_dispatch to u_lane           -10.6     met
+u_rsp_path to u_rsp_path       met       -296.3    ``check_tag`` to ``held_squashed``
+u_req_arb to u_tag_array       met       -99.3     ``stage_tag`` to ``bypass_valid``
+u_lane to u_req_arb            met       -33.2     ``rel_slot`` to the release capture
+u_clocks to u_snoop            met       -24.5     ``band_rst_n[1]`` to ``rsp_valid``
+=============================  ========  ========  ==================================
+
+.. code-block:: text
+
+   CLOCK clk    period   781.2 ps  WNS  -296.3 ps (-37.9% of period)  TNS    -3606.8 ps  failing   103 of 14742 endpoints
+   u_rsp_path -> u_rsp_path   -296.3   10   71.8  u_rsp_path.check_tag[10] -> u_rsp_path.held_squashed
+   u_req_arb -> u_req_arb     -272.5   14  169.4  u_req_arb.queue_read[7] -> u_req_arb.head_busy[7]
+   u_snoop -> u_ort           -192.2   21  179.7  u_snoop.s2_valid -> u_ort.pending_row[8]
+
+What is left
+------------
+
+Every remaining group is one register driving a decode or mux over a
+512-entry array whose flops the placer spreads, and most of their delay is
+buffers for slew on long nets, not logic:
+
+- The ORT read of the data's tag (512 to 1 for each state array). Reading
+  it in two cycles, 128 to 1 in each group of four ways and then 4 to 1
+  with the decision, or one tag copy per group, would shorten each net.
+- The busy lookup of each lane's head (64 to 1 from the ORT's pending and
+  owed bits, over 170 um). Doing the lookup inside the ORT from a registered
+  head slot would leave one wire per lane.
+- The row reads for the next S3, whose set is muxed by ``s2_valid`` between
+  the snoop and the waiting release. Reading the snoop row and the release
+  row separately from registered one-hot sets, and choosing in S3, takes
+  ``s2_valid`` off them.
+- The dispatcher's window compares, which the placer pulled 126 um apart.
+
+Not run or not met
+------------------
+
+- clk WNS is -296.3 ps in the last run against the goal of about -39 ps,
+  so the goal is not met. The best single run gave -125.3 ps.
+- Each change was placed once, with seed 1, so the figures carry the
+  placer's spread between draws.
+- The checks were a Verilator lint (``-Wall``, clean for the top's files)
+  and a directed smoke testbench of the top with the lane RTL: walks,
+  RdShared and data, snoops on empty, pending and resident lines, a warm
+  reset in flight, the response queue under a held ``cxl_rsp_ready``,
+  ``presetn`` alone and APB corner cases. It passes. The project's
+  self-checking testbench, equivalence and sign-off were not run on the
+  changed RTL.
+- The floorplan check, the picture and the routability trial were not run
+  again.
