@@ -315,7 +315,8 @@ Top side:
 - The tag and ORT write of an allocation waits while a snoop to that set is
   in its compare or clear stage. A snoop in its tag read stage sees the
   allocation through the bypass. A squash is in flight from the clear until
-  the top captures its acknowledgement. When a snoop and a release both wait
+  the top captures its acknowledgement, and the top may hold every
+  allocation of that lane meanwhile. When a snoop and a release both wait
   for the tag pipeline, the snoop enters first. Squashes reach a lane in
   order, and the top matches each ``sq_ack`` to the oldest response that
   waits for that lane.
@@ -358,8 +359,8 @@ A snoop accepted at the port gives its response at the response port within
 8 clk_h cycles when ``cxl_rsp_ready`` is high and no snoop is ahead of it.
 Responses leave in snoop order. The bound does not hold for a snoop
 answered after a warm reset, which waits for the reset to end. The response queue holds eight responses.
-``cxl_snp_ready`` is low while the queue entries in use plus the snoops
-accepted and not yet in the queue reach eight.
+``cxl_snp_ready`` is low while the snoops accepted and not yet answered at
+the port reach eight.
 
 Resets
 ------
