@@ -161,3 +161,92 @@ Not run or not met
   changed RTL.
 - The floorplan check, the picture and the routability trial were not run
   again.
+
+Second pass: reads over the 512-entry arrays
+============================================
+
+After the first pass every failing group was one register driving a decode
+or a mux over a 512-entry array, and most of its delay was buffers on the
+select nets. We split those reads so that no select net spans a whole array,
+without moving any of them to another cycle. The ports, the cycle of every
+decision, the snoop bound (4 clk_h for a miss, 7 for a hit), the equal depth
+of data and squash from the ordering point, and the crossing rule of the
+divided clocks are unchanged. None of the new registers is sampled by a
+clk_h or clk_q register.
+
+Changes
+-------
+
+- Data check. The tag capture now also registers a one-hot lane group of the
+  tag and a copy of its 6-bit slot for each of the eight groups. The ORT reads
+  each group of 64 tags with its own slot copy and picks the group with the
+  one-hot copy, which replaces the three 9-bit tag copies.
+- Head busy. The ORT keeps a copy of the slot of each of the arbiter's two
+  queue entries per lane, written by the queue's own write, and registers the
+  busy bit of every entry next to its state flops. The arbiter picks its
+  head's bit after that register. A head still counts only from its second
+  cycle, when the bit of its entry is its own, so the eligibility is the same
+  in every cycle that it is used.
+- S3 rows. The snoop's valid and pending rows and the release's valid row are
+  read apart, so ``s2_valid`` no longer selects a set on the read. Both sets
+  come as registered one-hot copies, one for each group of four ways: the tag
+  array and the ORT take the snoop's set with S2 from S1, and the arbiter
+  registers the release's with ``release_tag``. S3 uses the snoop's rows for
+  the compare and squash and the release's row for the release, which needs
+  no select, because S3 has no match without a snoop.
+- Function windows. The dispatcher compares against its own clk copies of the
+  window registers, which lag them by one clk cycle (an APB write takes far
+  longer to complete). Each bound's compare is registered apart, and the
+  windows are joined in the dispatch cycle.
+
+The top grows by 686 registers (10,749 in all) and 1% in cell area.
+
+Results
+-------
+
+Placed with the timing repair step of the top's placement (see the
+placement record), on a fixed copy of the lane's views, at seeds 1 and 2:
+
+=========================  ======  =========  ==========  =========
+netlist                    seed    clk WNS    clk TNS     failing
+=========================  ======  =========  ==========  =========
+first pass (last RTL)      1       -138.0 ps  -1,081 ps   24
+first pass (last RTL)      2       -454.2     -22,432     416
+data check, busy, rows     1       -109.8     -5,190      123
+data check, busy, rows     2       +45.4      0           0
+one-hot rows, windows      1       -164.2     -532        9
+one-hot rows, windows      2       see the placement record
+=========================  ======  =========  ==========  =========
+
+The first change took the ORT read and the busy lookup down and made the
+split row reads the worst groups (``release_tag`` into ``release_row`` over
+207 um, 83 endpoints), which the one-hot sets of the second change removed.
+Worst path of each failing group, seed 1, last netlist:
+
+.. code-block:: text
+
+   CLOCK clk    period   781.2 ps  WNS  -164.2 ps (-21.0% of period)  TNS     -532.2 ps  failing     9 of 15497 endpoints
+   u_rsp_path -> u_rsp_path   -164.2   3  120.7  u_rsp_path.check_slot[19] -> u_rsp_path.held_squashed
+   u_ort -> u_ort              -78.0   5   93.3  u_ort.entry_slot[26] -> u_ort.entry_busy[4]
+   u_snoop -> u_snoop          -14.6   1  172.4  u_snoop.s2_addr[6] -> u_snoop.s3_match[28]
+
+What is left
+------------
+
+The two remaining groups are the 64-to-1 reads of one lane's group in the
+ORT, for the data check and the head busy lookup. Their delay is now mostly
+logic (about ten levels of AND-OR cells), not buffers. The next step is to
+register each group's read next to its flops and choose the group in the
+next cycle, which takes one more clk cycle for the data check. That cycle
+must then be added to the line copies as well, and the snoop's compare must
+move with it, so that a snoop accepted with its data still finds the line
+resident.
+
+Not run or not met
+------------------
+
+- The goal of about -39 ps is met by one of four placements of the new RTL
+  (seed 2 of the first change), not by seed 1.
+- The project testbench result is given in the placement record. No
+  equivalence check or sign-off was run on the changed RTL. The lint
+  (Verilator ``-Wall``) is clean for the top's files.

@@ -88,10 +88,12 @@ module sgw (
   logic [15:0][1:0]  tag_match;
   logic [4:0]        row_set_next;
   logic [15:0]       valid_row;
+  logic [15:0]       release_row;
   logic [15:0]       clear_ways;
 
   // ORT
-  logic [2:0][8:0]   check_tag;
+  logic [7:0]        check_group;
+  logic [7:0][5:0]   check_slot;
   logic              check_pending;
   logic              check_squashed;
   logic              check_owed;
@@ -100,7 +102,10 @@ module sgw (
   logic              update_reissue;
   logic [15:0]       pending_row;
   logic [15:0]       squash_ways;
-  logic [511:0]      tag_busy;
+  logic [7:0]        lookup_write;
+  logic [7:0]        lookup_entry;
+  logic [7:0][5:0]   lookup_slot;
+  logic [7:0][1:0]   entry_busy;
   logic              ort_read_valid;
   logic [8:0]        ort_read_tag;
   logic [45:0]       ort_read_addr;
@@ -108,6 +113,7 @@ module sgw (
   // SNOOP PIPELINE
   logic              release_valid;
   logic [8:0]        release_tag;
+  logic [3:0][31:0]  release_select;
   logic              release_take;
   logic [7:0]        lane_squash;
   logic [4:0]        lane_squash_set;
@@ -243,7 +249,9 @@ module sgw (
     .compare_addr (tag_compare_addr),
     .match        (tag_match),
     .row_set_next (row_set_next),
+    .release_select (release_select),
     .valid_row    (valid_row),
+    .release_row  (release_row),
     .clear_ways   (clear_ways),
     .write_valid  (alloc_valid),
     .write_tag    (alloc_tag),
@@ -264,6 +272,7 @@ module sgw (
     .match            (tag_match),
     .row_set_next     (row_set_next),
     .valid_row        (valid_row),
+    .release_row      (release_row),
     .clear_ways       (clear_ways),
     .pending_row      (pending_row),
     .squash_ways      (squash_ways),
@@ -300,17 +309,22 @@ module sgw (
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
     .alloc_addr     (alloc_addr),
-    .check_tag      (check_tag),
+    .check_group    (check_group),
+    .check_slot     (check_slot),
     .check_pending  (check_pending),
     .check_squashed (check_squashed),
     .check_owed     (check_owed),
     .update_valid   (update_valid),
     .update_tag     (update_tag),
     .update_reissue (update_reissue),
-    .row_set_next   (row_set_next),
+    .snoop_read     (tag_read_valid),
+    .snoop_read_set (tag_read_set),
     .pending_row    (pending_row),
     .squash_ways    (squash_ways),
-    .busy           (tag_busy),
+    .lookup_write   (lookup_write),
+    .lookup_entry   (lookup_entry),
+    .lookup_slot    (lookup_slot),
+    .entry_busy     (entry_busy),
     .read_valid     (ort_read_valid),
     .read_tag       (ort_read_tag),
     .read_addr      (ort_read_addr)
@@ -326,7 +340,8 @@ module sgw (
     .data_valid       (data_valid),
     .data_tag         (data_tag),
     .data_line        (data_line),
-    .check_tag        (check_tag),
+    .check_group      (check_group),
+    .check_slot       (check_slot),
     .check_pending    (check_pending),
     .check_squashed   (check_squashed),
     .check_owed       (check_owed),
@@ -379,7 +394,10 @@ module sgw (
     .lr_credit       (lr_credit),
     .rel_valid       (rel_valid),
     .rel_slot        (rel_slot),
-    .busy            (tag_busy),
+    .lookup_write    (lookup_write),
+    .lookup_entry    (lookup_entry),
+    .lookup_slot     (lookup_slot),
+    .entry_busy      (entry_busy),
     .s2_valid        (s2_valid),
     .s2_set          (s2_set),
     .s3_snoop        (s3_snoop),
@@ -394,6 +412,7 @@ module sgw (
     .alloc_tag_addr  (alloc_tag_addr),
     .release_valid   (release_valid),
     .release_tag     (release_tag),
+    .release_select  (release_select),
     .release_take    (release_take),
     .reissue_valid   (reissue_valid),
     .reissue_tag     (reissue_tag),

@@ -34,6 +34,11 @@ module sgw_dispatch (
   logic [31:0]      walk_length;
   logic [63:0]      walk_head;
   logic [2:0]       lane;
+  logic [3:0]       window_enable;
+  logic [3:0][15:0] window_base;
+  logic [3:0][15:0] window_limit;
+  logic [3:0]       above_base;
+  logic [3:0]       below_limit;
   logic [3:0]       in_window;
   logic [3:0]       error;
   logic             check_disabled;
@@ -90,21 +95,31 @@ module sgw_dispatch (
   assign walk_head = walk_copy[63:0];
   assign lane = walk_context[9:7];
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      in_window[w] = win_enable[w] && walk_function >= win_base[w] && walk_function <= win_limit[w];
-    end
+  // The windows are compared with local copies of their registers, so the
+  // compare sits next to the walk copy. A copy lags its register by one clk
+  // cycle, far less than an APB write takes to complete.
+  always_ff @(posedge clk) begin
+    window_enable <= win_enable;
+    window_base <= win_base;
+    window_limit <= win_limit;
   end
 
   // The checks are registered, so the window compares have a clk cycle of
-  // their own. DISABLED covers every walk, and a malformed context is named
-  // before the function it carries.
+  // their own. Each bound's compare is registered apart and the windows are
+  // joined in the dispatch cycle. DISABLED covers every walk, and a malformed
+  // context is named before the function it carries.
   always_ff @(posedge clk) begin
     check_disabled <= !cfg_enable;
     check_context <= walk_context[15:10] != 6'd0;
-    check_function <= in_window == 4'd0;
     check_zero <= walk_length == 32'd0;
+    for (int w = 0; w < 4; w++) begin
+      above_base[w] <= window_enable[w] && walk_function >= window_base[w];
+      below_limit[w] <= walk_function <= window_limit[w];
+    end
   end
+
+  assign in_window = above_base & below_limit;
+  assign check_function = in_window == 4'd0;
 
   always_comb begin
     if (check_disabled) begin

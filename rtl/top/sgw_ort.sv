@@ -10,7 +10,8 @@ module sgw_ort (
   input  logic [45:0]  alloc_addr,
 
   // data check and update
-  input  logic [2:0][8:0] check_tag,  // copies for the pending, squashed and owed reads
+  input  logic [7:0]   check_group,  // one-hot lane group of the tag
+  input  logic [7:0][5:0] check_slot,  // slot copy for each group
   output logic         check_pending,
   output logic         check_squashed,
   output logic         check_owed,
@@ -19,12 +20,16 @@ module sgw_ort (
   input  logic         update_reissue,
 
   // snoop pending check
-  input  logic [4:0]   row_set_next,  // set of the next snoop S3
+  input  logic         snoop_read,  // snoop in S1
+  input  logic [4:0]   snoop_read_set,
   output logic [15:0]  pending_row,
   input  logic [15:0]  squash_ways,
 
-  // allocation wait
-  output logic [511:0] busy,
+  // busy bits of the arbiter's line request queues
+  input  logic [7:0]   lookup_write,
+  input  logic [7:0]   lookup_entry,
+  input  logic [7:0][5:0] lookup_slot,
+  output logic [7:0][1:0] entry_busy,
 
   // address read for RdShared
   input  logic         read_valid,
@@ -41,8 +46,15 @@ module sgw_ort (
   logic [3:0][63:0] bank_data;
   logic [1:0]       read_bank;
   logic [3:0][31:0] row;
+  logic [4:0]       snoop_set;
+  logic [3:0][31:0] snoop_select;
   logic [511:0]     update_hit;
   logic [511:0]     done;
+  logic [511:0]     busy;
+  logic [7:0]       group_pending;
+  logic [7:0]       group_squashed;
+  logic [7:0]       group_owed;
+  logic [7:0][1:0][5:0] entry_slot;
 
   // ADDRESS BANKS
   // Bank b holds tags 128b to 128b+127. Bits 63 to 46 of a word are written
@@ -67,15 +79,24 @@ module sgw_ort (
 
   assign read_addr = bank_data[read_bank][45:0];
 
+  // SNOOP SET
+  // The set of the snoop in S2, taken with S2 from S1, and its one-hot
+  // copies, one for each group of four ways, because the state flops spread
+  // over the ORT's area. They move on to the S3 row.
+  always_ff @(posedge clk) begin
+    if (snoop_read) begin
+      snoop_set <= snoop_read_set;
+      for (int g = 0; g < 4; g++) begin
+        snoop_select[g] <= 32'd1 << snoop_read_set;
+      end
+    end
+  end
+
   // TAG STATE
   // Data that is taken or dropped for good clears pending and owed together,
-  // so data that meets the first cycle of rst_n still frees its tag. The
-  // snoop's set comes as one-hot copies registered here, one for each group
-  // of four ways, because the state flops spread over the ORT's area.
+  // so data that meets the first cycle of rst_n still frees its tag.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      row[g] <= 32'd1 << row_set_next;
-    end
+    row <= snoop_select;
   end
 
   always_comb begin
@@ -121,18 +142,54 @@ module sgw_ort (
     end
   end
 
-  // READS
-  assign check_pending = pending[check_tag[0]];
-  assign check_squashed = squashed[check_tag[1]];
-  assign check_owed = owed[check_tag[2]];
+  // DATA CHECK
+  // Each lane's group of 64 tags is read with its own slot copy, and the
+  // registered one-hot group picks the result, so no select net spans the
+  // whole table.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_pending[g] = pending[{g[2:0], check_slot[g]}];
+      group_squashed[g] = squashed[{g[2:0], check_slot[g]}];
+      group_owed[g] = owed[{g[2:0], check_slot[g]}];
+    end
+  end
+
+  assign check_pending = (group_pending & check_group) != 8'd0;
+  assign check_squashed = (group_squashed & check_group) != 8'd0;
+  assign check_owed = (group_owed & check_group) != 8'd0;
+
+  // QUEUE BUSY LOOKUP
+  // The slots of the arbiter's two queue entries per lane are copied here
+  // with the queue's own write, and the busy bit of each entry is registered
+  // next to the state flops. The arbiter picks its head's bit after the
+  // register.
   assign busy = pending | owed;
 
-  // The pending row of the next snoop S3 is read one cycle ahead, with the
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (lookup_write[l]) begin
+        entry_slot[l][lookup_entry[l]] <= lookup_slot[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      for (int e = 0; e < 2; e++) begin
+        entry_busy[l][e] <= busy[{l[2:0], entry_slot[l][e]}];
+      end
+    end
+  end
+
+  // SNOOP PENDING ROW
+  // The pending row of the snoop in S2 is read one cycle ahead, with the
   // data decided in this cycle taken out, so a snoop accepted with its data
-  // finds the line resident.
+  // finds the line resident. Only a snoop uses the row, so it never waits
+  // for the choice between snoop and release.
   always_ff @(posedge clk) begin
     for (int w = 0; w < 16; w++) begin
-      pending_row[w] <= pending[{w[3:0], row_set_next}] && !(update_valid && !update_reissue && update_tag == {w[3:0], row_set_next});
+      pending_row[w] <= (pending[32 * w +: 32] & snoop_select[w / 4]) != 32'd0
+                        && !(update_valid && !update_reissue && update_tag == {w[3:0], snoop_set});
     end
   end
 

@@ -13,8 +13,13 @@ module sgw_req_arb (
   input  logic [7:0]        rel_valid,
   input  logic [7:0][5:0]   rel_slot,
 
+  // busy bits of the queue entries, looked up in the ORT
+  output logic [7:0]        lookup_write,
+  output logic [7:0]        lookup_entry,
+  output logic [7:0][5:0]   lookup_slot,
+  input  logic [7:0][1:0]   entry_busy,
+
   // allocation
-  input  logic [511:0]      busy,
   input  logic              s2_valid,
   input  logic [4:0]        s2_set,
   input  logic              s3_snoop,
@@ -31,6 +36,7 @@ module sgw_req_arb (
   // releases into the tag pipeline
   output logic              release_valid,
   output logic [8:0]        release_tag,
+  output logic [3:0][31:0]  release_select,  // one-hot set of release_tag, a copy for each group of four ways
   input  logic              release_take,
 
   // reissues and RdShared
@@ -171,6 +177,15 @@ module sgw_req_arb (
     end
   end
 
+  // The ORT keeps a copy of each entry's slot, written here.
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      lookup_write[l] = capture_valid[l];
+      lookup_entry[l] = queue_write[l];
+      lookup_slot[l] = {capture_way[l], sgw_pkg::line_set(capture_addr[l])};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
       if (capture_valid[l]) begin
@@ -193,9 +208,10 @@ module sgw_req_arb (
   // ELIGIBILITY
   // A head may allocate when its tag has no read outstanding, no snoop to its
   // set sits between tag read and clear, and no squash to its lane is
-  // unacknowledged. The busy bit of the head is registered first, so a head
-  // counts only from its second cycle. Only this unit makes a tag busy, so
-  // the registered bit can only be late in clearing. The result is
+  // unacknowledged. The ORT registers the busy bit of both queue entries, so
+  // a head counts only from its second cycle, when the bit of its entry is
+  // its own. Only this unit makes a tag busy, so the registered bit can only
+  // be late in clearing. The result is
   // registered, and a lane stays out of the round robin from its grant until
   // its new head has been checked.
   always_ff @(posedge clk) begin
@@ -206,9 +222,9 @@ module sgw_req_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int l = 0; l < 8; l++) begin
-      head_busy[l] <= busy[head_tag[l]];
+      head_busy[l] = entry_busy[l][queue_read[l]];
     end
   end
 
@@ -560,6 +576,9 @@ module sgw_req_arb (
   always_ff @(posedge clk) begin
     if (release_load) begin
       release_tag <= release_pick;
+      for (int g = 0; g < 4; g++) begin
+        release_select[g] <= 32'd1 << release_pick[4:0];
+      end
     end
   end
 

@@ -12,7 +12,8 @@ module sgw_rsp_path (
   input  logic [511:0]      data_line,
 
   // ORT
-  output logic [2:0][8:0]   check_tag,  // one copy for each ORT state array
+  output logic [7:0]        check_group,  // one-hot lane group of the tag
+  output logic [7:0][5:0]   check_slot,  // slot copy for each group
   input  logic              check_pending,
   input  logic              check_squashed,
   input  logic              check_owed,
@@ -61,6 +62,7 @@ module sgw_rsp_path (
 
   logic              phase_h;
   logic              check_valid;
+  logic [8:0]        check_tag;
   logic              held_valid;
   logic [8:0]        held_tag;
   logic              held_pending;
@@ -94,7 +96,8 @@ module sgw_rsp_path (
   // The tag is captured from the clk_h port register in the first clk cycle
   // of its clk_h cycle, the ORT is read in the second and the line is decided
   // in the third. A snoop accepted on the same clk_h edge compares one clk
-  // cycle later, so it finds the line resident.
+  // cycle later, so it finds the line resident. The ORT reads each lane's
+  // group with its own slot copy and picks the group by a one-hot copy.
   always_ff @(posedge clk) begin
     if (!por_n) begin
       check_valid <= 1'b0;
@@ -105,7 +108,11 @@ module sgw_rsp_path (
 
   always_ff @(posedge clk) begin
     if (!phase_h) begin
-      check_tag <= {3{data_tag}};
+      check_tag <= data_tag;
+      for (int g = 0; g < 8; g++) begin
+        check_group[g] <= data_tag[8:6] == 3'(g);
+        check_slot[g] <= data_tag[5:0];
+      end
     end
   end
 
@@ -119,7 +126,7 @@ module sgw_rsp_path (
   end
 
   always_ff @(posedge clk) begin
-    held_tag <= check_tag[0];
+    held_tag <= check_tag;
     held_pending <= check_pending;
     held_squashed <= check_squashed;
     held_owed <= check_owed;

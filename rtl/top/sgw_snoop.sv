@@ -15,7 +15,8 @@ module sgw_snoop (
   output logic [45:0] compare_addr,
   input  logic [15:0][1:0] match,
   output logic [4:0]  row_set_next,  // set of the next S3, decoded by each reader
-  input  logic [15:0] valid_row,
+  input  logic [15:0] valid_row,  // row of the snoop in S3
+  input  logic [15:0] release_row,  // row of the release in S3
   output logic [15:0] clear_ways,
 
   // ORT pending check
@@ -143,8 +144,8 @@ module sgw_snoop (
   // S3: CLEAR AND SQUASH
   // A release takes the stage in a cycle that no snoop needs, so releases and
   // snoops change the valid bits in one order. The tag array and the ORT read
-  // the valid and pending rows of the S3 set from row_set_next one cycle
-  // ahead and register them. S3 has no match without a snoop.
+  // the rows of the S3 set one cycle ahead and register them, the snoop's and
+  // the release's apart. S3 has no match without a snoop.
   assign release_take = !s2_valid;
   assign row_set_next = s2_valid ? s2_set : release_tag[4:0];
 
@@ -182,7 +183,7 @@ module sgw_snoop (
 
   always_comb begin
     if (s3_release) begin
-      clear_ways = s3_release_way & valid_row;
+      clear_ways = s3_release_way & release_row;
     end else begin
       clear_ways = resident;
     end
@@ -227,7 +228,7 @@ module sgw_snoop (
     flight_index <= s3_index - {2'd0, pop};
     lane_squash_ways <= resident;
     answer_slot <= s3_release_slot;
-    answer_squashed <= (s3_release_way & valid_row) == 16'd0;
+    answer_squashed <= (s3_release_way & release_row) == 16'd0;
   end
 
   assign lane_squash_set = flight_set;

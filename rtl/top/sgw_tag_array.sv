@@ -11,7 +11,9 @@ module sgw_tag_array (
 
   // valid bits of one set
   input  logic [4:0]  row_set_next,  // set of the next S3
-  output logic [15:0] valid_row,
+  input  logic [3:0][31:0] release_select,  // one-hot set of the waiting release
+  output logic [15:0] valid_row,  // row of the snoop in S3
+  output logic [15:0] release_row,  // row of the release in S3
   input  logic [15:0] clear_ways,
 
   // allocation
@@ -27,6 +29,7 @@ module sgw_tag_array (
   logic [45:0]       bypass_addr;
   logic [1:0]        bypass_hit;
   logic [3:0][31:0]  row;
+  logic [3:0][31:0]  snoop_select;
 
   // TAG WAYS
   // Tag way w holds lane w/2, lane way w%2, so the tag is {way, set}.
@@ -77,13 +80,25 @@ module sgw_tag_array (
   end
 
   // VALID BITS
-  // The row of the next S3 is read one cycle ahead and registered, with the
-  // clear of the current S3 taken out, so S3 starts from a register. An
-  // allocation never writes that row, because it waits for a snoop to its set
-  // in S2, and a release only reads its own slot.
+  // The rows of the next S3 are read one cycle ahead and registered, with the
+  // clear of the current S3 taken out, so S3 starts from a register. The
+  // snoop's row and the release's row are read apart, so the choice between
+  // them is made in S3 and not on the read. Both sets come as registered
+  // one-hot copies, one for each group of four ways, so no decode sits on
+  // the read. An allocation never writes the
+  // snoop's row, because it waits for a snoop to its set in S2, and a release
+  // only reads its own slot.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
       row[g] <= 32'd1 << row_set_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      for (int g = 0; g < 4; g++) begin
+        snoop_select[g] <= 32'd1 << read_set;
+      end
     end
   end
 
@@ -106,9 +121,13 @@ module sgw_tag_array (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_row <= '0;
+      release_row <= '0;
     end else begin
       for (int w = 0; w < 16; w++) begin
-        valid_row[w] <= valid_bits[w][row_set_next] && !(clear_ways[w] && row[w / 4][row_set_next]);
+        valid_row[w] <= (valid_bits[w] & snoop_select[w / 4]) != 32'd0
+                        && !(clear_ways[w] && (row[w / 4] & snoop_select[w / 4]) != 32'd0);
+        release_row[w] <= (valid_bits[w] & release_select[w / 4]) != 32'd0
+                          && !(clear_ways[w] && (row[w / 4] & release_select[w / 4]) != 32'd0);
       end
     end
   end
