@@ -152,3 +152,72 @@ Not run or not met
   lane's views changed between runs. Only the last run used the project's
   netlist.
 - Scan chains are not stitched yet, and no hold repair or routing was run.
+
+Setup repair at placement
+=========================
+
+The placement ran ``repair_design`` only, so the placed WNS showed the
+netlist as synthesized, before any sizing or buffering for timing. Since the
+placed WNS is the judgement of this stage, we added a setup repair after it:
+``repair_timing -setup`` on placement parasitics with a margin of 10 ps and at
+most 20 passes, then detailed placement again. The margin and the pass cap
+are set in ``flow/sgw/config.tcl``. The stages after the clock tree repair
+again on their own parasitics. ``SGW_SEED`` on the make line now overrides
+the placement seed of the configuration, for trials.
+
+The repair also inserts a few hold buffers (11 in the runs below, on the
+``data_line`` port inputs), which it does on its own at this step.
+
+Results
+-------
+
+All runs below used a fixed copy of the lane's views and the same floorplan
+settings. "Before repair" is the repair's own first row, after
+``repair_design`` and detailed placement.
+
+====================  ====  =============  =========  ==========  =========
+netlist               seed  before repair  clk WNS    clk TNS     failing
+====================  ====  =============  =========  ==========  =========
+first-pass RTL        1     -325.6 ps      -138.0 ps  -1,081 ps   24
+first-pass RTL        2     -904.2         -454.2     -22,432     416
+read splits           1     -231.2         -109.8     -5,190      123
+read splits           2     -187.3         +45.4      0           0
+one-hot rows          1     -248.9         -164.2     -532        9
+one-hot rows          2     -181.0         +37.5      0           0
+====================  ====  =============  =========  ==========  =========
+
+The earlier record of the same first-pass RTL, without the repair, gave
+-296.3 ps, -3,607 ps and 103 failing endpoints at seed 1. The repair takes
+the TNS down on every netlist, but a single draw of the placer still moves
+the WNS by 200 ps. With the last RTL (the second pass of the RTL timing
+record) seed 2 meets with 37.5 ps to spare, and seed 1 misses by 164.2 ps on
+three endpoints of the ORT's data check. clk_h, clk_q and pclk meet in every
+run (clk_h at +322 ps or more).
+
+The project's run (``make synth-sgw``, ``make sgw-place``, seed 1) on the
+lane's views as they stood later gave -102.4 ps, -827 ps and 18 failing
+endpoints, worst ``check_slot`` to ``held_pending`` (-102.4 ps) and the reset
+copy ``u_clocks.band_rst_n[5]`` into the dispatcher's credits (-92.0 ps, 9
+endpoints). The floorplan check passes on it.
+
+Worst groups by unit, seed 1 of the last RTL:
+
+.. code-block:: text
+
+   u_rsp_path -> u_rsp_path   -164.2   3  120.7  u_rsp_path.check_slot[19] -> u_rsp_path.held_squashed
+   u_ort -> u_ort              -78.0   5   93.3  u_ort.entry_slot[26] -> u_ort.entry_busy[4]
+   u_snoop -> u_snoop          -14.6   1  172.4  u_snoop.s2_addr[6] -> u_snoop.s3_match[28]
+
+The worst of these spends about 560 ps in ten levels of AND-OR logic of the
+64-to-1 group read and 90 ps in two buffers, so it needs the RTL change named
+in the RTL timing record rather than more repair.
+
+Not run or not met
+------------------
+
+- clk meets the goal at seed 2 only. At seed 1 it misses by 164.2 ps.
+- Two seeds were run for each netlist, which is not enough to tell a spread
+  of 200 ps apart from a change. We kept seed 1 in the configuration.
+- The testbench of the project passes on the changed RTL (15 of 15 items,
+  ``+test=snoop_rate +seed=3`` among them). No equivalence check, routability
+  trial, picture or sign-off was run on these layouts.

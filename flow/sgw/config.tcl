@@ -53,6 +53,8 @@ set v6_cut_pitch {0.078 0.078}
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+set setup_margin 10.0          ;# ps
+set setup_passes 20
 
 # SCAN
 set scan_flop_pattern {DFFHQNx*}

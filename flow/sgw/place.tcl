@@ -65,6 +65,9 @@ add_region clock_center [expr {$center_x - $clock_half_width}] [expr {$center_x 
   $band_y0 $band_y1 $clock_pattern
 
 # GLOBAL PLACEMENT
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set place_seed $::env(PLACE_SEED)
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # REPAIR AND LEGALIZATION
@@ -77,6 +80,13 @@ foreach net [$block getNets] {
   }
 }
 repair_design
+detailed_placement
+
+# TIMING REPAIR
+# The placed WNS is this stage's result, so setup is repaired here on
+# placement parasitics. The stages after the clock tree repair again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 detailed_placement
 check_placement -verbose
 
