@@ -16,6 +16,8 @@ SGW_PNR_NETLIST ?= $(SGW_NETLIST)
 SGW_LANE_LEF ?= $(BUILD)/lane/views/sgw_lane.lef
 SGW_LANE_LIB ?= $(BUILD)/lane/views/sgw_lane_SS.lib
 SGW_SDC_FILE ?= constraints/sgw/func.sdc
+# Global placement seed; empty takes the one in flow/sgw/config.tcl.
+SGW_SEED ?=
 
 OPENROAD ?= openroad
 
@@ -25,7 +27,7 @@ sgw_env = FLOW_DIR=$(ROOT)/flow THREADS=$(SGW_THREADS) \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
   LIB_FILES="$(LIBS_SS)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
   LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) \
-  SDC_FILE=$(SGW_SDC_FILE) \
+  SDC_FILE=$(SGW_SDC_FILE) PLACE_SEED=$(SGW_SEED) \
   RESULTS_DIR=$(SGW_DIR) REPORTS_DIR=$(SGW_REPORTS)
 
 sgw_pnr = $(sgw_env) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS)
