@@ -312,6 +312,7 @@ module sgw_lane
     .line_write_slot   (line_write_slot),
     .squash_apply      (squash_apply),
     .squash_set        (squash_set),
+    .squash_ways       (squash_ways),
     .squash_mask       (squash_mask),
     .dispatch          (dispatch),
     .dispatch_slot     (dispatch_slot),

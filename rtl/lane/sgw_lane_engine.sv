@@ -54,6 +54,10 @@ module sgw_lane_engine
   walk_state_t state;
   logic        first_request;
   logic [2:0]  reserved;
+  logic [2:0]  needed;             // FIFO entries the line can use
+  logic        line_done;
+  logic        trim;
+  logic [2:0]  trim_count;
   logic        squash_hit;
   logic        abort;
 
@@ -98,7 +102,7 @@ module sgw_lane_engine
   assign deposit_slot = slot;
   assign deposit_walk = walk;
   assign deposit_state = state;
-  assign deposit = (step == DEPOSIT) && !frag_valid;
+  assign deposit = (step == DEPOSIT) && !frag_valid && !squash_hit;
 
   // READS
   // The first read goes out with the context state, and the read of the next
@@ -138,10 +142,10 @@ module sgw_lane_engine
   end
 
   // SQUASH CHECK
-  // A deposit in the cycle of the squash wins, so the slot stays releasing
-  // and the release answer brings the walk back.
+  // A squash holds back a deposit in its cycle, so no release of the slot is
+  // sent and the walk goes back to the start of the line.
   assign squash_hit = squash_apply && (squash_set == slot[4:0]) && squash_ways[slot[5]] && !idle;
-  assign abort = (squash_hit || doomed) && !(deposit && deposit_grant);
+  assign abort = squash_hit || doomed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,10 +246,10 @@ module sgw_lane_engine
     if (!rst_n) begin
       step <= IDLE;
       frag_valid <= 1'b0;
-      unreserve <= 1'b0;
+      line_done <= 1'b0;
       first_request <= 1'b0;
     end else begin
-      unreserve <= 1'b0;
+      line_done <= 1'b0;
       first_request <= (step == LOAD) && !abort;
       if (frag_valid && frag_grant) begin
         frag_valid <= 1'b0;
@@ -293,7 +297,7 @@ module sgw_lane_engine
         DEPOSIT: begin
           if (deposit_grant) begin
             step <= IDLE;
-            unreserve <= 1'b1;
+            line_done <= 1'b1;
           end
         end
         default: begin
@@ -303,7 +307,7 @@ module sgw_lane_engine
       if (abort) begin
         step <= IDLE;
         frag_valid <= 1'b0;
-        unreserve <= 1'b1;
+        line_done <= 1'b1;
       end
     end
   end
@@ -371,15 +375,45 @@ module sgw_lane_engine
   end
 
   // RESERVATION
-  // A line holds five FIFO entries from its start; unused ones go back at the end.
+  // The scheduler reserves five FIFO entries for a line. Once the state is
+  // loaded the line keeps one for each descriptor left in it, and one more
+  // for a SHORT error when its segment ends in the line; the rest go back
+  // then, and the unused ones at the end of the line.
+  always_comb begin
+    if (!ctx_state.bounded || (|ctx_state.segment_left[27:3])
+        || (ctx_state.segment_left[2:0] > (3'd4 - 3'(ctx_state.index)))) begin
+      needed = 3'd4 - 3'(ctx_state.index);
+    end else begin
+      needed = ctx_state.segment_left[2:0] + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim <= 1'b0;
+    end else begin
+      trim <= (step == LOAD) && !abort;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step == IDLE && start) begin
       reserved <= 3'(LINE_FRAGS);
+    end else if (step == LOAD && !abort) begin
+      reserved <= needed;
     end else if (frag_valid && frag_grant) begin
       reserved <= reserved - 3'd1;
     end
   end
 
-  assign unreserve_count = reserved;
+  always_ff @(posedge clk) begin
+    if (step == LOAD) begin
+      trim_count <= 3'(LINE_FRAGS) - needed;
+    end
+  end
+
+  // A trim and the end of a line are at least two cycles apart.
+  assign unreserve = trim || line_done;
+  assign unreserve_count = trim ? trim_count : reserved;
 
 endmodule

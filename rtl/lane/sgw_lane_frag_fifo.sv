@@ -32,7 +32,7 @@ module sgw_lane_frag_fifo
   logic [FIFO_DEPTH-1:0][5:0]   slot;
   logic [FIFO_DEPTH-1:0]        released;
   logic [FIFO_DEPTH-1:0]        squashed;
-  logic [4:0]                   write_pointer;
+  logic [FIFO_DEPTH-1:0]        write_select; // one-hot tail
   logic [FIFO_DEPTH-1:0]        read_select;  // one-hot head
   logic [4:0]                   count;
   logic [5:0]                   committed;   // entries written or reserved
@@ -164,13 +164,13 @@ module sgw_lane_frag_fifo
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      write_select <= FIFO_DEPTH'(1);
       read_select <= FIFO_DEPTH'(1);
       count <= '0;
       last_grant <= '0;
     end else begin
       if (write) begin
-        write_pointer <= (write_pointer == 5'(FIFO_DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
+        write_select <= {write_select[FIFO_DEPTH-2:0], write_select[FIFO_DEPTH-1]};
         last_grant <= write_grant;
       end
       if (pop) begin
@@ -189,7 +189,7 @@ module sgw_lane_frag_fifo
       squashed <= '0;
     end else begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
-        if (write && (write_pointer == 5'(i))) begin
+        if (write && write_select[i]) begin
           released[i] <= new_released;
           squashed[i] <= new_squashed;
         end else begin
@@ -206,7 +206,7 @@ module sgw_lane_frag_fifo
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (write && (write_pointer == 5'(i))) begin
+      if (write && write_select[i]) begin
         data[i] <= new_data;
         slot[i] <= new_slot;
       end

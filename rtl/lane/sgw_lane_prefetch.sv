@@ -16,6 +16,7 @@ module sgw_lane_prefetch
   input  logic [5:0]               line_write_slot,
   input  logic                     squash_apply,
   input  logic [4:0]               squash_set,
+  input  logic [1:0]               squash_ways,
   input  logic [63:0]              squash_mask,
   input  logic                     dispatch,
   input  logic [5:0]               dispatch_slot,
@@ -360,12 +361,17 @@ module sgw_lane_prefetch
         logic       data_hit;
         logic       squash_hit;
         logic       advance;
+        logic       evicted;
         logic [1:0] state_next;
         logic       abandoned_next;
         alloc_hit = write_alloc && (write_slot == 6'(i));
         data_hit = line_write && (line_write_slot == 6'(i)) && (slot_state[i] == PENDING);
         squash_hit = squash_mask[i] && (slot_state[i] == RESIDENT);
         advance = walk_match[i] && (walk_event_kind == EVENT_ADVANCE);
+        // An eviction decided a cycle ago loses to the walk that makes the
+        // line its current one now; the demand that wanted the way retries.
+        evicted = write_evict && (write_evict_slot == 6'(i)) && (slot_ahead[i] != 2'd0)
+                  && !(advance && slot_ahead[i] == 2'd1);
 
         state_next = slot_state[i];
         if (alloc_hit) begin
@@ -384,7 +390,7 @@ module sgw_lane_prefetch
         if (alloc_hit) begin
           abandoned_next = 1'b0;
         end else if ((walk_match[i] && (walk_event_kind == EVENT_JUMP || walk_event_kind == EVENT_DONE))
-                     || (write_evict && write_evict_slot == 6'(i))) begin
+                     || evicted) begin
           abandoned_next = 1'b1;
         end
 
@@ -411,14 +417,14 @@ module sgw_lane_prefetch
   end
 
   // DEMAND EVENTS
-  // A squashed current line sends its walk back for a refetch, unless it is
-  // being deposited in the same cycle (the release answer then does it).
+  // A squashed current line sends its walk back for a refetch. No deposit of
+  // the slot is taken in the cycle of its squash.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic [5:0] j;
       j = {w[0], squash_set};
       slot_demand[w] = squash_apply && squash_mask[j] && (slot_state[j] == RESIDENT) && (slot_ahead[j] == 2'd0)
-                       && !slot_abandoned[j] && !(deposit_event && deposit_slot == j);
+                       && !slot_abandoned[j];
       slot_demand_walk[w] = slot_owner[j];
     end
     slot_demand[2] = walk_event && (walk_event_kind == EVENT_JUMP || walk_event_kind == EVENT_REFETCH
@@ -431,12 +437,13 @@ module sgw_lane_prefetch
   // UNPARSED RELEASES
   // The request leaves a register, at most every other cycle, so a pick never
   // sees a slot granted in the cycle before. Slots squashed in the cycle of
-  // the pick are passed over.
+  // the pick or of the request are passed over.
   logic [63:0] leaving;
   logic        leave_valid;
   logic [5:0]  leave_slot;
   logic        leave_found;
   logic [5:0]  leave_index;
+  logic        leave_squashed;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -464,7 +471,8 @@ module sgw_lane_prefetch
     leave_slot <= leave_index;
   end
 
-  assign unparsed_request = leave_valid;
+  assign leave_squashed = squash_apply && (squash_set == leave_slot[4:0]) && squash_ways[leave_slot[5]];
+  assign unparsed_request = leave_valid && !leave_squashed;
   assign unparsed_slot = leave_slot;
 
 endmodule

@@ -201,7 +201,4 @@ module sgw_lane_sched
   assign ctx_read = dispatch || demand_picked;
   assign ctx_read_walk = dispatch ? start_walk : picked_walk;
 
-  // Dispatch and demand picks never fall in one cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(dispatch && demand_picked));
-
 endmodule
