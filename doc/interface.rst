@@ -337,7 +337,8 @@ errors carry no slot and are released when written.
 A full FIFO stalls the engines, so a late release answer costs throughput
 and never loses a fragment. A lane starts parsing a line only when the FIFO
 has a free entry, not reserved by another line being parsed, for each
-descriptor left in the line (four at most), and reserves them. A line being
+descriptor left in the line and one more when the line holds the end of a
+bounded segment (five at most), and reserves them. A line being
 parsed therefore never waits for FIFO space, because a line that waits
 behind its own unreleased fragment would never be released.
 
