@@ -1,0 +1,67 @@
+# FLOORPLAN
+set design sgw_lane
+set target_utilization 0.63
+set plan_outline {124.0 104.0}
+set site_name asap7sc7p5t
+set core_margin 1.08           ;# 20 sites, 4 rows
+# The outline is rounded up to 0.432 um in x (8 sites, 12 M3 and 9 M5
+# tracks) and to 0.54 um in y (two rows), so the mirrored north-row copy at
+# the top keeps the row and track pattern.
+set outline_grid {0.432 0.54}
+
+# MACROS
+# Corner and orientation of each master's instances in name order. A
+# macro's pins lie on its west edge in R0, so MY turns them east, and both
+# columns face the lane's vertical centre line.
+set macro_plan {
+  fakeram7_64x256    {north_west MY north_east R0}
+  fakeregfile_128x64 {south_west MY south_east R0}
+}
+set pin_channel 4.32           ;# keep-out in front of a macro's pin edge
+set macro_halo 1.08            ;# keep-out on the sides that face rows
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25            ;# taps 50 um apart in a row, staggered
+set tap_reach 30
+set row_min_length 10.8
+
+# PINS
+set pin_edge north
+set pin_layers {M3 M5}
+set pin_layers_over_macros {M5}
+set pin_min_tracks 2
+set pin_length 0.216
+# Port name patterns in four spans from west to east: over the west segment
+# buffer, from it to the centre line, from there to the east segment buffer,
+# and over that one. clk and clk_q take the two slots at the centre line,
+# with the response bus on either side in front of the capture registers.
+# The fragment stream has only 250 ps from its output register to the pin,
+# so it stays off the macros, where no register can sit near its pin.
+set pin_spans {
+  west_outer {sq_* rel_*}
+  west_inner {frag_* rsp_data rsp_valid rsp_slot rst_n clk}
+  east_inner {clk_q rst_q_n rsp_data}
+  east_outer {lr_* wd_* cfg_* st_* scan_*}
+}
+set pin_split_bus rsp_data     ;# low half west, high half east
+
+# POWER
+set supply_top_layer M6
+set power_net VDD
+set ground_net VSS
+set supply_voltage 0.63       ;# SS
+set input_activity 0.2
+set macro_power_w {fakeram7_64x256 0.004 fakeregfile_128x64 0.0025}
+
+# PLACEMENT
+set place_density 0.70
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# SCAN
+set scan_flop_pattern {DFFHQNx*}
+set scan_exclude {}
+set scan_tie_cell TIELOx1_ASAP7_75t_R
