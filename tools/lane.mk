@@ -5,6 +5,7 @@ LANE_LOGS := $(LANE_DIR)/logs
 LANE_REPORTS := $(LANE_DIR)/reports
 LANE_THREADS := 4
 LANE_SETTINGS := flow/lane/config.tcl flow/common/load.tcl
+LANE_SDC := constraints/lane/func.sdc constraints/lane/drive.sdc constraints/derates.tcl
 
 # Another netlist, such as one of make synth-engines, is placed with
 # LANE_PNR_NETLIST=build/synth/engines-1/sgw_lane.v LANE_DIR=build/lane-1.
@@ -48,7 +49,7 @@ $(LANE_DIR)/2_scan.odb: $(LANE_DIR)/2_floorplan.odb flow/lane/scan.tcl flow/comm
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/2_scan.log flow/lane/scan.tcl
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl constraints/lane/func.sdc
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl $(LANE_SDC)
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/3_place.log flow/lane/place.tcl
 
@@ -60,7 +61,8 @@ $(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/3_place.odb
 	@echo laypnr $(notdir $@)
 	@STAGE=3_place $(lane_pnr) -log $(LANE_LOGS)/3_place_abstract.log flow/lane/abstract.tcl
 
-$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lane/timing_view.tcl constraints/lane/view.sdc
+$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lane/timing_view.tcl \
+  constraints/lane/view.sdc $(LANE_SDC)
 	@$(lane_dirs)
 	@echo laypnr $(notdir $@)
 	@$(lane_env) LIB_FILES="$(LIBS_$*)" CORNER=$* $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) \
@@ -75,11 +77,13 @@ $(LANE_DIR)/lane_place.png: $(LANE_DIR)/3_place.odb flow/lane/picture.tcl
 	  -log $(LANE_LOGS)/picture.log flow/lane/picture.tcl
 
 lane-check:
+	@$(lane_dirs)
 	@$(lane_env) DEF_FILE=$(LANE_DIR)/3_place.def $(OPENROAD) -exit -no_splash \
 	  -log $(LANE_LOGS)/check.log flow/lane/check.tcl
 
 # A copy of the placed DEF with one macro turned the wrong way must fail.
 lane-check-fails:
+	@$(lane_dirs)
 	tests/cases/lane_bad_macro.sh $(LANE_DIR)/3_place.def $(LANE_DIR)/check_bad_macro.def
 	@! $(lane_env) DEF_FILE=$(LANE_DIR)/check_bad_macro.def $(OPENROAD) -exit -no_splash \
 	  flow/lane/check.tcl > $(LANE_LOGS)/check_bad_macro.log 2>&1
