@@ -221,3 +221,66 @@ Not run or not met
 - The testbench of the project passes on the changed RTL (15 of 15 items,
   ``+test=snoop_rate +seed=3`` among them). No equivalence check, routability
   trial, picture or sign-off was run on these layouts.
+
+Repair that gives up early
+==========================
+
+With the third pass of the RTL (see the RTL timing record) the data check
+left the top of the list, yet one seed in five still missed, each time on a
+different path: the slot copy into the ORT's group read at seed 5 on one
+netlist (-124.2 ps over 189 um), and ``release_select`` into the tag array's
+``release_row`` at seed 1 on the next (-89.8 ps). Both runs started the
+repair far from the goal (-454.6 ps at seed 1), and the repair stopped after
+7 of its 20 passes. Its log gives the reason. It prices area against period,
+judged the goal out of reach at the pace of its first steps, and ended when
+the next step cost more area than it was worth, with free room in the core of
+about 2.8 times the area of the top's cells.
+
+The first row of the repair moves by hundreds of ps from seed to seed on one
+netlist (-190 to -916 ps), because the placer spreads a different 512-entry
+decode each time. Whether the repair reaches the goal then depends on that
+first row more than on the RTL. The band is about a tenth full, so area is
+cheap here, and we let the repair trade more area for period. That setting
+is the router's own, so it is kept in ``tools/sgw_place_repair.tcl``, which
+the make include hands to the placement script. The density, the band's
+height and the column regions were left as they were, because the failing
+paths did not point at them.
+
+==============================  ======  =============  =========  ========
+netlist and setting             seed    before repair  clk WNS    failing
+==============================  ======  =============  =========  ========
+third pass, default             1       -454.6 ps      -89.8 ps   16
+third pass, default             2       -398.9         +37.5      0
+third pass, default             3       -190.0         +34.9      0
+third pass, default             4       -915.6         +26.4      0
+third pass, default             5       -199.0         +46.4      0
+third pass, more area           1       -454.6         +31.8      0
+third pass, more area           2       -398.9         +41.9      0
+third pass, more area           3       -190.0         +11.1      0
+third pass, more area           4       -915.6         -7.2       1
+third pass, more area           5       -199.0         +50.6      0
+==============================  ======  =============  =========  ========
+
+The repair now takes 9 to 18 rows (7 at seed 1 before), and the die's cell
+area grows by 4 um2 at seed 1 (115,185 um2 with the lanes). The repair stops
+at its margin of 10 ps, so a run can end just above it, as seed 3 did.
+Seed 4, which started 916 ps short, ends 7.2 ps short on one endpoint
+(``release_count`` to ``release_select`` in the arbiter, over 228 um), inside
+the goal of 39 ps. The worst clk paths after repair are spread over units
+(the dispatcher's window compares, the allocation decode from
+``u_req_arb.stage_tag``, the snoop's set into ``snoop_row``). clk_h, clk_q and pclk meet in every run (clk_h at
++350 ps or more). The floorplan check passes on the seed 1 placement:
+
+.. code-block:: text
+
+   PASS scan_flops: 11017 scan flops, 10 synchronizer flops, 0 plain flops
+   PASS taps: 12081 taps in 5180 rows, 0 rows with a site beyond 30 um of a tap
+   CHECK PASSED
+
+Not run or not met
+------------------
+
+- The picture of the layout was not drawn again, and no routability trial,
+  hold repair or sign-off was run on these placements.
+- The repair setting was tried on one netlist. Five seeds are still a small
+  sample of a spread this wide before repair.

@@ -215,7 +215,7 @@ first pass (last RTL)      2       -454.2     -22,432     416
 data check, busy, rows     1       -109.8     -5,190      123
 data check, busy, rows     2       +45.4      0           0
 one-hot rows, windows      1       -164.2     -532        9
-one-hot rows, windows      2       see the placement record
+one-hot rows, windows      2       +37.5      0           0
 =========================  ======  =========  ==========  =========
 
 The first change took the ORT read and the busy lookup down and made the
@@ -250,3 +250,85 @@ Not run or not met
 - The project testbench result is given in the placement record. No
   equivalence check or sign-off was run on the changed RTL. The lint
   (Verilator ``-Wall``) is clean for the top's files.
+
+Third pass: group reads at their flops
+======================================
+
+The placements of the second pass missed at seed 1 on three groups: the ORT
+read of the data check (``check_slot`` to ``held_squashed``, about 560 ps in
+ten levels of AND-OR logic), the busy lookup of the arbiter's queue entries
+(``entry_slot`` to ``entry_busy``, -78 ps) and the reset copy
+``u_clocks.band_rst_n[5]`` into the dispatcher's credits (-92 ps, 9
+endpoints). The record had proposed registering each group's read and
+picking the group one clk cycle later, with the line copies, the squash path
+and the snoop's compare moved by a cycle to match. The pick fits into the
+decision cycle instead, so we added no cycle and moved none of those.
+
+Changes
+-------
+
+- Data check. The ORT registers the read of each lane's group of 64 tags
+  (pending, squashed, owed) next to its state flops, 24 registers in all,
+  in the cycle that used to hold the whole read. The response path keeps a
+  one-hot copy of the tag's group one stage on and picks the group in the
+  decision cycle. Each lane's data decision takes its own group's read, which
+  is the picked one whenever its group bit is set, so the path to
+  ``data_lanes`` has no pick at all. Only the ORT update and the reissue go
+  through the 8-to-1 pick.
+- Slot copies. The tag capture registers the slot of each group as two
+  one-hot halves (bits 5 to 3 and 2 to 0), so the group read is an AND-OR of
+  64 bits with select nets of eight loads in place of a 6-bit mux select.
+- Head busy. The ORT holds the slot of each queue entry the same way,
+  decoded at the queue's write.
+- S3 valid row. The clear of the current S3 takes the snoop's row out only
+  when both are the same set. The tag array now compares the two sets in
+  binary one cycle ahead and registers the result for each group of four
+  ways, which replaces a 32-bit AND-OR of the two one-hot rows.
+- Dispatcher reset. The clock center hands the dispatcher its release one
+  cycle ahead, and the dispatcher registers its own copy next to its
+  credits. The copy equals the band's reset registers in every cycle, so the
+  crossing rule of the divided clocks still holds. The band keeps six
+  copies.
+
+The cycle of every decision is unchanged, and so are the ports, the equal
+depth of data and squash from the ordering point, and the snoop bound (4
+clk_h for a miss and 7 for a hit, as measured in the first pass). None of the
+new registers is sampled by a clk_h or clk_q register. The top has 11,027
+registers (10,749 before) and 32,307 cells. The netlist now carries 316
+clock gates from synthesis, which the scan swap leaves as they are.
+
+Results
+-------
+
+Placed with ``make sgw-place`` at four threads on one copy of the lane's
+views. "Slot" is the 6-bit slot copy of the first two changes, "one-hot" the
+whole pass. The last row adds the placement's repair setting described in
+the placement record:
+
+=================================  ===========  ===========  ===========  ===========  ===========
+netlist (clk WNS in ps)            seed 1       seed 2       seed 3       seed 4       seed 5
+=================================  ===========  ===========  ===========  ===========  ===========
+second pass                        -164.2       +37.5
+group reads, reset, slot           +44.3
+group reads, reset, slot, S3 row   +40.6        +37.7        +41.7        +37.2        -124.2
+one-hot                            -89.8        +37.5        +34.9        +26.4        +46.4
+one-hot, repair setting            +31.8        +41.9        +11.1        -7.2         +50.6
+=================================  ===========  ===========  ===========  ===========  ===========
+
+clk_h, clk_q and pclk meet in every run (clk_h at +287 ps or more). The slot
+copy took the data check off the top of the list at seeds 1 to 4, but it
+stayed the worst path at about +40 ps and missed by 124 ps at seed 5, where
+its group sat 189 um from the slot copy. With the one-hot halves it is no
+longer among the worst paths of any run. The misses that remain come from whichever 512-entry decode the
+placer spreads worst (see the placement record). With the repair setting
+every seed is within the goal of about 39 ps, and seeds 1 to 3 meet with
+11 ps or more to spare.
+
+Checks
+------
+
+- The project testbench (``signoff run signoff/sgw.toml --only bench``)
+  passes on the final RTL, 15 of 15 items.
+- Verilator lint (``-Wall``) is clean for the changed files.
+- No equivalence check, routability trial or sign-off was run. The snoop
+  bound was not measured again, because no cycle moved.

@@ -84,7 +84,11 @@ detailed_placement
 
 # TIMING REPAIR
 # The placed WNS is this stage's result, so setup is repaired here on
-# placement parasitics. The stages after the clock tree repair again.
+# placement parasitics. The stages after the clock tree repair again. The
+# router's own settings for this repair come from the make line.
+if {[info exists ::env(PLACE_REPAIR_TCL)] && $::env(PLACE_REPAIR_TCL) ne ""} {
+  source $::env(PLACE_REPAIR_TCL)
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 detailed_placement

@@ -55,7 +55,8 @@ module sgw (
   logic              clk_q;
   logic              pclk_main;
   logic [1:0]        phase;
-  logic [6:0]        band_rst_n;
+  logic [5:0]        band_rst_n;
+  logic              dispatch_release;
   logic              rst_h_n;
   logic              rst_q_n;
   logic              por_clk_n;
@@ -92,11 +93,11 @@ module sgw (
   logic [15:0]       clear_ways;
 
   // ORT
-  logic [7:0]        check_group;
-  logic [7:0][5:0]   check_slot;
-  logic              check_pending;
-  logic              check_squashed;
-  logic              check_owed;
+  logic [7:0][7:0]   check_high;
+  logic [7:0][7:0]   check_low;
+  logic [7:0]        check_pending;
+  logic [7:0]        check_squashed;
+  logic [7:0]        check_owed;
   logic              update_valid;
   logic [8:0]        update_tag;
   logic              update_reissue;
@@ -195,6 +196,7 @@ module sgw (
     .pclk              (pclk_main),
     .phase             (phase),
     .band_rst_n        (band_rst_n),
+    .dispatch_release  (dispatch_release),
     .rst_h_n           (rst_h_n),
     .rst_q_n           (rst_q_n),
     .por_clk_n         (por_clk_n),
@@ -309,8 +311,8 @@ module sgw (
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
     .alloc_addr     (alloc_addr),
-    .check_group    (check_group),
-    .check_slot     (check_slot),
+    .check_high     (check_high),
+    .check_low      (check_low),
     .check_pending  (check_pending),
     .check_squashed (check_squashed),
     .check_owed     (check_owed),
@@ -340,8 +342,8 @@ module sgw (
     .data_valid       (data_valid),
     .data_tag         (data_tag),
     .data_line        (data_line),
-    .check_group      (check_group),
-    .check_slot       (check_slot),
+    .check_high       (check_high),
+    .check_low        (check_low),
     .check_pending    (check_pending),
     .check_squashed   (check_squashed),
     .check_owed       (check_owed),
@@ -430,7 +432,7 @@ module sgw (
   sgw_dispatch u_dispatch (
     .clk        (clk_main),
     .clk_q      (clk_q),
-    .rst_n      (band_rst_n[5]),
+    .release_n  (dispatch_release),
     .rst_q_n    (rst_q_n),
     .phase      (phase),
     .qm_valid   (qm_valid),
@@ -451,7 +453,7 @@ module sgw (
     .prst_n            (prst_n),
     .core_reset_pclk_n (core_reset_pclk_n),
     .clk               (clk_main),
-    .rst_n             (band_rst_n[6]),
+    .rst_n             (band_rst_n[5]),
     .apb_reset_clk_n   (apb_reset_clk_n),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),

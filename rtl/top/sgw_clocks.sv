@@ -13,7 +13,8 @@ module sgw_clocks (
   output logic       clk_q,
   output logic       pclk,
   output logic [1:0] phase,             // 0 in the clk cycle that starts at a clk_q edge
-  output logic [6:0] band_rst_n,        // clk reset, one copy for each band unit
+  output logic [5:0] band_rst_n,        // clk reset, one copy for each band unit
+  output logic       dispatch_release,  // band reset one cycle ahead, for the dispatcher's copy
   output logic       rst_h_n,
   output logic       rst_q_n,
   output logic       por_clk_n,
@@ -131,10 +132,13 @@ module sgw_clocks (
 
   always_ff @(posedge clk) begin
     rst_clk_n <= warm_release;
-    band_rst_n <= {7{warm_release}};
+    band_rst_n <= {6{warm_release}};
     por_clk_n <= por_release;
     lane_rst_n <= {8{warm_release}};
   end
+
+  // The dispatcher registers its own reset from this, next to its credits.
+  assign dispatch_release = warm_release;
 
   always_ff @(posedge clk_h) begin
     rst_h_n <= warm_release;

@@ -2,7 +2,7 @@
 module sgw_dispatch (
   input  logic             clk,
   input  logic             clk_q,
-  input  logic             rst_n,
+  input  logic             release_n,  // clock center's reset one cycle ahead, followed by a local copy
   input  logic             rst_q_n,
   input  logic [1:0]       phase,  // clock center's phase, followed by a local copy
 
@@ -46,6 +46,7 @@ module sgw_dispatch (
   logic             check_function;
   logic             check_zero;
   logic [1:0]       phase_local;
+  logic             rst_n;
   logic             dispatch;
   logic [7:0]       credit_seen;
   logic [7:0][2:0]  credits;
@@ -55,6 +56,13 @@ module sgw_dispatch (
   // in the cycle after a div_sync, which comes while por_n holds this unit.
   always_ff @(posedge clk) begin
     phase_local <= phase + 2'd1;
+  end
+
+  // RESET COPY
+  // Equal to the band's reset registers in every cycle, but placed here, so
+  // the long wire from the clock center ends at a flop.
+  always_ff @(posedge clk) begin
+    rst_n <= release_n;
   end
 
   // PORT REGISTER

@@ -10,11 +10,11 @@ module sgw_ort (
   input  logic [45:0]  alloc_addr,
 
   // data check and update
-  input  logic [7:0]   check_group,  // one-hot lane group of the tag
-  input  logic [7:0][5:0] check_slot,  // slot copy for each group
-  output logic         check_pending,
-  output logic         check_squashed,
-  output logic         check_owed,
+  input  logic [7:0][7:0] check_high,  // one-hot slot bits 5 to 3, a copy for each group
+  input  logic [7:0][7:0] check_low,   // one-hot slot bits 2 to 0, a copy for each group
+  output logic [7:0]   check_pending,  // registered read of each group
+  output logic [7:0]   check_squashed,
+  output logic [7:0]   check_owed,
   input  logic         update_valid,
   input  logic [8:0]   update_tag,
   input  logic         update_reissue,
@@ -51,10 +51,12 @@ module sgw_ort (
   logic [511:0]     update_hit;
   logic [511:0]     done;
   logic [511:0]     busy;
-  logic [7:0]       group_pending;
-  logic [7:0]       group_squashed;
-  logic [7:0]       group_owed;
-  logic [7:0][1:0][5:0] entry_slot;
+  logic [7:0][1:0][7:0] entry_high;  // one-hot slot bits 5 to 3
+  logic [7:0][1:0][7:0] entry_low;   // one-hot slot bits 2 to 0
+  logic [7:0][1:0][7:0] entry_part;
+  logic [7:0][7:0]  pending_part;
+  logic [7:0][7:0]  squashed_part;
+  logic [7:0][7:0]  owed_part;
 
   // ADDRESS BANKS
   // Bank b holds tags 128b to 128b+127. Bits 63 to 46 of a word are written
@@ -143,32 +145,50 @@ module sgw_ort (
   end
 
   // DATA CHECK
-  // Each lane's group of 64 tags is read with its own slot copy, and the
-  // registered one-hot group picks the result, so no select net spans the
-  // whole table.
+  // Each lane's group of 64 tags is read with its own one-hot slot copy, as
+  // an AND-OR, and registered next to its flops. The response path picks the
+  // group in the cycle of the decision, so the read keeps its cycle.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      group_pending[g] = pending[{g[2:0], check_slot[g]}];
-      group_squashed[g] = squashed[{g[2:0], check_slot[g]}];
-      group_owed[g] = owed[{g[2:0], check_slot[g]}];
+      for (int h = 0; h < 8; h++) begin
+        pending_part[g][h] = (pending[64 * g + 8 * h +: 8] & check_low[g]) != 8'd0;
+        squashed_part[g][h] = (squashed[64 * g + 8 * h +: 8] & check_low[g]) != 8'd0;
+        owed_part[g][h] = (owed[64 * g + 8 * h +: 8] & check_low[g]) != 8'd0;
+      end
     end
   end
 
-  assign check_pending = (group_pending & check_group) != 8'd0;
-  assign check_squashed = (group_squashed & check_group) != 8'd0;
-  assign check_owed = (group_owed & check_group) != 8'd0;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      check_pending[g] <= (pending_part[g] & check_high[g]) != 8'd0;
+      check_squashed[g] <= (squashed_part[g] & check_high[g]) != 8'd0;
+      check_owed[g] <= (owed_part[g] & check_high[g]) != 8'd0;
+    end
+  end
 
   // QUEUE BUSY LOOKUP
   // The slots of the arbiter's two queue entries per lane are copied here
   // with the queue's own write, and the busy bit of each entry is registered
   // next to the state flops. The arbiter picks its head's bit after the
-  // register.
+  // register. The slot is kept as two one-hot halves, so the lookup is an
+  // AND-OR of 64 bits with short select nets.
   assign busy = pending | owed;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
       if (lookup_write[l]) begin
-        entry_slot[l][lookup_entry[l]] <= lookup_slot[l];
+        entry_high[l][lookup_entry[l]] <= 8'd1 << lookup_slot[l][5:3];
+        entry_low[l][lookup_entry[l]] <= 8'd1 << lookup_slot[l][2:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      for (int e = 0; e < 2; e++) begin
+        for (int h = 0; h < 8; h++) begin
+          entry_part[l][e][h] = (busy[64 * l + 8 * h +: 8] & entry_low[l][e]) != 8'd0;
+        end
       end
     end
   end
@@ -176,7 +196,7 @@ module sgw_ort (
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
       for (int e = 0; e < 2; e++) begin
-        entry_busy[l][e] <= busy[{l[2:0], entry_slot[l][e]}];
+        entry_busy[l][e] <= (entry_part[l][e] & entry_high[l][e]) != 8'd0;
       end
     end
   end

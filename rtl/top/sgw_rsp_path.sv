@@ -12,11 +12,11 @@ module sgw_rsp_path (
   input  logic [511:0]      data_line,
 
   // ORT
-  output logic [7:0]        check_group,  // one-hot lane group of the tag
-  output logic [7:0][5:0]   check_slot,  // slot copy for each group
-  input  logic              check_pending,
-  input  logic              check_squashed,
-  input  logic              check_owed,
+  output logic [7:0][7:0]   check_high,  // one-hot slot bits 5 to 3, a copy for each group
+  output logic [7:0][7:0]   check_low,   // one-hot slot bits 2 to 0, a copy for each group
+  input  logic [7:0]        check_pending,  // registered read of each group
+  input  logic [7:0]        check_squashed,
+  input  logic [7:0]        check_owed,
   output logic              update_valid,
   output logic [8:0]        update_tag,
   output logic              update_reissue,
@@ -63,11 +63,14 @@ module sgw_rsp_path (
   logic              phase_h;
   logic              check_valid;
   logic [8:0]        check_tag;
+  logic [7:0]        check_group;
   logic              held_valid;
   logic [8:0]        held_tag;
+  logic [7:0]        held_group;
   logic              held_pending;
   logic              held_squashed;
   logic              held_owed;
+  logic              flight_hit;
   logic              squashed_now;
   logic              forward;
   logic              reissue;
@@ -97,7 +100,8 @@ module sgw_rsp_path (
   // of its clk_h cycle, the ORT is read in the second and the line is decided
   // in the third. A snoop accepted on the same clk_h edge compares one clk
   // cycle later, so it finds the line resident. The ORT reads each lane's
-  // group with its own slot copy and picks the group by a one-hot copy.
+  // group with its own one-hot slot copy and registers it, and the one-hot
+  // group picks the result here.
   always_ff @(posedge clk) begin
     if (!por_n) begin
       check_valid <= 1'b0;
@@ -111,7 +115,8 @@ module sgw_rsp_path (
       check_tag <= data_tag;
       for (int g = 0; g < 8; g++) begin
         check_group[g] <= data_tag[8:6] == 3'(g);
-        check_slot[g] <= data_tag[5:0];
+        check_high[g] <= 8'd1 << data_tag[5:3];
+        check_low[g] <= 8'd1 << data_tag[2:0];
       end
     end
   end
@@ -127,16 +132,19 @@ module sgw_rsp_path (
 
   always_ff @(posedge clk) begin
     held_tag <= check_tag;
-    held_pending <= check_pending;
-    held_squashed <= check_squashed;
-    held_owed <= check_owed;
+    held_group <= check_group;
   end
+
+  assign held_pending = (check_pending & held_group) != 8'd0;
+  assign held_squashed = (check_squashed & held_group) != 8'd0;
+  assign held_owed = (check_owed & held_group) != 8'd0;
 
   // ORDERING POINT
   // A snoop that marked this tag squashed in the read cycle is only in the
   // flight register yet, so it is added here. In a warm reset a squashed
   // read is not sent again, and its tag is freed because its data is here.
-  assign squashed_now = held_squashed || (flight_valid && flight_set == held_tag[4:0] && flight_pending[held_tag[8:5]]);
+  assign flight_hit = flight_valid && flight_set == held_tag[4:0] && flight_pending[held_tag[8:5]];
+  assign squashed_now = held_squashed || flight_hit;
   assign forward = held_valid && held_pending && !squashed_now;
   assign reissue = held_valid && held_pending && squashed_now;
   assign free_owed = held_valid && !held_pending && held_owed;
@@ -149,13 +157,14 @@ module sgw_rsp_path (
 
   // DATA STAGE
   // The decision is registered once in the band before the column copies,
-  // the same depth as the squash from S3 through S4.
+  // the same depth as the squash from S3 through S4. Each lane takes its own
+  // group's read, which is the picked one whenever its group bit is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_lanes <= '0;
     end else begin
       for (int l = 0; l < 8; l++) begin
-        data_lanes[l] <= forward && held_tag[8:6] == 3'(l);
+        data_lanes[l] <= held_valid && held_group[l] && check_pending[l] && !check_squashed[l] && !flight_hit;
       end
     end
   end

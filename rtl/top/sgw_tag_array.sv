@@ -30,6 +30,8 @@ module sgw_tag_array (
   logic [1:0]        bypass_hit;
   logic [3:0][31:0]  row;
   logic [3:0][31:0]  snoop_select;
+  logic [4:0]        snoop_set;
+  logic [3:0]        snoop_row;  // next S3 row is the snoop's set
 
   // TAG WAYS
   // Tag way w holds lane w/2, lane way w%2, so the tag is {way, set}.
@@ -96,9 +98,18 @@ module sgw_tag_array (
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
+      snoop_set <= read_set;
       for (int g = 0; g < 4; g++) begin
         snoop_select[g] <= 32'd1 << read_set;
       end
+    end
+  end
+
+  // The clear of the current S3 meets the snoop's row only when both sets
+  // are the same, which is compared one cycle ahead in binary.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      snoop_row[g] <= row_set_next == (read_valid ? read_set : snoop_set);
     end
   end
 
@@ -125,7 +136,7 @@ module sgw_tag_array (
     end else begin
       for (int w = 0; w < 16; w++) begin
         valid_row[w] <= (valid_bits[w] & snoop_select[w / 4]) != 32'd0
-                        && !(clear_ways[w] && (row[w / 4] & snoop_select[w / 4]) != 32'd0);
+                        && !(clear_ways[w] && snoop_row[w / 4]);
         release_row[w] <= (valid_bits[w] & release_select[w / 4]) != 32'd0
                           && !(clear_ways[w] && (row[w / 4] & release_select[w / 4]) != 32'd0);
       end
