@@ -8,7 +8,7 @@ SGW_LOGS := $(SGW_DIR)/logs
 SGW_REPORTS := $(SGW_DIR)/reports
 SGW_SCRATCH := $(SGW_DIR)/scratch
 SGW_THREADS := 4
-SGW_FLOW := flow/sgw/*.tcl flow/common/*.tcl
+SGW_FLOW := flow/sgw/*.tcl flow/common/*.tcl tools/sgw_place_repair.tcl
 
 # The synthesized netlist; before the first synthesis pass
 # SGW_PNR_NETLIST=$(SGW_SCRATCH)/sgw.v.
@@ -28,6 +28,7 @@ sgw_env = FLOW_DIR=$(ROOT)/flow THREADS=$(SGW_THREADS) \
   LIB_FILES="$(LIBS_SS)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
   LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) \
   SDC_FILE=$(SGW_SDC_FILE) PLACE_SEED=$(SGW_SEED) \
+  PLACE_REPAIR_TCL=$(ROOT)/tools/sgw_place_repair.tcl \
   RESULTS_DIR=$(SGW_DIR) REPORTS_DIR=$(SGW_REPORTS)
 
 sgw_pnr = $(sgw_env) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS)
