@@ -31,10 +31,12 @@ $(SYNTH_DIR)/gating: FORCE
 	@echo $(CLOCK_GATING) $(CLOCK_GATE_MIN_BITS) | cmp -s - $@ || echo $(CLOCK_GATING) $(CLOCK_GATE_MIN_BITS) > $@
 
 # synth_run LEVEL ENGINES FOLDER
+# The old counts go first, so that a run that writes nothing fails.
 define synth_run
 	@mkdir -p $(3)
-	@echo "$(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(3)/$(1).log"
-	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(3)/$(1).log 2>&1 \
+	@rm -f $(3)/$(1).counts $(3)/$(1).cells $(3)/$(1).units
+	@echo "$(GATESYN) tools/synth.tcl $(1) '$(2)' $(3) > $(3)/$(1).log"
+	@$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(1) '$(2)' $(3) > $(3)/$(1).log 2>&1 \
 	  || { tail -40 $(3)/$(1).log; exit 1; }
 	@tclsh tools/cell_counts.tcl $(3)/$(1).counts > $(3)/$(1).cells || { rm -f $(3)/$(1).cells; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(3)/$(1).log; cat $(3)/$(1).cells
