@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/lane.mk
 include tools/sgw.mk
+include tools/sim.mk
 
 # FUNCTION
 # The bench and its mutants at both levels, each run in its own folder.
@@ -34,7 +35,7 @@ check: lane-check lane-check-fails sgw-check sgw-check-fails
 equiv-placed:
 	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/3_place.v SGW_EQUIV_NETLIST=$(SGW_DIR)/3_place.v
 
-ci: function synth lane sgw early check equiv-placed
+ci: function sim synth lane sgw early check equiv-placed
 
 model:
 	$(MAKE) -C model
