@@ -1,0 +1,122 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is setup at SS with
+the functional constraints and placement parasitics, for clk unless noted;
+hold is with ideal clocks. No run has reached the clock tree or routing yet,
+so overflow and DRC count are not measured (n/a). Each record gives the
+failing paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, ENGINES 1 to 3
+     - both
+     - synthesis
+     - met by estimate
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - lane 33,507 cells at two engines, top 30,318
+     - ``synth-counts.rst``
+   * - first lane placement, skeleton and full netlists
+     - lane
+     - placement
+     - +49.2 (clk_q +136.5)
+     - 0
+     - +45.2
+     - n/a
+     - n/a
+     - 68.9% of the core
+     - ``lane-floorplan.rst``, ``lane-place.rst``
+   * - first top placement
+     - sgw
+     - placement
+     - -264.4
+     - -31,276
+     - n/a
+     - 21% of the die over capacity (trial route)
+     - n/a
+     - 27,438 cells synthesized
+     - ``sgw-floorplan.rst``, ``sgw-place.rst``
+   * - top pipelining, first round
+     - sgw
+     - placement
+     - -296.3
+     - -3,607
+     - n/a
+     - n/a
+     - n/a
+     - 30,134 cells synthesized
+     - ``sgw-rtl-timing.rst``
+   * - top pipelining, second round, setup repair at placement
+     - sgw
+     - placement
+     - +37.5 (seed 2), -102.4 to -164 (seed 1)
+     - 0 / -827
+     - n/a
+     - n/a
+     - n/a
+     - 10,749 registers
+     - ``sgw-rtl-timing.rst``, ``sgw-place.rst``
+   * - lane faults from the bench
+     - lane
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,041 cells (trial)
+     - ``lane-rtl-fixes.rst``
+   * - top pipelining, third round, repair trading area for period
+     - sgw
+     - placement
+     - +31.8, +41.9, +11.1, -7.2, +50.6 (seeds 1 to 5)
+     - 0 (seed 4: one endpoint)
+     - n/a
+     - n/a
+     - n/a
+     - 32,307 cells synthesized
+     - ``sgw-rtl-timing.rst``, ``sgw-place.rst``
+   * - clock gates in synthesis
+     - both
+     - synthesis and equivalence
+     - met by estimate
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - lane 25,586, top 32,279 cells; block 236,967
+     - ``synth-counts.rst``
+   * - flow from a clean checkout at commit 93c9187
+     - lane
+     - placement
+     - +36.3 (clk_q +129.4)
+     - 0
+     - -5.0 (``rsp_data`` inputs)
+     - n/a
+     - n/a
+     - 28,338 placed cells, 69.1% of the core
+     - ``lane-place.rst``
+   * - flow from a clean checkout at commit 93c9187
+     - sgw
+     - placement
+     - +31.8 (clk_h +360.3, clk_q +457.7, pclk +4044)
+     - 0
+     - +57.3
+     - n/a
+     - n/a
+     - 53,383 placed cells (18,224 buffers); block 280,087
+     - ``sgw-place.rst``
