@@ -298,27 +298,34 @@ Derivation
 Synthesis figures
 ~~~~~~~~~~~~~~~~~
 
-This table is filled from the first synthesis at full size. Until then the
-outline above stands. With ``N`` the lane's cell count, ``a`` its mean cell
-area and ``M`` = 3,674 um2 its macro area, the lane area is
-``A = (N a + M) / 0.63``. We keep the lane's aspect of 104/124, so the width
-is ``W = sqrt(A x 124 / 104)`` and the height ``H = W x 104 / 124``, both
-rounded up to the placement grid. The die is then ``4 W + 42`` by
-``2 H + 56`` um.
+We take these figures from the synthesis with clock gates at two engines
+and from the floorplan that is sized from it. With ``N`` the lane's cell
+count, ``a`` its mean cell area and ``M`` = 3,674 um2 its macro area, the
+lane's core is ``A = (N a + M) / 0.63``, because sign-off measures
+utilization over the core. We keep the lane's aspect of 104/124 and add the
+1.08 um core margin on each side, rounded up to the placement grid. The die
+is then the four lane columns with three channels and two edge strips, by
+two lane rows with the band and two edge strips.
 
-.. table:: Lane outline from synthesis (pending the first synthesis)
+.. table:: Lane outline from synthesis (commit 93c9187)
 
    ===================================  ==============  ===============
-   figure                               estimate        first synthesis
+   figure                               estimate        synthesis
    ===================================  ==============  ===============
-   lane cells ``N``                     29,000          pending
-   mean cell area ``a``                 0.15 um2        pending
-   cell area ``N a``                    4,350 um2       pending
-   lane area ``A``                      12,737 um2      pending
-   lane outline ``W x H``               124 x 104 um    pending
-   die ``(4 W + 42) x (2 H + 56)``      538 x 264 um    pending
-   top cells and band utilization       30,000, 31%     pending
+   lane cells ``N``                     29,000          25,586
+   mean cell area ``a``                 0.15 um2        0.164 um2
+   cell area ``N a``                    4,350 um2       4,198 um2
+   lane core ``A``                      12,737 um2      12,544 um2
+   lane outline ``W x H``               124 x 104 um    124.416 x 104.760 um
+   die                                  538 x 264 um    540.864 x 265.950 um
+   top cells                            30,000          32,279
    ===================================  ==============  ===============
+
+The outline is printed by the lane's floorplan script, and the die by the
+top's, which takes the lane's abstract. Channels are 10.368 um and the band
+44.01 um after rounding to the track grid. Placement then adds scan flops,
+taps and repair buffers (28,338 placed cells a lane, 69.1% of the core,
+and 53,383 at the top, of which 18,224 are buffers on the long buses).
 
 Rows and orientation
 ~~~~~~~~~~~~~~~~~~~~
