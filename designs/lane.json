@@ -93,6 +93,7 @@
    "+test=apb_reset",
    "+test=backpressure",
    "+test=descriptors",
+   "+test=hazards",
    "+test=apb",
    "+test=backpressure +seed=2",
    "+test=snoop_rate +seed=3"

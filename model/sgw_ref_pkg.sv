@@ -201,6 +201,7 @@ package sgw_ref_pkg;
     bit          presented;
     bit          poison;
     bit          owed;
+    bit          stray;
     int          version;
     longint      due_edge;
     logic [511:0] data;
@@ -234,6 +235,7 @@ package sgw_ref_pkg;
     longint       delivered_mask[8][4];
     longint       last_delivery_edge[8];
     logic [8:0]   last_tag;
+    logic [7:0]   read_lanes = 8'h00;
     sgw_walk      users[$];
   endclass
 
@@ -268,6 +270,11 @@ package sgw_ref_pkg;
     int       lines_accepted;
     bit       in_warm_reset;
 
+    int       lines_ahead[8];
+    int       strays_taken;
+    bit       demand_only;
+    bit       single_read;
+
     logic [63:0] next_region;
 
     function new();
@@ -280,6 +287,7 @@ package sgw_ref_pkg;
       for (int lane = 0; lane < 8; lane++) begin
         next_entry[lane] = 0;
         fragments[lane] = 0;
+        lines_ahead[lane] = 0;
         for (int entry = 0; entry < ENTRIES; entry++)
           active[lane][entry] = null;
       end
@@ -606,6 +614,10 @@ package sgw_ref_pkg;
                          line, reissue_line[tag]));
         reissue_due[tag] = 0;
       end
+      fetch_order(tag, line);
+      if (single_read && record.read_lanes[tag[8:6]])
+        fail($sformatf("RdShared tag %03h: lane %0d read line %012h again with no snoop", tag, tag[8:6], line));
+      record.read_lanes[tag[8:6]] = 1'b1;
       record.requested = 1;
       record.last_tag = tag;
       r = new();
@@ -615,6 +627,54 @@ package sgw_ref_pkg;
       r.accept_edge = clock_edge;
       outstanding[tag] = r;
       return r;
+    endfunction
+
+    // A read is ahead when no running walk of the lane has the line as its
+    // next line to parse, that is, with the line before it received.
+    function void fetch_order(input logic [8:0] tag, input logic [45:0] line);
+      int  lane = int'(tag[8:6]);
+      bit  current = 0;
+      sgw_line record = line_record(line);
+      foreach (record.users[i]) begin
+        sgw_walk u = record.users[i];
+        int position = u.visit_index(line);
+        if (u.lane != lane || u.done || u.abandoned)
+          continue;
+        if (position == 0 || u.delivered.exists(u.visits[position - 1]))
+          current = 1;
+      end
+      if (current)
+        return;
+      lines_ahead[lane]++;
+      if (demand_only)
+        fail($sformatf("RdShared tag %03h: lane %0d fetched line %012h ahead of its walks with CTRL.PREFETCH 0", tag,
+                       lane, line));
+    endfunction
+
+    // Data that the host sends for a tag with no read outstanding carries the
+    // line's present content, so a copy that the block takes between its
+    // allocation and the RdShared is as good as the read's own data.
+    function sgw_read stray(input logic [8:0] tag, input logic [45:0] line);
+      sgw_read r = new();
+      r.tag = tag;
+      r.line = line;
+      r.lane = int'(tag[8:6]);
+      r.stray = 1;
+      r.presented = 1;
+      r.version = line_version(line);
+      r.data = line_data(line, 0);
+      return r;
+    endfunction
+
+    function void stray_accepted(sgw_read r, input longint clock_edge);
+      sgw_line record = line_record(r.line);
+      if (trace)
+        note($sformatf("stray data tag %03h line %012h", r.tag, r.line));
+      strays_taken++;
+      record.delivered_mask[r.lane][r.version / 64] |= 64'd1 << (r.version % 64);
+      foreach (record.users[i])
+        if (record.users[i].lane == r.lane && !record.users[i].done)
+          record.users[i].delivered[r.line] = 1;
     endfunction
 
     // Decides what the host returns the first time it presents the data.

@@ -233,6 +233,28 @@ module sgw_tb;
     #(drive_ns);
   endtask
 
+  // The clk, clk_h and clk_q resets end on one clk_q edge and the readies
+  // rise one cycle of their own clock later, so cxl_snp_ready rises exactly
+  // one clk_h cycle before qm_ready. The bench varies the release phase with
+  // the run.
+  task automatic check_ready_rise();
+    realtime snoop_rise;
+    realtime walk_rise;
+    fork
+      begin
+        wait (u_host.s_snp_ready === 1'b1);
+        snoop_rise = u_host.edge_time;
+      end
+      begin
+        wait (u_qm.s_ready === 1'b1);
+        walk_rise = u_qm.edge_time;
+      end
+    join
+    if (walk_rise - snoop_rise < 1.99 * period_ns || walk_rise - snoop_rise > 2.01 * period_ns)
+      fail($sformatf("power-up: qm_ready rose %0.3f ns after cxl_snp_ready, expected one clk_h cycle",
+                     walk_rise - snoop_rise));
+  endtask
+
   task automatic power_up();
     clk_cycles(8);
     div_sync = 1;
@@ -240,7 +262,10 @@ module sgw_tb;
     div_sync = 0;
     clk_cycles(8);
     clocks_settled = 1;
-    clk_cycles(8);
+    clk_cycles(8 + (test.len() + seed) % 4);
+    fork
+      check_ready_rise();
+    join_none
     por_n = 1;
     rst_n = 1;
     powered = 1;
@@ -434,6 +459,28 @@ module sgw_tb;
     return model.submit_walk(lane, 16'h0003, total, head, label);
   endfunction
 
+  // A walk that ends SHORT, in a last segment (even variants) or in a
+  // segment that runs out of descriptors (odd variants).
+  function automatic sgw_walk short_walk(input int lane, input int variant, input string label);
+    logic [63:0] base = model.region(2048);
+    int          count = 7 + variant;
+    logic [31:0] total = 32'd150;
+    model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(0), 32'd100));
+    model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, base + 256, 32'(16 * count)));
+    for (int i = 0; i < count; i++) begin
+      if (variant % 2 == 0 && i == count - 1)
+        model.write_descriptor(base + 256 + 64'(16 * i), descriptor(DESC_LAST_SEGMENT, base + 1024, 32'd96));
+      else
+        model.write_descriptor(base + 256 + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(0), 32'd100));
+      total += 32'd100;
+    end
+    for (int i = 0; i < 6; i++)
+      model.write_descriptor(base + 1024 + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(0), 32'd100));
+    if (variant % 2 == 0)
+      total += 32'd500;
+    return model.submit_walk(lane, 16'h0001, total, base, label);
+  endfunction
+
   function automatic logic [63:0] line_address(input logic [45:0] line);
     return {12'd0, line, 6'd0};
   endfunction
@@ -622,6 +669,29 @@ module sgw_tb;
       wait_until_done(2000, "shared");
     end
 
+    // Fragment FIFO deadlock case of the message model. Two long walks and
+    // two short ones share lane 6 while dma_ready is low, so the FIFO fills
+    // with both engines in a line. A SnpInv then takes the highest line of
+    // one long walk that reached the lane, and every walk must still end.
+    base = model.region(2048);
+    pair[0] = segment_walk(6, base, base + 256, 12, 1, "deadlock a");
+    base = model.region(2048);
+    pair[1] = segment_walk(6, base, base + 256, 12, 1, "deadlock b");
+    void'(data_walk(6, 6, 0, 20, 0, "deadlock c"));
+    void'(data_walk(6, 6, 1, 0, 0, "deadlock d"));
+    u_dma.ready_low[6] = 1;
+    settle(300);
+    if (pair[1].last_received() < 0)
+      pair[1] = pair[0];
+    if (pair[1].last_received() < 0)
+      fail("deadlock: no line of either long walk reached lane 6");
+    else
+      s = u_host.snoop(pair[1].visits[pair[1].last_received()], -1);
+    wait_answered(40);
+    q_cycles(8);
+    u_dma.ready_low[6] = 0;
+    wait_until_done(2500, "deadlock");
+
     // Release and allocation against a snoop on one slot. The blocker walk
     // holds one way of set_index with a head line that the host keeps back,
     // so the line that the walk takes after head_line gets the way that
@@ -680,12 +750,34 @@ module sgw_tb;
 
     // the response queue while responses are held back
     u_host.rsp_ready_hold_low = 1;
+    u_host.max_unanswered = 0;
     for (int i = 0; i < 10; i++)
       void'(u_host.snoop(far_line(), 0));
     h_cycles(40);
     note($sformatf("response queue: %0d snoops accepted with no response taken", u_host.max_unanswered));
+    if (u_host.max_unanswered != 8)
+      fail($sformatf("response queue: %0d snoops accepted with responses held, expected 8", u_host.max_unanswered));
     u_host.rsp_ready_hold_low = 0;
     wait_answered(80);
+
+    // Response queue overflow case of the pipeline model. A SnpInv meets the
+    // data of a line on one edge and hits, so its entry waits for the
+    // acknowledgement, and more snoops of that line follow on every clk_h
+    // cycle while cxl_rsp_ready is low.
+    w = data_walk(2, 4, 1, 0, 0, "queue overflow");
+    u_host.rsp_ready_hold_low = 1;
+    u_host.max_unanswered = 0;
+    s = u_host.snoop_with_data(line_of(w.request[63:0]), 0, 1);
+    for (int i = 0; i < 11; i++)
+      void'(u_host.snoop(line_of(w.request[63:0]), -1));
+    while (!s.accepted)
+      h_cycles(1);
+    h_cycles(40);
+    if (u_host.max_unanswered != 8)
+      fail($sformatf("queue overflow: %0d snoops accepted with responses held, expected 8", u_host.max_unanswered));
+    u_host.rsp_ready_hold_low = 0;
+    wait_answered(120);
+    wait_until_done(800, "queue overflow");
 
     // dma_ready low while a snoop hits the line of a presented fragment, at both clk_q phases
     w = data_walk(3, 12, 1, 0, 0, "presented");
@@ -1062,6 +1154,286 @@ module sgw_tb;
     wait_until_done(3000, "APB reset");
   endtask
 
+  // With dma_ready low in every lane the FIFOs fill and resident lines pile
+  // up, so when it rises both engines of a lane start lines back to back.
+  task automatic release_burst(input int quiet_cycles);
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_low[lane] = 1;
+    settle(quiet_cycles);
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_low[lane] = 0;
+  endtask
+
+  // The host keeps back the given lines until every lane has asked for
+  // them and then returns them on consecutive clk_h cycles, so each lane
+  // gets lines faster than one engine parses them.
+  task automatic line_burst(input logic [45:0] lines[$]);
+    foreach (lines[i])
+      u_host.hold_line(lines[i]);
+    foreach (lines[i])
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        int asked = 0;
+        for (int tag = 0; tag < TAGS; tag++)
+          if (model.outstanding[tag] != null && model.outstanding[tag].line == lines[i])
+            asked++;
+        if (asked >= 8)
+          break;
+        h_cycles(1);
+      end
+    foreach (lines[i])
+      u_host.release_line(lines[i]);
+  endtask
+
+  // Cases that the other runs leave out, in every lane
+  task automatic run_hazards();
+    sgw_walk     w;
+    sgw_walk     owners[$];
+    sgw_walk     refused[$];
+    logic [63:0] base;
+    logic [45:0] line;
+    int          ahead_before[8];
+    logic [45:0] error_lines[$];
+
+    u_host.latency_min = 24;
+    u_host.latency_max = 24;
+
+    // Stray data for both ways of the head line's set, offered on every
+    // clk_h cycle from before the walk until its RdShared leaves, so one
+    // offer meets the allocation of that tag.
+    for (int trial = 0; trial < 16; trial++) begin
+      int lane = trial % 8;
+      base = model.region(256);
+      line = line_of(base);
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd256));
+      for (int way = 0; way < 2; way++)
+        u_host.add_stray({3'(lane), 1'(way), line_set(line)}, line);
+      clk_cycles(trial / 8 + 5);
+      w = model.submit_walk(lane, 16'h0001, 32'd256, base, $sformatf("stray %0d", trial));
+      wait_until_done(600, "stray");
+      u_host.clear_strays();
+      settle(40);
+    end
+    note($sformatf("stray data: %0d transfers taken", model.strays_taken));
+
+    // Segments of 2^k + 2 descriptors that end on their eighth one, so every
+    // bit of the descriptor count is carried through a decrement.
+    for (int k = 3; k < 28; k++) begin
+      base = model.region(512);
+      model.write_descriptor(base, descriptor(DESC_LAST_SEGMENT, base + 256, 32'(((1 << k) + 2) * 16)));
+      for (int i = 0; i < 8; i++)
+        model.write_descriptor(base + 256 + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(0), 32'd1));
+      for (int lane = 0; lane < 8; lane++)
+        void'(model.submit_walk(lane, 16'h0001, 32'd8, base, $sformatf("long segment %0d", k)));
+      if (k == 8) begin
+        logic [45:0] held_lines[$];
+        for (int copy = 0; copy < 4; copy++) begin
+          base = model.region(512);
+          model.write_descriptor(base, descriptor(DESC_LAST_SEGMENT, base + 256, 32'(((1 << k) + 2) * 16)));
+          for (int i = 0; i < 8; i++)
+            model.write_descriptor(base + 256 + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(0), 32'd1));
+          held_lines.push_back(line_of(base + 256));
+          for (int lane = 0; lane < 8; lane++)
+            void'(model.submit_walk(lane, 16'h0001, 32'd8, base, "long segment 8 again"));
+        end
+        line_burst(held_lines);
+      end
+    end
+
+    // lengths of every power of two, so every bit of remaining falls
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [31:0] total = 0;
+      base = model.region(1024);
+      model.write_descriptor(base, descriptor(DESC_LAST_SEGMENT, base + 256, 32'd512));
+      for (int i = 0; i < 32; i++) begin
+        logic [31:0] length = 32'd1 << (31 - i);
+        model.write_descriptor(base + 256 + 64'(16 * i),
+                               descriptor(i % 3 == 1 ? DESC_BIT_BUCKET : DESC_DATA_BLOCK,
+                                          i % 3 == 1 ? 64'd0 : data_address(0), length));
+        total += length;
+      end
+      if (variant == 1)
+        total -= 32'd5;
+      void'(model.submit_walk(variant + 3, 16'h0001, total, base, $sformatf("wide lengths %0d", variant)));
+    end
+    wait_until_done(3000, "long segments");
+
+    // every descriptor error in every lane, several walks at a time
+    for (int kind = 0; kind < 8; kind++) begin
+      base = model.region(1024);
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, 64'h5000, 32'd64));
+      case (kind)
+        0: model.write_descriptor(base + 16, descriptor(4'd5, 64'h6000, 32'd64));
+        1: model.write_descriptor(base + 16, {8'h02, 24'h0, 32'd64, 64'h6000});
+        2: model.write_descriptor(base + 16, descriptor(DESC_DATA_BLOCK, 64'hFFFF_0000_0000_0000, 32'd64));
+        3: model.write_descriptor(base + 16, descriptor(DESC_LAST_SEGMENT, 64'h0020_0000_0000_0000, 32'd64));
+        4: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, base + 256 + 4, 32'd64));
+        5: model.write_descriptor(base + 16, descriptor(DESC_LAST_SEGMENT, base + 256, 32'd0));
+        6: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, base + 256, 32'd40));
+        7: model.write_descriptor(base + 16, descriptor(DESC_LAST_SEGMENT, base + 256 + 12, 32'd64));
+      endcase
+      for (int lane = 0; lane < 8; lane++)
+        void'(model.submit_walk(lane, 16'h0001, 32'd10000, base, $sformatf("error %0d", kind)));
+      error_lines.push_back(line_of(base));
+    end
+    line_burst(error_lines);
+    wait_until_done(2000, "errors");
+
+    // four walks at a time in every lane that run out of descriptors, with
+    // DMA backpressure so the output stage fills
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_pct[lane] = 40;
+    for (int round = 0; round < 2; round++) begin
+      for (int variant = 0; variant < 4; variant++)
+        for (int lane = 0; lane < 8; lane++)
+          void'(short_walk(lane, variant, $sformatf("short %0d", variant)));
+      if (round == 0)
+        release_burst(200);
+      wait_until_done(3000, "short");
+    end
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_pct[lane] = 100;
+
+    // A prefetched line that the walk left by a Segment descriptor, and
+    // whose read the host keeps back, is the walk's line again after a
+    // detour. The walk must not take the abandoned slot.
+    begin
+      logic [45:0] returns[8];
+      logic [45:0] detours[8];
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [63:0] segment;
+        logic [63:0] detour;
+        base = model.region(4096);
+        segment = base + 256;
+        detour = base + 2048;
+        model.write_descriptor(base, descriptor(DESC_SEGMENT, segment, 32'd768));
+        for (int i = 0; i < 3; i++)
+          model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(segment + 48, descriptor(DESC_SEGMENT, detour, 32'd128));
+        for (int i = 0; i < 7; i++)
+          model.write_descriptor(detour + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(detour + 112, descriptor(DESC_LAST_SEGMENT, segment + 64, 32'd64));
+        for (int i = 0; i < 4; i++)
+          model.write_descriptor(segment + 64 + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        returns[lane] = line_of(segment + 64);
+        detours[lane] = line_of(detour) + 46'd1;
+        u_host.hold_line(returns[lane]);
+        u_host.hold_line(returns[lane] + 46'd1);
+        void'(model.submit_walk(lane, 16'h0001, 32'd14 * 512, base, $sformatf("detour %0d", lane)));
+      end
+      for (int lane = 0; lane < 8; lane++)
+        wait_received(detours[lane], lane, 1500, "detour");
+      h_cycles(80);
+      for (int lane = 0; lane < 8; lane++) begin
+        u_host.release_line(returns[lane]);
+        u_host.release_line(returns[lane] + 46'd1);
+      end
+      wait_until_done(2000, "detour");
+    end
+
+    // With dma_ready low in every lane the highest line that reached each
+    // lane is resident and unparsed, and a SnpInv to it must hit.
+    u_host.latency_min = 20;
+    u_host.latency_max = 20;
+    for (int round = 0; round < 2; round++) begin
+      sgw_walk  long_walks[8];
+      sgw_snoop s;
+      for (int lane = 0; lane < 8; lane++) begin
+        base = model.region(2048);
+        long_walks[lane] = segment_walk(lane, base, base + 256, 12, 1, $sformatf("resident %0d", lane));
+        u_dma.ready_low[lane] = 1;
+      end
+      settle(300);
+      for (int lane = 0; lane < 8; lane++)
+        if (long_walks[lane].last_received() >= 0) begin
+          s = u_host.snoop(long_walks[lane].visits[long_walks[lane].last_received()], 1);
+          s.refetch.push_back(long_walks[lane]);
+        end
+      wait_answered(100);
+      for (int lane = 0; lane < 8; lane++)
+        u_dma.ready_low[lane] = 0;
+      wait_until_done(2000, "resident");
+    end
+
+    // Squashed reads whose data comes while cxl_req_ready is held low. Their
+    // reissues wait, so cxl_data_ready must fall before the queue overflows.
+    begin
+      sgw_read squashed[$];
+      u_host.latency_min = 40;
+      u_host.latency_max = 40;
+      for (int lane = 0; lane < 8; lane++)
+        void'(data_walk(lane, 8, 1, 0, 0, $sformatf("reissue %0d", lane)));
+      for (int cycle = 0; cycle < 400 && squashed.size() < 6; cycle++) begin
+        h_cycles(1);
+        squashed.delete();
+        for (int tag = 0; tag < TAGS; tag++)
+          if (model.outstanding[tag] != null && !model.outstanding[tag].presented &&
+              u_host.edge_count < model.outstanding[tag].due_edge - 24)
+            squashed.push_back(model.outstanding[tag]);
+      end
+      u_host.req_ready_pct = 0;
+      foreach (squashed[i])
+        void'(u_host.snoop(squashed[i].line, -1));
+      wait_answered(80);
+      h_cycles(160);
+      u_host.req_ready_pct = 100;
+      wait_until_done(2000, "reissue");
+    end
+
+    // every walk entry busy, then a second walk for each
+    for (int entry = 0; entry < ENTRIES; entry++)
+      for (int lane = 0; lane < 8; lane++) begin
+        base = model.region(64);
+        model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd64));
+        u_host.hold_line(line_of(base));
+        owners.push_back(model.submit_walk(lane, 16'h0001, 32'd64, base, $sformatf("owner %0d", entry)));
+      end
+    foreach (owners[i]) begin
+      w = model.submit(walk_request(owners[i].request[127:112], 16'h0001, 32'(1000 + i), model.region(256)),
+                       $sformatf("busy %0d", i));
+      w.expect_busy = 1;
+      refused.push_back(w);
+    end
+    foreach (refused[i])
+      while (!refused[i].busy_seen) begin
+        q_cycles(1);
+        if (u_dma.edge_count > 200000)
+          break;
+      end
+    foreach (owners[i])
+      u_host.release_line(line_of(owners[i].request[63:0]));
+    wait_until_done(4000, "busy entries");
+
+    // with prefetch every lane fetches ahead of its walks
+    u_host.latency_min = 40;
+    u_host.latency_max = 40;
+    foreach (ahead_before[lane])
+      ahead_before[lane] = model.lines_ahead[lane];
+    model.single_read = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      base = model.region(2048);
+      void'(segment_walk(lane, base, base + 256, 8, 1, $sformatf("prefetch %0d", lane)));
+    end
+    wait_until_done(3000, "prefetch");
+    model.single_read = 0;
+    foreach (ahead_before[lane])
+      if (model.lines_ahead[lane] == ahead_before[lane])
+        fail($sformatf("prefetch: lane %0d never fetched a line ahead with CTRL.PREFETCH 1", lane));
+
+    // without it a lane fetches only the line that a walk parses next
+    apb_write(12'h004, 32'h0000_0011, 0);
+    clk_cycles(16);
+    model.demand_only = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      base = model.region(2048);
+      void'(segment_walk(lane, base, base + 256, 6, 1, $sformatf("demand %0d", lane)));
+      void'(chained_walk(lane, 3, $sformatf("demand chained %0d", lane)));
+    end
+    wait_until_done(4000, "demand");
+    model.demand_only = 0;
+    apb_write(12'h004, 32'h0000_0013, 0);
+    clk_cycles(16);
+  endtask
+
   // One walk refused by the dispatcher and one short walk.
   task automatic run_smoke();
     logic [63:0] base = model.region(256);
@@ -1103,6 +1475,7 @@ module sgw_tb;
       "descriptors":  run_descriptors();
       "apb":          run_apb();
       "smoke":        run_smoke();
+      "hazards":      run_hazards();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

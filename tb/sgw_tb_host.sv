@@ -50,6 +50,8 @@ module sgw_tb_host
   sgw_read  waiting[$];
   sgw_read  current;
   sgw_snoop snoop_queue[$];
+  sgw_read  strays[$];
+  int       stray_turn = 0;
   sgw_snoop snoop_current;
   longint   rsp_low_edge = 0;
   int       max_unanswered = 0;
@@ -98,6 +100,16 @@ module sgw_tb_host
     s.after_data = 1;
     s.delay = delay;
     return s;
+  endfunction
+
+  // Data for a tag with no read outstanding, sent in turn with the other
+  // strays whenever no read is due, until a RdShared takes the tag.
+  function automatic void add_stray(input logic [8:0] tag, input logic [45:0] line);
+    strays.push_back(model.stray(tag, line));
+  endfunction
+
+  function automatic void clear_strays();
+    strays.delete();
   endfunction
 
   function automatic bit quiet();
@@ -170,11 +182,17 @@ module sgw_tb_host
         accepted_read.due_edge = edge_count + rng.range(latency_min, latency_max) - 1;
         accepted_read.held = held.exists(s_req_addr);
         waiting.push_back(accepted_read);
+        for (int i = strays.size() - 1; i >= 0; i--)
+          if (strays[i].tag == s_req_tag)
+            strays.delete(i);
       end
 
       // data
       if (cxl_data_valid && s_data_ready) begin
-        model.data_accepted(current.tag, edge_count);
+        if (current.stray)
+          model.stray_accepted(current, edge_count);
+        else
+          model.data_accepted(current.tag, edge_count);
         current = null;
       end
 
@@ -203,6 +221,10 @@ module sgw_tb_host
               snoop_queue[i].trigger_edge = edge_count + snoop_queue[i].delay;
             end
         end
+      end
+      if (current == null && strays.size() != 0 && !freeze) begin
+        stray_turn = (stray_turn + 1) % strays.size();
+        current = strays[stray_turn];
       end
       cxl_data_valid = (current != null);
       cxl_data_tag = (current != null) ? current.tag : '0;
