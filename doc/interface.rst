@@ -297,6 +297,8 @@ Top side:
   bit for each lane way. The one response waits for the acknowledgement of
   every lane squashed, and ``cxl_rsp_hit`` is 1 if any matching slot was
   resident. With no match the response is a miss.
+- A read is outstanding from the transfer of its RdShared until its data
+  transfer. The host never sends data for a tag before its RdShared.
 - Data. Data for a pending, not squashed tag makes the slot resident and is
   sent to the lane. Data for a squashed tag is dropped and the RdShared is
   sent again for the same tag and address. Data for a tag with no read
@@ -395,7 +397,7 @@ Resets
   reset ends, and fall within three clk cycles after ``rst_n`` falls (its
   synchronizer). A transfer that a port takes before they fall is
   honoured.
-- ``cxl_data_ready`` also falls while squashed reads wait for their
+- ``cxl_data_ready`` also falls while two squashed reads wait for their
   RdShared behind a held ``cxl_req_ready``.
   That holds for every CXL.cache, queue manager and DMA port during
   ``rst_n``, and for the APB port during ``presetn``.
