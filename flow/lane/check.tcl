@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/legal.tcl
 source $::env(FLOW_DIR)/lane/config.tcl
 
 set passed 0
@@ -302,5 +303,12 @@ foreach row [$block getRows] {
 }
 result taps [expr {$tap_count > 0 && [llength $far] == 0}] \
   "$tap_count $tap_cell, [llength $far] rows with a site beyond $tap_reach um of a tap [lrange $far 0 4]"
+
+
+# MACROS AND SUPPLIES
+lassign [macros_legal] ok detail
+result macro_legality $ok $detail
+lassign [supplies_connected {VDD VSS}] ok detail
+result supplies $ok $detail
 
 finish

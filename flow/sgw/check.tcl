@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/legal.tcl
 source $::env(FLOW_DIR)/sgw/config.tcl
 
 set failures 0
@@ -426,5 +427,12 @@ foreach row [$block getRows] {
 set tap_count [llength [concat {*}[dict values $taps]]]
 check taps [expr {$rows > 0 && $bad_rows == 0}] \
   "$tap_count taps in $rows rows, $bad_rows rows with a site beyond [format %.0f $tap_reach] um of a tap"
+
+
+# MACROS AND SUPPLIES
+lassign [macros_legal] ok detail
+check macro_legality $ok $detail
+lassign [supplies_connected {VDD VSS}] ok detail
+check supplies $ok $detail
 
 finish
