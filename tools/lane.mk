@@ -88,7 +88,12 @@ lane-check-fails:
 	@! $(lane_env) DEF_FILE=$(LANE_DIR)/check_bad_macro.def $(OPENROAD) -exit -no_splash \
 	  flow/lane/check.tcl > $(LANE_LOGS)/check_bad_macro.log 2>&1
 	@grep '^FAIL' $(LANE_LOGS)/check_bad_macro.log
-	@echo "floorplan check refused the damaged copy"
+	tests/cases/lane_bad_supply.sh $(LANE_DIR)/3_place.def $(LANE_DIR)/check_bad_supply.def
+	@! $(lane_env) DEF_FILE=$(LANE_DIR)/check_bad_supply.def $(OPENROAD) -exit -no_splash \
+	  flow/lane/check.tcl > $(LANE_LOGS)/check_bad_supply.log 2>&1
+	@grep '^FAIL macro_legality' $(LANE_LOGS)/check_bad_supply.log
+	@grep '^FAIL supplies' $(LANE_LOGS)/check_bad_supply.log
+	@echo "floorplan check refused the damaged copies"
 
 lane-early:
 	$(SIGNOFF) run signoff/lane.toml --early $(LANE_DIR)/3_place.def
