@@ -743,6 +743,177 @@ module sgw_tb;
         fail("race: the allocation never met the snoop on one slot");
     end
 
+    // Prefetched lines in both ways of a set that squashed lines need.
+    // Lines 1FF, 200, 81FF and 8200 all fold to set 16. Walks a and b start
+    // their bounded segments at 1FF and 81FF, so 200 and 8200 are their next
+    // prefetches. The host keeps 1FF and 81FF back until a filler walk has
+    // filled the FIFO behind dma_ready low, so both lines arrive resident and
+    // stay unparsed while the prefetches wait for a way of set 16. Each is
+    // then squashed, and its refetch must take a way back from whatever
+    // prefetched line holds it.
+    begin
+      sgw_walk     walk_a;
+      sgw_walk     walk_b;
+      logic [63:0] head_a;
+      logic [63:0] head_b;
+      bit          clash;
+      u_dma.ready_low[0] = 1;
+      u_host.hold_line(46'h1FF);
+      u_host.hold_line(46'h81FF);
+      base = model.region(1024);
+      head_a = base;
+      while (line_set(line_of(head_a)) == 5'd16)
+        head_a += 64'd64;
+      head_b = head_a + 64'd64;
+      while (line_set(line_of(head_b)) == 5'd16)
+        head_b += 64'd64;
+      walk_a = segment_walk(0, head_a, line_address(46'h1FF), 3, 1, "set 16 a");
+      walk_b = segment_walk(0, head_b, line_address(46'h81FF), 3, 1, "set 16 b");
+      wait_requested(46'h1FF, 300, "set 16 a");
+      wait_requested(46'h81FF, 300, "set 16 b");
+
+      // filler that keeps clear of set 16
+      do begin
+        base = model.region(2048);
+        clash = 0;
+        for (int i = 0; i <= 10; i++)
+          if (line_set(line_of(base) + 46'(i)) == 5'd16)
+            clash = 1;
+      end while (clash);
+      void'(segment_walk(0, base, base + 256, 6, 1, "set 16 filler"));
+      settle(300);
+
+      u_host.release_line(46'h1FF);
+      u_host.release_line(46'h81FF);
+      wait_received(46'h1FF, 0, 300, "set 16 a");
+      wait_received(46'h81FF, 0, 300, "set 16 b");
+      h_cycles(40);
+      s = u_host.snoop(46'h1FF, 1);
+      s.refetch.push_back(walk_a);
+      wait_answered(40);
+      s = u_host.snoop(46'h81FF, 1);
+      s.refetch.push_back(walk_b);
+      wait_answered(40);
+      h_cycles(80);
+      u_dma.ready_low[0] = 0;
+      wait_until_done(2500, "set 16");
+
+      // later walks of the lane in set 16
+      for (int i = 0; i < 4; i++) begin
+        logic [45:0] line;
+        base = model.region(4096);
+        line = line_in_set(line_of(base), 5'd16);
+        if (i % 2 == 0) begin
+          for (int d = 0; d < 4; d++)
+            model.write_descriptor(line_address(line) + 64'(16 * d),
+                                   descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+          void'(model.submit_walk(0, 16'h0001, 32'd2048, line_address(line), $sformatf("set 16 later %0d", i)));
+        end else
+          void'(segment_walk(0, base + 64'd2048, line_address(line), 2, 1, $sformatf("set 16 later %0d", i)));
+      end
+      wait_until_done(1500, "set 16 later");
+    end
+
+    // Stale fragment behind a held head. A blocker keeps one way of set 21
+    // pending, so every line of the chain below lands in the other way, slot
+    // S. With dma_ready low the FIFO head is held. The snoop of the first
+    // chain line is swept later past its data until it misses, so the last
+    // trials that hit land after the line was parsed and before its release
+    // was answered, and its fragments wait squashed behind the head. The
+    // chain then stops on a resident line in S once the FIFO is full, and
+    // that line is squashed and refetched into S eight more times before
+    // dma_ready rises. Set 21 has bit 2 set, which a wrong squash set clears.
+    begin
+      logic [4:0]  set_index = 5'd21;
+      logic [45:0] blocker_line;
+      logic [45:0] chain[8];
+      logic [63:0] head;
+      logic [8:0]  slot_tag;
+      sgw_walk     stale;
+      sgw_snoop    first;
+      int          last_hit = -1;
+      int          hits_seen = 0;
+      bit          missed = 0;
+      base = model.region(4096);
+      blocker_line = line_in_set(line_of(base), set_index);
+      model.write_descriptor(line_address(blocker_line), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      u_host.hold_line(blocker_line);
+      void'(model.submit_walk(0, 16'h0001, 32'd512, line_address(blocker_line), "stale blocker"));
+      wait_requested(blocker_line, 300, "stale blocker");
+      for (int delay = 2; delay <= 30 && !missed; delay += 2) begin
+        int squashes = 0;
+        u_dma.ready_low[0] = 1;
+        void'(data_walk(0, 4, 1, 0, 0, "stale filler"));
+        base = model.region(24576);
+        head = base;
+        if (line_set(line_of(head)) == set_index)
+          head += 64'd64;
+        chain[0] = line_in_set(line_of(head) + 46'd4, set_index);
+        for (int k = 1; k < 8; k++)
+          chain[k] = line_in_set(chain[k - 1] + 46'd1, set_index);
+        for (int d = 0; d < 3; d++)
+          model.write_descriptor(head + 64'(16 * d), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(head + 48, descriptor(DESC_SEGMENT, line_address(chain[0]), 32'd64));
+        for (int k = 0; k < 8; k++) begin
+          for (int d = 0; d < 3; d++)
+            model.write_descriptor(line_address(chain[k]) + 64'(16 * d),
+                                   descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+          if (k < 7)
+            model.write_descriptor(line_address(chain[k]) + 48,
+                                   descriptor(k == 6 ? DESC_LAST_SEGMENT : DESC_SEGMENT, line_address(chain[k + 1]),
+                                              32'd64));
+          else
+            model.write_descriptor(line_address(chain[k]) + 48, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        end
+        stale = model.submit_walk(0, 16'h0001, 32'd28 * 512, head, $sformatf("stale %0d", delay));
+        first = u_host.snoop_with_data(chain[0], delay, -1);
+        wait_received(chain[0], 0, 400, "stale");
+        slot_tag = model.lines[chain[0]].last_tag;
+        wait_answered(80);
+        if (first.hit) begin
+          last_hit = delay;
+          hits_seen++;
+          squashes++;
+        end else if (hits_seen != 0)
+          missed = 1;
+        settle(300);
+
+        // squash and refetch the stopped line in S
+        for (int i = 0; i < 8 && stale.last_received() >= 0; i++) begin
+          logic [45:0] line = stale.visits[stale.last_received()];
+          longint      delivered = model.lines[line].last_delivery_edge[0];
+          int          cycles = 0;
+          if (model.lines[line].last_tag != slot_tag)
+            break;
+          s = u_host.snoop(line, 1);
+          s.refetch.push_back(stale);
+          wait_answered(40);
+          squashes++;
+          while (model.lines[line].last_delivery_edge[0] == delivered && cycles < 400) begin
+            h_cycles(1);
+            cycles++;
+          end
+        end
+        if (squashes < (first.hit ? 9 : 8))
+          fail($sformatf("stale %0d: slot %03h squashed %0d times behind the held head, expected %0d", delay,
+                         slot_tag, squashes, first.hit ? 9 : 8));
+        u_dma.ready_low[0] = 0;
+        for (int cycles = 0; !stale.done; cycles++) begin
+          q_cycles(1);
+          if (cycles > 3000) begin
+            fail($sformatf("stale %0d: walk still open after 3000 clk_q cycles", delay));
+            break;
+          end
+        end
+        wait_answered(40);
+      end
+      u_host.release_line(blocker_line);
+      wait_until_done(800, "stale blocker");
+      note($sformatf("stale fragment: first snoop hit up to %0d clk_h cycles after the data, missed after", last_hit));
+      if (!missed)
+        fail("stale: the first snoop never missed, so no trial reached the release answer");
+    end
+
     // lines never requested
     for (int i = 0; i < 3; i++)
       void'(u_host.snoop(far_line(), 0));
@@ -1257,7 +1428,14 @@ module sgw_tb;
     end
     wait_until_done(3000, "long segments");
 
-    // every descriptor error in every lane, several walks at a time
+    // Every descriptor error in every lane, several walks at a time. A
+    // filler fills each FIFO behind dma_ready low first, so the error lines
+    // wait resident and both engines start them as the FIFO drains.
+    for (int lane = 0; lane < 8; lane++) begin
+      u_dma.ready_low[lane] = 1;
+      void'(data_walk(lane, 24, 1, 0, 0, "error filler"));
+    end
+    settle(100);
     for (int kind = 0; kind < 8; kind++) begin
       base = model.region(1024);
       model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, 64'h5000, 32'd64));
@@ -1276,6 +1454,9 @@ module sgw_tb;
       error_lines.push_back(line_of(base));
     end
     line_burst(error_lines);
+    settle(60);
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_low[lane] = 0;
     wait_until_done(2000, "errors");
 
     // four walks at a time in every lane that run out of descriptors, with
