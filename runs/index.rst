@@ -120,3 +120,13 @@ failing paths, the cause and the fix.
      - n/a
      - 53,383 placed cells (18,224 buffers); block 280,087
      - ``sgw-place.rst``
+   * - line rate of the top's request arbiter
+     - sgw
+     - bench (workload)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fragment rate 94.4%, best variant 97.5%
+     - ``sgw-line-rate.rst``
