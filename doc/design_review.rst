@@ -8,9 +8,10 @@ plans, and the design's own hazards. Only faults shown with a failing case
 were kept. Rows 1 to 9 come from the first review, and rows 10 to 15 from a
 second review of the revised plan, which reworked the line slot, fragment
 check and reset rules. Every fix is carried by the plan or by the interface
-specification (sections named in the table). The runs, models and layout
-checks in the last column are being written, and none of them has a result
-yet.
+specification (sections named in the table). Every bench run and model in the
+last column passes on the RTL and bench of this commit, apart from the fragment
+rate goal of row 7, which is missed (see the runs table). The IR check at
+both levels has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ yet.
      - ``div_sync`` from the chip clock controller, shared with the
        neighbours, restarts both dividers, and ``rst_n`` never moves the
        phase (the interface specification, Dividers).
-     - rst (phase after ``div_sync`` and across ``rst_n``), and the port
+     - warm_reset (phase after ``div_sync`` and across ``rst_n``), and the port
        budgets in sign-off timing
    * - 3
      - ``presetn`` alone after an odd number of APB writes reset the pclk
@@ -54,7 +55,7 @@ yet.
        domain, a side whose partner is in reset clears its handshake state,
        and a clk-side APB access during ``rst_n`` ends with
        ``apb_pslverr`` (the interface specification, Resets).
-     - preset, apb
+     - apb_reset, apb
    * - 4
      - A snoop read a slot's old tag in cycle 1, the slot was allocated to
        a new line in cycle 2, and the snoop's clear in cycle 3 removed the
@@ -130,7 +131,7 @@ yet.
        and only the new cold reset ``por_n`` clears them. Owed data is
        dropped when it comes and its tag freed then, and owed snoops are
        answered after the reset (the interface specification, Resets).
-     - rst, ``model/sgw_messages.m``
+     - warm_reset, ``model/sgw_messages.m``
    * - 12
      - Prefetched lines could hold both ways of a set that squashed lines
        needed, and the lane deadlocked.
@@ -140,7 +141,9 @@ yet.
        which is released unparsed, ahead of any prefetch. A prefetch never
        takes the last free way of a set that a demand request waits for
        (the interface specification, Line slots).
-     - ``model/sgw_messages.m``, snoop_rate
+     - ``model/sgw_messages.m``, snoop_rate, snoops (two walks whose
+       prefetches wait for both ways of set 16 when their lines, 0x1FF and
+       0x81FF, are squashed)
    * - 13
      - The slot epoch could wrap while a stale fragment waited in the FIFO,
        because epochs were compared only at the head, so the stale
@@ -150,7 +153,9 @@ yet.
        in the engines, as squashed in the cycle in which it is applied. The
        head drops by this mark, and no epoch is kept (the interface
        specification, Fragment check).
-     - ``model/sgw_pipeline.m``, snoops, snoop_rate
+     - ``model/sgw_pipeline.m``, snoop_rate, snoops (a stale fragment
+       behind a stalled head while its slot is squashed and refetched nine
+       times)
    * - 14
      - A prefetched line that was no longer needed while its read was
        pending had no safe release. Freeing it would reuse a tag with a
@@ -160,7 +165,8 @@ yet.
        reissued read, and is then released unparsed. The top never frees a
        tag with a read outstanding (the interface specification, Line
        slots).
-     - descriptors (walks that end with prefetched reads pending),
+     - hazards (a prefetched line that its walk leaves by a Segment
+       descriptor while the host holds its read), descriptors,
        ``model/sgw_messages.m``
    * - 15
      - Two walks can hold the same line in two slots, but the snoop rules
