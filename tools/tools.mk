@@ -10,6 +10,8 @@ SYNTH_THREADS := 8
 EQUIV_THREADS := 8
 
 # KIT
+# The flow scripts' platform folder, where the environment does not name it.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
