@@ -1364,6 +1364,7 @@ module sgw_tb;
     logic [45:0] line;
     int          ahead_before[8];
     logic [45:0] error_lines[$];
+    logic [4:0]  set_pair[2] = '{5'd21, 5'd17};
 
     u_host.latency_min = 24;
     u_host.latency_max = 24;
@@ -1613,6 +1614,152 @@ module sgw_tb;
     model.demand_only = 0;
     apb_write(12'h004, 32'h0000_0013, 0);
     clk_cycles(16);
+
+    // Bounded segments of one to five descriptors from every index of a
+    // line, as a middle and as a last segment. The line after the one that
+    // holds a segment's last entry belongs to no walk, so no lane fetches it.
+    begin
+      logic [45:0] beyond[$];
+      for (int round = 0; round < 2; round++) begin
+        for (int last = 0; last < 2; last++)
+          for (int index = 0; index < 4; index++)
+            for (int count = 1; count <= 5; count++) begin
+              logic [63:0] target;
+              int          entries = count + (last ? 0 : 1);
+              int          lane = (round + 5 * index + count + 3 * last) % 8;
+              base = model.region(4096);
+              target = base + 1024 + 64'(16 * index);
+              model.write_descriptor(base, descriptor(last ? DESC_LAST_SEGMENT : DESC_SEGMENT, target,
+                                                      32'(16 * entries)));
+              for (int i = 0; i < count; i++)
+                model.write_descriptor(target + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+              if (!last) begin
+                model.write_descriptor(target + 64'(16 * count), descriptor(DESC_LAST_SEGMENT, base + 2048, 32'd32));
+                for (int i = 0; i < 2; i++)
+                  model.write_descriptor(base + 2048 + 64'(16 * i),
+                                         descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+              end
+              beyond.push_back(line_of(target + 64'(16 * (entries - 1))) + 46'd1);
+              void'(model.submit_walk(lane, 16'h0001, 32'((count + (last ? 0 : 2)) * 512), base,
+                                      $sformatf("segment end %0d %0d %0d", last, index, count)));
+            end
+        wait_until_done(3000, "segment end");
+      end
+      foreach (beyond[i])
+        if (model.lines.exists(beyond[i]) && model.lines[beyond[i]].requested)
+          fail($sformatf("segment end: line %012h past the end of a bounded segment was fetched", beyond[i]));
+    end
+
+    // A squash of a resident line in set 21 leaves a resident line of set
+    // 17 in the same lane and way alone, so that line is never read again.
+    // The lines wait unparsed behind a filler and dma_ready low, first in
+    // way 0 and then in way 1 behind two held blockers.
+    for (int way = 0; way < 2; way++) begin
+      int          lane = 1 + way;
+      logic [45:0] blockers[$];
+      logic [45:0] line_21;
+      logic [45:0] line_17;
+      longint      delivered;
+      sgw_walk     walk_21;
+      sgw_snoop    s;
+      bit          clash;
+      if (way == 1)
+        foreach (set_pair[k]) begin
+          base = model.region(4096);
+          line = line_in_set(line_of(base), set_pair[k]);
+          model.write_descriptor(line_address(line), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+          u_host.hold_line(line);
+          blockers.push_back(line);
+          void'(model.submit_walk(lane, 16'h0001, 32'd512, line_address(line), "set 21 blocker"));
+          wait_requested(line, 300, "set 21 blocker");
+        end
+      u_dma.ready_low[lane] = 1;
+      do begin
+        base = model.region(2048);
+        clash = 0;
+        for (int i = 0; i <= 10; i++)
+          if (line_set(line_of(base) + 46'(i)) inside {5'd17, 5'd21})
+            clash = 1;
+      end while (clash);
+      void'(segment_walk(lane, base, base + 256, 6, 1, "set 21 filler"));
+      settle(200);
+      base = model.region(4096);
+      line_21 = line_in_set(line_of(base), 5'd21);
+      line_17 = line_in_set(line_of(base), 5'd17);
+      for (int d = 0; d < 4; d++) begin
+        model.write_descriptor(line_address(line_21) + 64'(16 * d),
+                               descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(line_address(line_17) + 64'(16 * d),
+                               descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      end
+      walk_21 = model.submit_walk(lane, 16'h0001, 32'd2048, line_address(line_21), "set 21");
+      void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(line_17), "set 17"));
+      wait_received(line_21, lane, 400, "set 21");
+      wait_received(line_17, lane, 400, "set 17");
+      h_cycles(20);
+      delivered = model.lines[line_17].last_delivery_edge[lane];
+      s = u_host.snoop(line_21, 1);
+      s.refetch.push_back(walk_21);
+      wait_answered(40);
+      h_cycles(40);
+      u_dma.ready_low[lane] = 0;
+      foreach (blockers[k])
+        u_host.release_line(blockers[k]);
+      wait_until_done(2000, "set 21");
+      if (model.lines[line_17].last_delivery_edge[lane] != delivered)
+        fail($sformatf("set 21: lane %0d read line %012h of set 17 again after a snoop of set 21", lane, line_17));
+    end
+
+    // A demand line of set 7 that waits unparsed is never given up to the
+    // demand of a third line of set 7. It holds way 0 and then way 1, and
+    // the other way holds a line whose read the host keeps back.
+    for (int way = 0; way < 2; way++) begin
+      int          lane = 3 + way;
+      logic [45:0] set_lines[3];
+      longint      delivered;
+      bit          clash;
+      base = model.region(8192);
+      set_lines[0] = line_in_set(line_of(base), 5'd7);
+      for (int k = 1; k < 3; k++)
+        set_lines[k] = line_in_set(set_lines[k - 1] + 46'd1, 5'd7);
+      foreach (set_lines[k])
+        for (int d = 0; d < 4; d++)
+          model.write_descriptor(line_address(set_lines[k]) + 64'(16 * d),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      u_dma.ready_low[lane] = 1;
+      do begin
+        base = model.region(2048);
+        clash = 0;
+        for (int i = 0; i <= 10; i++)
+          if (line_set(line_of(base) + 46'(i)) == 5'd7)
+            clash = 1;
+      end while (clash);
+      void'(segment_walk(lane, base, base + 256, 6, 1, "set 7 filler"));
+      settle(200);
+
+      // way order
+      u_host.hold_line(set_lines[1]);
+      if (way == 1) begin
+        void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(set_lines[1]), "set 7 held"));
+        wait_requested(set_lines[1], 300, "set 7 held");
+      end
+      void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(set_lines[0]), "set 7 waiting"));
+      wait_received(set_lines[0], lane, 400, "set 7 waiting");
+      if (way == 0) begin
+        void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(set_lines[1]), "set 7 held"));
+        wait_requested(set_lines[1], 300, "set 7 held");
+      end
+      h_cycles(20);
+      delivered = model.lines[set_lines[0]].last_delivery_edge[lane];
+
+      void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(set_lines[2]), "set 7 third"));
+      h_cycles(100);
+      u_host.release_line(set_lines[1]);
+      u_dma.ready_low[lane] = 0;
+      wait_until_done(2000, "set 7");
+      if (model.lines[set_lines[0]].last_delivery_edge[lane] != delivered)
+        fail($sformatf("set 7: lane %0d read its waiting line %012h again with no snoop", lane, set_lines[0]));
+    end
   endtask
 
   // One walk refused by the dispatcher and one short walk.
