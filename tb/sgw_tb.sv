@@ -1760,6 +1760,54 @@ module sgw_tb;
       if (model.lines[set_lines[0]].last_delivery_edge[lane] != delivered)
         fail($sformatf("set 7: lane %0d read its waiting line %012h again with no snoop", lane, set_lines[0]));
     end
+
+    // A demand of set 7 takes way 1 from a resident prefetched line while
+    // way 0 holds a current line that waits unparsed behind dma_ready low.
+    // The walk that prefetched the line stalls on dma_ready with the line
+    // still ahead of it.
+    begin
+      int          lane = 5;
+      logic [45:0] current;
+      logic [45:0] ahead;
+      logic [45:0] third;
+      logic [45:0] segment;
+      logic [63:0] head;
+      bit          clash;
+      base = model.region(8192);
+      current = line_in_set(line_of(base), 5'd7);
+      third = line_in_set(current + 46'd1, 5'd7);
+      for (int d = 0; d < 4; d++) begin
+        model.write_descriptor(line_address(current) + 64'(16 * d),
+                               descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(line_address(third) + 64'(16 * d),
+                               descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      end
+      do begin
+        head = model.region(8192);
+        ahead = line_in_set(line_of(head) + 46'd12, 5'd7);
+        segment = ahead - 46'd7;
+        clash = line_set(line_of(head)) == 5'd7;
+        for (int i = 0; i < 7; i++)
+          if (line_set(segment + 46'(i)) == 5'd7)
+            clash = 1;
+      end while (clash);
+
+      u_dma.ready_low[lane] = 1;
+      u_host.hold_line(current);
+      void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(current), "set 7 evict current"));
+      wait_requested(current, 300, "set 7 evict current");
+      void'(segment_walk(lane, head, line_address(segment), 8, 1, "set 7 evict ahead"));
+      wait_received(ahead, lane, 400, "set 7 evict ahead");
+      settle(200);
+      u_host.release_line(current);
+      wait_received(current, lane, 400, "set 7 evict current");
+      h_cycles(20);
+
+      void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(third), "set 7 evict third"));
+      wait_requested(third, 300, "set 7 evict third");
+      u_dma.ready_low[lane] = 0;
+      wait_until_done(2000, "set 7 evict");
+    end
   endtask
 
   // One walk refused by the dispatcher and one short walk.
