@@ -18,3 +18,19 @@ proc um {dbu} {
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Slow and fast corners in one session, for the repair stages after the
+# clock tree. Reports and views read one corner at a time.
+proc read_corner_libraries {} {
+  if {![info exists ::env(FAST_LIB_FILES)] || $::env(FAST_LIB_FILES) eq ""} {
+    read_libraries
+    return
+  }
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}

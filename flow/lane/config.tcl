@@ -65,3 +65,26 @@ set max_routing_layer M6
 set scan_flop_pattern {DFFHQNx*}
 set scan_exclude {}
 set scan_tie_cell TIELOx1_ASAP7_75t_R
+
+# CLOCK TREE
+set min_clock_layer M4
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 25            ;# ps, within a domain, before the late branches
+set crossing_delay 60          ;# ps, late branch of clk crossing registers
+set cts_setup_margin 10        ;# ps
+set cts_hold_margin 10         ;# ps
+set cts_cluster_size 16
+set route_setup_margin 5       ;# ps
+set route_hold_margin 8        ;# ps
+set routed_setup_margin 5      ;# ps
+set routed_hold_margin 5       ;# ps
+
+# FILL
+# Gaps take the filler of their neighbours' threshold voltage.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}

@@ -4,10 +4,11 @@ set_thread_count $::env(THREADS)
 # One corner's libraries only: with several corners loaded, every view gets
 # the slow corner's clock-to-output.
 read_libraries
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 set corner $::env(CORNER)
 write_timing_model -library_name sgw_lane_$corner -cell_name sgw_lane \

@@ -1,0 +1,95 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/summary.tcl
+source $::env(FLOW_DIR)/lane/config.tcl
+set_thread_count $::env(THREADS)
+
+read_corner_libraries
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# Clock wires go on M5 and M6, which have a third of the platform's
+# estimate for clock wire resistance.
+set_wire_rc -clock -layer M5
+
+# CROSSING REGISTERS
+# clk registers on a path to or from a clk_q register are clocked late on
+# their own leaf branches, so that each crossing pair stands closer to the
+# clk_q tree, which arrives later at the lane pin.
+set clk_clock_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  dict set clk_clock_pins [get_full_name [$pin instance]] [get_full_name $pin]
+}
+set crossing {}
+foreach pin [concat [get_fanin -to [all_registers -clock clk_q -data_pins] -startpoints_only -flat] \
+    [get_fanout -from [all_registers -clock clk_q -output_pins] -endpoints_only -flat]] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set inst [get_full_name [$pin instance]]
+  if {[dict exists $clk_clock_pins $inst]} {
+    dict set crossing [dict get $clk_clock_pins $inst] 1
+  }
+}
+set crossing_pins [dict keys $crossing]
+set plain_pins {}
+foreach pin [dict values $clk_clock_pins] {
+  if {![dict exists $crossing $pin]} {
+    lappend plain_pins $pin
+  }
+}
+set clk_q_pins [lmap pin [all_registers -clock clk_q -edge_triggered -clock_pins] {get_full_name $pin}]
+puts [format "CTS %d of %d clk registers are on crossings to clk_q" \
+  [llength $crossing_pins] [dict size $clk_clock_pins]]
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc build_tree {late_pins} {
+  global cts_root_buffer cts_buffers cts_max_skew cts_cluster_size
+  foreach {delay pins} $late_pins {
+    if {[llength $pins]} {
+      set_clock_latency $delay [get_pins $pins]
+    }
+  }
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -latency_as_skew
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# TREE
+build_tree [list $crossing_delay $crossing_pins]
+puts [format "CTS mean insertion %.1f ps on clk, %.1f ps on clk crossings, %.1f ps on clk_q" \
+  [mean_arrival $plain_pins] [mean_arrival $crossing_pins] [mean_arrival $clk_q_pins]]
+
+# TIMING REPAIR
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+report_design_area
+report_clock_skew > $reports/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.rpt
+clock_summary $reports/4_cts_timing.rpt "Setup and hold at SS after the clock tree, placement parasitics"
+
+# SAVE
+write_db $::env(RESULTS_DIR)/4_cts.odb

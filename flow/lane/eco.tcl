@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/summary.tcl
+source $::env(FLOW_DIR)/lane/config.tcl
+set_thread_count $::env(THREADS)
+
+# One corner a session, as sign-off times it: port budgets count from the
+# mean clock arrival of the corner at hand, which a session with both
+# corners does not give.
+read_libraries
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
+set reports $::env(REPORTS_DIR)
+set corner $::env(CORNER)
+
+# REPAIR ON EXTRACTED PARASITICS
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -output_drc $reports/5_eco_${corner}_drc.rpt]
+check_wiring
+
+# REPORT
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+clock_summary $reports/5_eco_${corner}_timing.rpt "Setup and hold at $corner on extracted parasitics after the ECO"
+
+# SAVE
+write_db $::env(ECO_OUTPUT)

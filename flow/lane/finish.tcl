@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/summary.tcl
+source $::env(FLOW_DIR)/lane/config.tcl
+set_thread_count $::env(THREADS)
+
+read_libraries
+read_db $::env(RESULTS_DIR)/5_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# FILL
+# Decaps and fillers go in after the last ECO, which needs the free sites.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# LAYOUT
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $results/6_final.odb
+write_def $results/final.def
+set physical_cells [list $tap_cell {*}$fill_cells]
+write_verilog -remove_cells $physical_cells $results/6_final.v
+write_gds -tech $::env(KLAYOUT_TECH) -cells $::env(CELL_GDS) -allow_empty {^fake} $results/final.gds
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+# The SDC is read again on the extracted wires, so that the port budgets
+# count from the mean arrival there, as at sign-off.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPORTS
+report_design_area
+report_clock_skew > $reports/6_final_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt
+clock_summary $reports/6_final_timing.rpt "Setup and hold at SS on extracted parasitics"

@@ -1,0 +1,42 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/summary.tcl
+source $::env(FLOW_DIR)/lane/config.tcl
+set_thread_count $::env(THREADS)
+
+read_corner_libraries
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set reports $::env(REPORTS_DIR)
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+clock_summary $reports/5_global_route_timing.rpt "Setup and hold at SS after global routing, before repair"
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+clock_summary $reports/5_global_route_repaired.rpt "Setup and hold at SS after repair on global routes"
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so this check has
+# nothing to measure. It runs to show that.
+check_antennas -report_file $reports/5_antenna.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+check_wiring
+
+# SAVE
+write_db $::env(RESULTS_DIR)/5_route.odb
