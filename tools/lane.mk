@@ -20,8 +20,10 @@ lane_env = FLOW_DIR=$(ROOT)/flow THREADS=$(LANE_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
   SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
-  LIB_FILES="$(LIBS_SS)" NETLIST=$(LANE_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
+  LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" NETLIST=$(LANE_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
   SDC_FILE=constraints/lane/func.sdc VIEW_SDC_FILE=constraints/lane/view.sdc \
+  KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  CELL_GDS="$(CELL_GDS)" \
   RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_REPORTS) VIEWS_DIR=$(LANE_VIEWS)
 
 lane_pnr = $(lane_env) $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS)
@@ -36,6 +38,9 @@ lane: lane-views lane-picture lane-check
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-scan: $(LANE_DIR)/2_scan.odb
 lane-place: $(LANE_DIR)/3_place.odb
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/6_final.odb
 
 $(LANE_DIR)/2_floorplan.odb: $(LANE_PNR_NETLIST) $(LANE_SETTINGS) flow/lane/floorplan.tcl \
   flow/lane/pdn.tcl flow/lane/pins.tcl flow/lane/abstract.tcl
@@ -53,15 +58,34 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl $(LANE_SDC)
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/3_place.log flow/lane/place.tcl
 
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/lane/cts.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@echo laypnr $(notdir $@)
+	@$(lane_pnr) -log $(LANE_LOGS)/4_cts.log flow/lane/cts.tcl
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@echo laypnr $(notdir $@)
+	@$(lane_pnr) -log $(LANE_LOGS)/5_route.log flow/lane/route.tcl
+
+# The last repairs run on extracted parasitics, one corner a session.
+$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/lane/eco.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@echo laypnr $(notdir $@)
+	@ECO_INPUT=$< ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) -log $(LANE_LOGS)/5_eco_SS.log flow/lane/eco.tcl
+	@ECO_INPUT=$(LANE_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(lane_env) LIB_FILES="$(LIBS_FF)" \
+	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_FF.log flow/lane/eco.tcl
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_eco.odb flow/lane/finish.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@echo laypnr $(notdir $@)
+	@$(lane_pnr) -log $(LANE_LOGS)/6_final.log flow/lane/finish.tcl
+
 # VIEWS
 # Each corner's timing view is written in a session with that corner alone.
 lane-views: $(LANE_VIEWS)/sgw_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/sgw_lane_$(corner).lib)
 
-$(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/3_place.odb
+$(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/6_final.odb
 	@echo laypnr $(notdir $@)
-	@STAGE=3_place $(lane_pnr) -log $(LANE_LOGS)/3_place_abstract.log flow/lane/abstract.tcl
+	@STAGE=6_final $(lane_pnr) -log $(LANE_LOGS)/6_final_abstract.log flow/lane/abstract.tcl
 
-$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/3_place.odb flow/lane/timing_view.tcl \
+$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/6_final.odb flow/lane/timing_view.tcl \
   constraints/lane/view.sdc $(LANE_SDC)
 	@$(lane_dirs)
 	@echo laypnr $(notdir $@)

@@ -36,6 +36,7 @@ LIBS_FF := $(call corner_libs,FF)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Scan has no twin for the Q flops, and scan flops come in after the
 # floorplan. Synthesis infers clock gates of the smallest ICG alone, so the
