@@ -15,6 +15,7 @@ include tools/synth.mk
 include tools/lane.mk
 include tools/sgw.mk
 include tools/sim.mk
+include tools/xcheck.mk
 
 # FUNCTION
 # The bench and its mutants at both levels, each run in its own folder.
