@@ -22,10 +22,10 @@ include tools/xcheck.mk
 function: function-sgw function-lane
 
 function-sgw:
-	$(SIGNOFF) run signoff/sgw.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sgw.function
+	$(SIGNOFF) run signoff/sgw.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/sgw.function
 
 function-lane:
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/lane.function
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/lane.function
 
 # PLACED DESIGN
 early: lane-early sgw-early

@@ -67,3 +67,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# The step register is reset to IDLE and only ever loaded with the seven
+# step_t codes, so no input reaches the eighth.
+[[coverage.exclude]]
+module = "sgw_lane_engine"
+text = ["default: begin"]
+reason = "step holds one of the seven step_t codes from reset on, so its default arm is unreachable"

@@ -481,6 +481,23 @@ module sgw_tb;
     return model.submit_walk(lane, 16'h0001, total, base, label);
   endfunction
 
+  // A head Segment descriptor to a segment of count Data Blocks from index
+  // of the next line, and a total length beyond them, so the walk ends SHORT
+  // in that line.
+  function automatic sgw_walk runout_walk(input int lane, input int index, input int count, input string label);
+    logic [63:0] base = model.region(128);
+    logic [63:0] segment = base + 64 + 64'(16 * index);
+    logic [31:0] total = 32'd64;
+    logic [31:0] length;
+    model.write_descriptor(base, descriptor(DESC_SEGMENT, segment, 32'(16 * count)));
+    for (int i = 0; i < count; i++) begin
+      length = 32'(rng.range(1, 600));
+      model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(0), length));
+      total += length;
+    end
+    return model.submit_walk(lane, 16'h0001, total, base, label);
+  endfunction
+
   function automatic logic [63:0] line_address(input logic [45:0] line);
     return {12'd0, line, 6'd0};
   endfunction
@@ -1110,7 +1127,9 @@ module sgw_tb;
     sgw_walk     w;
     logic [63:0] base;
     sgw_snoop    s;
-    logic [11:0] unlisted[7] = '{12'h008, 12'h00C, 12'h030, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unlisted[11] = '{12'h008, 12'h00C, 12'h030, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h006,
+                                  12'h013, 12'h02E};
+    logic [11:0] read_only[5] = '{12'h000, 12'h020, 12'h024, 12'h028, 12'h02C};
 
     // reset values
     apb_expect(12'h000, 32'h5347_0100, 0);
@@ -1123,6 +1142,14 @@ module sgw_tb;
     apb_expect(12'h024, 32'h0, 0);
     apb_expect(12'h028, 32'h0, 0);
     apb_expect(12'h02C, 32'h0, 0);
+
+    // writes to read-only registers
+    foreach (read_only[i])
+      apb_write(read_only[i], 32'hFFFF_FFFF, 0);
+    apb_expect(12'h000, 32'h5347_0100, 0);
+    apb_expect(12'h004, 32'h0000_0013, 0);
+    for (int i = 1; i < 5; i++)
+      apb_expect(read_only[i], 32'h0, 0);
 
     // read and write
     apb_write(12'h014, 32'hA5A5_5A5A, 0);
@@ -1173,6 +1200,11 @@ module sgw_tb;
     clk_cycles(32);
     apb_expect(12'h020, 32'd5, 0);
     apb_expect(12'h02C, 32'h0, 0);
+    foreach (read_only[i])
+      apb_write(read_only[i], 32'h0, 0);
+    apb_expect(12'h020, 32'd5, 0);
+    apb_expect(12'h024, 32'd4, 0);
+    apb_expect(12'h028, 32'd1, 0);
 
     // clk-side registers while the clk side is in reset
     apb_write(12'h014, 32'h0000_7777, 0);
@@ -1192,6 +1224,34 @@ module sgw_tb;
     apb_expect(12'h014, 32'h0, 0);
     void'(data_walk(0, 4, 1, 0, 0, "after reset"));
     wait_until_done(600, "after reset");
+
+    // A clk-side write and read that rst_n cuts in their first pclk cycle,
+    // while they wait for the clk side, end with pslverr.
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] data;
+      logic        error;
+      fork
+        if (trial == 0)
+          u_apb.write(12'h018, 32'h0000_5555, error);
+        else
+          u_apb.read(12'h018, data, error);
+        begin
+          repeat (2) @(posedge pclk);
+          #2ns;
+          rst_n = 0;
+          model.warm_reset_start();
+        end
+      join
+      if (error !== 1'b1)
+        fail($sformatf("APB %s of 018 cut by rst_n: pslverr %b, expected 1", trial == 0 ? "write" : "read", error));
+      clk_cycles(80);
+      rst_n = 1;
+      model.warm_reset_end();
+      clk_cycles(96);
+      apb_expect(12'h018, 32'h0, 0);
+    end
+    void'(data_walk(1, 4, 1, 0, 0, "after cut access"));
+    wait_until_done(600, "after cut access");
   endtask
 
   // rst_n alone, with every port busy and every valid held through it
@@ -1807,6 +1867,39 @@ module sgw_tb;
       wait_requested(third, 300, "set 7 evict third");
       u_dma.ready_low[lane] = 0;
       wait_until_done(2000, "set 7 evict");
+    end
+
+    // Walks that the dispatcher refuses share the FIFO write port with both
+    // engines. A lane gets walks whose bounded segment runs out inside a
+    // line, from every index, and ZERO walks on the other clk_q cycles until
+    // they end, so admission errors meet the engines' data fragments and
+    // SHORT errors at the port.
+    for (int lane = 0; lane < 2; lane++) begin
+      sgw_walk runouts[$];
+      int      shapes[$];
+      bit      open = 1;
+      u_host.latency_min = 4;
+      u_host.latency_max = 12;
+      for (int round = 0; round < 4; round++)
+        for (int index = 0; index < 4; index++)
+          for (int count = 1; count <= 4 - index; count++)
+            shapes.push_back(8 * index + count);
+      for (int cycles = 0; open && cycles < 4000; cycles++) begin
+        if (model.queue.size() < 2) begin
+          if (shapes.size() != 0 && cycles % 4 == 0) begin
+            int shape = shapes.pop_front();
+            runouts.push_back(runout_walk(lane, shape / 8, shape % 8,
+                                          $sformatf("runout %0d %0d", shape / 8, shape % 8)));
+          end else
+            void'(model.submit_walk(lane, 16'h0001, 32'd0, model.region(64), "runout zero"));
+        end
+        q_cycles(1);
+        open = shapes.size() != 0;
+        foreach (runouts[i])
+          if (!runouts[i].done)
+            open = 1;
+      end
+      wait_until_done(1000, "runout");
     end
   endtask
 

@@ -226,9 +226,15 @@ module sgw_tb_host
         stray_turn = (stray_turn + 1) % strays.size();
         current = strays[stray_turn];
       end
+      // Null objects are tested in an if, not a ?:, because a coverage
+      // build evaluates both arms of a ?:.
       cxl_data_valid = (current != null);
-      cxl_data_tag = (current != null) ? current.tag : '0;
-      cxl_data = (current != null) ? current.data : '0;
+      cxl_data_tag = '0;
+      cxl_data = '0;
+      if (current != null) begin
+        cxl_data_tag = current.tag;
+        cxl_data = current.data;
+      end
 
       // drive snoop
       if (snoop_current == null && snoop_queue.size() != 0 && !rng.chance(snoop_gap_pct)) begin
@@ -238,7 +244,9 @@ module sgw_tb_host
         end
       end
       cxl_snp_valid = (snoop_current != null);
-      cxl_snp_addr = (snoop_current != null) ? snoop_current.line : '0;
+      cxl_snp_addr = '0;
+      if (snoop_current != null)
+        cxl_snp_addr = snoop_current.line;
 
       // readies
       cxl_req_ready = powered && rng.chance(req_ready_pct);

@@ -18,7 +18,6 @@ module sgw_tb_qm
 
   // POLICY
   int  gap_pct = 0;
-  bit  paused = 0;
   sgw_random rng;
 
   // STATE
@@ -48,10 +47,12 @@ module sgw_tb_qm
         current = null;
       end
 
-      if (current == null && !paused && model.queue.size() != 0 && !rng.chance(gap_pct))
+      if (current == null && model.queue.size() != 0 && !rng.chance(gap_pct))
         current = model.queue.pop_front();
       qm_valid = (current != null);
-      qm_req = (current != null) ? current.request : '0;
+      qm_req = '0;
+      if (current != null)
+        qm_req = current.request;
 
       #(sample_ns - drive_ns);
       s_ready = qm_ready;
