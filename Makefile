@@ -16,6 +16,8 @@ include tools/lane.mk
 include tools/sgw.mk
 include tools/sim.mk
 include tools/xcheck.mk
+include tools/scan.mk
+include tools/reports.mk
 
 # FUNCTION
 # The bench and its mutants at both levels, each run in its own folder.
