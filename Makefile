@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/reports.mk
+include tools/handoff.mk
 
 # FUNCTION
 # The bench and its mutants at both levels, each run in its own folder.

@@ -29,6 +29,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Where a chain passes from one clock to the next, the stitching puts a
+# negative-level latch between the two registers, so that the shift holds at
+# the clock skew between the trees.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between the clock domains of a chain, inserted by the stitching after global placement"
+
 # Lane port budgets. Every lane port is flop to flop with the top, and the
 # top's wire and register take 40% of the clk period outside the pin.
 [[timing.port]]

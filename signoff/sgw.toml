@@ -39,6 +39,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Where a chain passes from one clock to the next, the stitching puts a
+# negative-level latch between the two registers, so that the shift holds at
+# the clock skew between the trees.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between the clock domains of a chain, inserted by the stitching after global placement"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "por_n", "presetn"]
@@ -74,3 +82,10 @@ load_ff = 10.0
 module = "sgw_lane_engine"
 text = ["default: begin"]
 reason = "step holds one of the seven step_t codes from reset on, so its default arm is unreachable"
+
+# The dividers take clk at the trunk, ahead of the tree, so that the
+# divided clocks reach their registers at their insertion targets. div_sync
+# is timed from their clock pin (constraints/sgw/func.sdc).
+[[timing.offset]]
+name = ["u_clocks.clk_h_divider*", "u_clocks.clk_q_divider*"]
+reason = "divider registers clocked at the clock trunk, ahead of the tree; div_sync is timed against their clock pin"

@@ -5,6 +5,18 @@ create_clock -name clk -period 781.25 [get_ports clk]
 # with a common edge at 0 and every path between them is timed.
 create_clock -name clk_q -period 3125 [get_ports clk_q]
 
+# The top's trees reach the lane pins at these times (SS, from the top's
+# clock tree stage; FF scaled by the lane tree's own FF to SS ratio), so the
+# crossings inside the lane are timed at their real phase. The partition's
+# timing views leave them out, because the top adds its own arrival.
+if {![info exists ::lane_view]} {
+  set pin_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : \
+    ([info exists ::env(CORNER)] ? $::env(CORNER) : "SS")}]
+  set pin_arrival [dict get {SS {380 615} TT {300 485} FF {230 370}} $pin_corner]
+  set_clock_latency -source [lindex $pin_arrival 0] [get_clocks clk]
+  set_clock_latency -source [lindex $pin_arrival 1] [get_clocks clk_q]
+}
+
 set_clock_uncertainty -setup 23.4375 [get_clocks clk]
 set_clock_uncertainty -setup 93.75 [get_clocks clk_q]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_q}]
@@ -13,7 +25,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_q}]
 # Functional mode holds the scan controls low.
 set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# The layout's repair stages set flow_scan_free to leave it free, so that the
+# shift paths between scan registers get hold repair in the same runs.
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 source constraints/derates.tcl

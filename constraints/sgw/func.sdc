@@ -20,14 +20,23 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_h clk_q pclk}]
 # Functional mode selects clk and pclk in the clock center.
 set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# The layout's repair stages set flow_scan_free to leave it free, so that the
+# shift paths between scan registers get hold repair in the same runs.
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 source constraints/derates.tcl
 sgw_derate {fakeram7_64x256 fakeregfile_128x64 fakeregfile_32x46}
 
 # PORTS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without driving cells, because the
+# timing model would add the driver to every arc. constraints/sgw/view.sdc
+# sets block_view to leave them out.
+if {![info exists ::block_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 5 [get_ports {cxl_data_ready cxl_snp_ready cxl_req_valid cxl_req_addr cxl_req_tag cxl_rsp_valid cxl_rsp_hit}]
 
@@ -61,11 +70,19 @@ set_output_delay {*}$apb_edge -max 5000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # DIVIDER PHASE IN CLK
-# div_sync leaves a register of the chip clock controller and gets 40% of
-# the cycle outside, which leaves the rest for the wire to the clock center.
+# The divider registers take clk at the trunk, ahead of the tree, so that
+# the divided clocks reach their registers at their insertion targets.
+# div_sync leaves a register of the chip clock controller that is clocked at
+# the chip's trunk as well, so it is timed from the dividers' clock pin. It
+# gets 40% of the cycle outside, which leaves the rest for the wire to the
+# clock center.
 set clk_edge [at_mean_arrival clk]
-set_input_delay {*}$clk_edge -max [expr {0.4 * 781.25}] [get_ports div_sync]
-set_input_delay {*}$clk_edge -min 0 [get_ports div_sync]
+set divider_edge [list -clock clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  lappend divider_edge -reference_pin [lindex [get_pins {u_clocks.clk_h_divider*/CLK}] 0]
+}
+set_input_delay {*}$divider_edge -max [expr {0.4 * 781.25}] [get_ports div_sync]
+set_input_delay {*}$divider_edge -min 0 [get_ports div_sync]
 
 # RESETS
 # The resets carry a delay of 0 so that no input is left without one. The

@@ -1,5 +1,10 @@
+# Hardened blocks' views come last, after the cells and SRAMs.
+proc block_libraries {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : {}}]
+}
+
 proc read_libraries {} {
-  foreach lib $::env(LIB_FILES) {
+  foreach lib [concat $::env(LIB_FILES) [block_libraries BLOCK_LIBS]] {
     read_liberty $lib
   }
 }
@@ -27,10 +32,10 @@ proc read_corner_libraries {} {
     return
   }
   define_corners slow fast
-  foreach lib $::env(LIB_FILES) {
+  foreach lib [concat $::env(LIB_FILES) [block_libraries BLOCK_LIBS]] {
     read_liberty -corner slow $lib
   }
-  foreach lib $::env(FAST_LIB_FILES) {
+  foreach lib [concat $::env(FAST_LIB_FILES) [block_libraries BLOCK_LIBS_FF]] {
     read_liberty -corner fast $lib
   }
 }

@@ -58,13 +58,26 @@ set macro_power_w {fakeram7_64x256 0.004 fakeregfile_128x64 0.0025}
 set place_density 0.70
 
 # ROUTING
+# Signals stop at M5, so that the top can run its horizontal buses over the
+# lanes on M6 between the supply straps.
 set min_routing_layer M2
-set max_routing_layer M6
+set max_routing_layer M5
 
 # SCAN
 set scan_flop_pattern {DFFHQNx*}
 set scan_exclude {}
 set scan_tie_cell TIELOx1_ASAP7_75t_R
+set scan_register_pattern {SDFHx*}
+set scan_chains 4
+# Chains run through the clocks in this order, so that every chain ends on
+# a clk register, as scan_out is a clk output in func.
+set scan_clock_order {clk_q clk}
+set scan_first_bit 0
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_gate_pattern {ICGx*}
+# First stages of the sgw_sync instances, which no chain may end on.
+set scan_sync_first {_sync\.first(\[[0-9]+\])?\$}
 
 # CLOCK TREE
 set min_clock_layer M4

@@ -1,10 +1,13 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/summary.tcl
+source $::env(FLOW_DIR)/common/crossing.tcl
 source $::env(FLOW_DIR)/lane/config.tcl
 set_thread_count $::env(THREADS)
 
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/3_place.odb
+# Repair sees the shift paths too: the SDC leaves scan_en free.
+set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
@@ -17,39 +20,9 @@ set_wire_rc -clock -layer M5
 # clk registers on a path to or from a clk_q register are clocked late on
 # their own leaf branches, so that each crossing pair stands closer to the
 # clk_q tree, which arrives later at the lane pin.
-set clk_clock_pins {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  dict set clk_clock_pins [get_full_name [$pin instance]] [get_full_name $pin]
-}
-set crossing {}
-foreach pin [concat [get_fanin -to [all_registers -clock clk_q -data_pins] -startpoints_only -flat] \
-    [get_fanout -from [all_registers -clock clk_q -output_pins] -endpoints_only -flat]] {
-  if {[$pin is_top_level_port]} {
-    continue
-  }
-  set inst [get_full_name [$pin instance]]
-  if {[dict exists $clk_clock_pins $inst]} {
-    dict set crossing [dict get $clk_clock_pins $inst] 1
-  }
-}
+set crossing [crossing_clock_pins clk {clk_q} plain_pins]
 set crossing_pins [dict keys $crossing]
-set plain_pins {}
-foreach pin [dict values $clk_clock_pins] {
-  if {![dict exists $crossing $pin]} {
-    lappend plain_pins $pin
-  }
-}
 set clk_q_pins [lmap pin [all_registers -clock clk_q -edge_triggered -clock_pins] {get_full_name $pin}]
-puts [format "CTS %d of %d clk registers are on crossings to clk_q" \
-  [llength $crossing_pins] [dict size $clk_clock_pins]]
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength $pins])}]
-}
 
 proc build_tree {late_pins} {
   global cts_root_buffer cts_buffers cts_max_skew cts_cluster_size

@@ -1,9 +1,12 @@
 source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/stitch.tcl
 source $::env(FLOW_DIR)/lane/config.tcl
 set_thread_count $::env(THREADS)
 
 read_libraries
 read_db $::env(RESULTS_DIR)/2_scan.odb
+# Repair sees the shift paths too: the SDC leaves scan_en free.
+set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE)
@@ -12,17 +15,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# The chains follow the first placement. scan_en stays free of don't-touch,
+# so that repair_design builds its tree.
+stitch_scan_chains $scan_chains $scan_first_bit $scan_register_pattern $scan_clock_order \
+  $scan_sync_first $scan_lockup_cell $scan_out_buffer $::env(RESULTS_DIR)/scan_chains.txt
+connect_clock_gates $scan_gate_pattern
+# The lockup latches and chain-end buffers are new instances: join their
+# supply pins to the grid's nets.
+global_connect
+
 # REPAIR AND LEGALIZATION
-# The tie nets of the unstitched scan inputs are left unbuffered: stitching
-# replaces them.
 estimate_parasitics -placement
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[string match scan_tie_* [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
 repair_design
+report_scan_enable
 detailed_placement
 optimize_mirroring
 check_placement -verbose

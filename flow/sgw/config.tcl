@@ -60,3 +60,49 @@ set setup_passes 20
 set scan_flop_pattern {DFFHQNx*}
 set scan_exclude {}
 set scan_tie_cell TIELOx1_ASAP7_75t_R
+set scan_register_pattern {SDFHx*}
+set scan_chains 4
+# Chains run through the clocks in this order. pclk borders clk alone,
+# because the SDC bounds only the clk crossings of pclk, and a lockup
+# latch of clk_h or clk_q before a pclk register fails setup in func.
+set scan_clock_order {clk_h clk_q clk pclk}
+set scan_first_bit 32
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_gate_pattern {ICGx*}
+# First stages of the sgw_sync instances, which no chain may end on.
+set scan_sync_first {_sync\.first(\[[0-9]+\])?\$}
+
+# CLOCK TREE
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 25            ;# ps, within a domain, before the late branches
+set cts_cluster_size 16
+set crossing_delay 60          ;# ps, late branch of clk crossing registers
+set cts_setup_margin 10        ;# ps
+set cts_hold_margin 10         ;# ps
+set clk_mux_instance {u_clocks.u_clk_mux.u_mux}
+set clk_h_mux_instance {u_clocks.u_clk_h_mux.u_mux}
+set clk_q_mux_instance {u_clocks.u_clk_q_mux.u_mux}
+set divider_pattern {^u_clocks\.clk_[hq]_divider}
+set divided_latency 765        ;# ps, mean at the registers at SS
+set divided_latency_tolerance 10
+set divided_max_buffers 16
+set divided_delay_buffer BUFx2_ASAP7_75t_R
+set clk_latency 645            ;# ps, mean at the registers at SS
+set clk_latency_tolerance 10
+set clk_trunk_max_buffers 16
+set clk_trunk_buffer BUFx4_ASAP7_75t_L
+set route_setup_margin 5       ;# ps
+set route_hold_margin 8        ;# ps
+set routed_setup_margin 5      ;# ps
+set routed_hold_margin 5       ;# ps
+
+# FILL
+# Gaps take the filler of their neighbours' threshold voltage.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/stitch.tcl
 source $::env(FLOW_DIR)/sgw/config.tcl
 set_thread_count $::env(THREADS)
 
@@ -9,6 +10,8 @@ if {[file exists $::env(LANE_LIB)]} {
   puts "WARNING: no lane timing view, paths into and out of the lanes are untimed"
 }
 read_db $::env(RESULTS_DIR)/2_scan.odb
+# Repair sees the shift paths too: the SDC leaves scan_en free.
+set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 # Scan flops are in the netlist by now, so repair may size them.
@@ -70,16 +73,21 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 }
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# SCAN CHAINS
+# The top's own registers form its chains, and the lanes keep theirs.
+# scan_en stays free of don't-touch, so that repair_design builds its tree
+# to the lanes' pins and the top's loads.
+stitch_scan_chains $scan_chains $scan_first_bit $scan_register_pattern $scan_clock_order \
+  $scan_sync_first $scan_lockup_cell $scan_out_buffer $::env(RESULTS_DIR)/scan_chains.txt
+connect_clock_gates $scan_gate_pattern
+# The lockup latches and chain-end buffers are new instances: join their
+# supply pins to the grid's nets.
+global_connect
+
 # REPAIR AND LEGALIZATION
-# The tie nets of the unstitched scan inputs stay unbuffered, since stitching
-# replaces them.
 estimate_parasitics -placement
-foreach net [$block getNets] {
-  if {[string match scan_tie_* [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
 repair_design
+report_scan_enable
 detailed_placement
 
 # TIMING REPAIR

@@ -11,5 +11,6 @@ read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set corner $::env(CORNER)
-write_timing_model -library_name sgw_lane_$corner -cell_name sgw_lane \
-  $::env(VIEWS_DIR)/sgw_lane_$corner.lib
+set design $::env(DESIGN)
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(VIEWS_DIR)/${design}_$corner.lib

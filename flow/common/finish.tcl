@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/summary.tcl
-source $::env(FLOW_DIR)/lane/config.tcl
+source $::env(FLOW_DIR)/common/crossing.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
 set_thread_count $::env(THREADS)
 
 read_libraries
@@ -25,7 +26,8 @@ write_db $results/6_final.odb
 write_def $results/final.def
 set physical_cells [list $tap_cell {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $results/6_final.v
-write_gds -tech $::env(KLAYOUT_TECH) -cells $::env(CELL_GDS) -allow_empty {^fake} $results/final.gds
+write_gds -tech $::env(KLAYOUT_TECH) -cells [concat $::env(CELL_GDS) [block_libraries BLOCK_GDS]] \
+  -allow_empty {^fake} $results/final.gds
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -43,3 +45,19 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt
 clock_summary $reports/6_final_timing.rpt "Setup and hold at SS on extracted parasitics"
+
+# INSERTION DELAY
+# Mean latency from each clock pin to the lane's registers at SS, which the
+# top's clock tree adds to its arrival at the pins.
+if {$::env(LEVEL) eq "lane"} {
+  set_clock_latency -source 0 [get_clocks {clk clk_q}]
+  set crossing [crossing_clock_pins clk {clk_q} plain_pins]
+  set clk_pins [concat $plain_pins [dict keys $crossing]]
+  set clk_q_pins [lmap pin [all_registers -clock clk_q -edge_triggered -clock_pins] {get_full_name $pin}]
+  set latency [open $::env(VIEWS_DIR)/sgw_lane_latency.tcl w]
+  puts $latency [format "set lane_latency {clk %.1f clk_q %.1f}" [mean_arrival $clk_pins] [mean_arrival $clk_q_pins]]
+  puts $latency [format "set lane_registers {clk %d clk_q %d}" [llength $clk_pins] [llength $clk_q_pins]]
+  close $latency
+  puts [format "LATENCY clk %.1f ps (plain %.1f, crossings %.1f), clk_q %.1f ps" [mean_arrival $clk_pins] \
+    [mean_arrival $plain_pins] [mean_arrival [dict keys $crossing]] [mean_arrival $clk_q_pins]]
+}

@@ -1,17 +1,20 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/summary.tcl
-source $::env(FLOW_DIR)/lane/config.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/config.tcl
 set_thread_count $::env(THREADS)
 
 # One corner a session, as sign-off times it: port budgets count from the
 # mean clock arrival of the corner at hand, which a session with both
-# corners does not give.
+# corners does not give. The SDC follows the extraction for the same reason.
 read_libraries
 read_db $::env(ECO_INPUT)
+source $::env(SET_RC_TCL)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
+# Repair sees the shift paths too: the SDC leaves scan_en free.
+set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
 set reports $::env(REPORTS_DIR)
 set corner $::env(CORNER)

@@ -1,0 +1,2 @@
+set ::block_view 1
+source constraints/sgw/func.sdc
