@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 # Each stage runs in a session of its own from the project's root, since the
 # SDC files source their helpers by relative path. Pictures and the
 # floorplan check run in openroad, which reads the DEF.
-lane_env = FLOW_DIR=$(ROOT)/flow THREADS=$(LANE_THREADS) \
+lane_env = FLOW_DIR=$(ROOT)/flow LEVEL=lane THREADS=$(LANE_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
   SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
@@ -54,43 +54,44 @@ $(LANE_DIR)/2_scan.odb: $(LANE_DIR)/2_floorplan.odb flow/lane/scan.tcl flow/comm
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/2_scan.log flow/lane/scan.tcl
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl $(LANE_SDC)
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl flow/common/stitch.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/3_place.log flow/lane/place.tcl
 
-$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/lane/cts.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/3_place.odb flow/lane/cts.tcl flow/common/summary.tcl flow/common/crossing.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/4_cts.log flow/lane/cts.tcl
 
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb flow/common/route.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
-	@$(lane_pnr) -log $(LANE_LOGS)/5_route.log flow/lane/route.tcl
+	@$(lane_pnr) -log $(LANE_LOGS)/5_route.log flow/common/route.tcl
 
 # The last repairs run on extracted parasitics, one corner a session.
-$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/lane/eco.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
-	@ECO_INPUT=$< ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) -log $(LANE_LOGS)/5_eco_SS.log flow/lane/eco.tcl
+	@ECO_INPUT=$< ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) -log $(LANE_LOGS)/5_eco_SS.log flow/common/eco.tcl
 	@ECO_INPUT=$(LANE_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(lane_env) LIB_FILES="$(LIBS_FF)" \
-	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_FF.log flow/lane/eco.tcl
+	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_FF.log flow/common/eco.tcl
 
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_eco.odb flow/lane/finish.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_eco.odb flow/common/finish.tcl flow/common/crossing.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
-	@$(lane_pnr) -log $(LANE_LOGS)/6_final.log flow/lane/finish.tcl
+	@$(lane_pnr) -log $(LANE_LOGS)/6_final.log flow/common/finish.tcl
 
 # VIEWS
+$(LANE_VIEWS)/sgw_lane_latency.tcl: $(LANE_DIR)/6_final.odb
 # Each corner's timing view is written in a session with that corner alone.
-lane-views: $(LANE_VIEWS)/sgw_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/sgw_lane_$(corner).lib)
+lane-views: $(LANE_VIEWS)/sgw_lane.lef $(LANE_VIEWS)/sgw_lane_latency.tcl $(foreach corner,SS TT FF,$(LANE_VIEWS)/sgw_lane_$(corner).lib)
 
-$(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/6_final.odb
+$(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/6_final.odb flow/lane/abstract.tcl $(LANE_SETTINGS)
 	@echo laypnr $(notdir $@)
 	@STAGE=6_final $(lane_pnr) -log $(LANE_LOGS)/6_final_abstract.log flow/lane/abstract.tcl
 
-$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/6_final.odb flow/lane/timing_view.tcl \
+$(LANE_VIEWS)/sgw_lane_%.lib: $(LANE_DIR)/6_final.odb flow/common/timing_view.tcl \
   constraints/lane/view.sdc $(LANE_SDC)
 	@$(lane_dirs)
 	@echo laypnr $(notdir $@)
-	@$(lane_env) LIB_FILES="$(LIBS_$*)" CORNER=$* $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) \
-	  -log $(LANE_LOGS)/timing_view_$*.log flow/lane/timing_view.tcl
+	@$(lane_env) LIB_FILES="$(LIBS_$*)" CORNER=$* DESIGN=sgw_lane $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) \
+	  -log $(LANE_LOGS)/timing_view_$*.log flow/common/timing_view.tcl
 
 # PICTURE AND CHECK
 lane-picture: $(LANE_DIR)/lane_place.png

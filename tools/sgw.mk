@@ -8,25 +8,32 @@ SGW_LOGS := $(SGW_DIR)/logs
 SGW_REPORTS := $(SGW_DIR)/reports
 SGW_SCRATCH := $(SGW_DIR)/scratch
 SGW_THREADS := 4
-SGW_FLOW := flow/sgw/*.tcl flow/common/*.tcl tools/sgw_place_repair.tcl
+SGW_SETTINGS := flow/sgw/config.tcl flow/common/load.tcl
+SGW_SDC := $(SGW_SDC_FILE) constraints/derates.tcl
 
 # The synthesized netlist; before the first synthesis pass
 # SGW_PNR_NETLIST=$(SGW_SCRATCH)/sgw.v.
 SGW_PNR_NETLIST ?= $(SGW_NETLIST)
 SGW_LANE_LEF ?= $(BUILD)/lane/views/sgw_lane.lef
 SGW_LANE_LIB ?= $(BUILD)/lane/views/sgw_lane_SS.lib
+SGW_LANE_LIB_FF ?= $(BUILD)/lane/views/sgw_lane_FF.lib
+SGW_LANE_GDS ?= $(BUILD)/lane/final.gds
+SGW_LANE_LATENCY ?= $(BUILD)/lane/views/sgw_lane_latency.tcl
 SGW_SDC_FILE ?= constraints/sgw/func.sdc
 # Global placement seed; empty takes the one in flow/sgw/config.tcl.
 SGW_SEED ?=
 
 OPENROAD ?= openroad
 
-sgw_env = FLOW_DIR=$(ROOT)/flow THREADS=$(SGW_THREADS) \
+sgw_env = FLOW_DIR=$(ROOT)/flow LEVEL=sgw THREADS=$(SGW_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
   SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
-  LIB_FILES="$(LIBS_SS)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
-  LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) \
+  LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
+  LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) LANE_LIB_FF=$(SGW_LANE_LIB_FF) LANE_LATENCY=$(SGW_LANE_LATENCY) \
+  BLOCK_LIBS=$(SGW_LANE_LIB) BLOCK_LIBS_FF=$(SGW_LANE_LIB_FF) BLOCK_GDS=$(SGW_LANE_GDS) \
+  KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  CELL_GDS="$(CELL_GDS)" LANE_GDS=$(SGW_LANE_GDS) \
   SDC_FILE=$(SGW_SDC_FILE) PLACE_SEED=$(SGW_SEED) \
   PLACE_REPAIR_TCL=$(ROOT)/tools/sgw_place_repair.tcl \
   RESULTS_DIR=$(SGW_DIR) REPORTS_DIR=$(SGW_REPORTS)
@@ -34,7 +41,7 @@ sgw_env = FLOW_DIR=$(ROOT)/flow THREADS=$(SGW_THREADS) \
 sgw_pnr = $(sgw_env) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS)
 sgw_dirs = mkdir -p $(SGW_LOGS) $(SGW_REPORTS)
 
-.PHONY: sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-check \
+.PHONY: sgw-views sgw-final sgw-route sgw-cts sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-check \
   sgw-check-fails sgw-early sgw-routability sgw-lane-views
 
 sgw: sgw-place sgw-picture sgw-check
@@ -48,6 +55,9 @@ sgw-scratch:
 sgw-floorplan: $(SGW_DIR)/2_floorplan.odb
 sgw-scan: $(SGW_DIR)/2_scan.odb
 sgw-place: $(SGW_DIR)/3_place.odb
+sgw-cts: $(SGW_DIR)/4_cts.odb
+sgw-route: $(SGW_DIR)/5_route.odb
+sgw-final: $(SGW_DIR)/6_final.odb
 
 # The lane's views are read where they stand, so make never rebuilds the lane
 # from here. A change of their contents alone starts the top again.
@@ -56,15 +66,51 @@ $(SGW_DIR)/lane_views.sum: sgw-lane-views
 	@cat $(SGW_LANE_LEF) $(wildcard $(SGW_LANE_LIB)) | md5sum | cmp -s - $@ \
 	  || cat $(SGW_LANE_LEF) $(wildcard $(SGW_LANE_LIB)) | md5sum > $@
 
-$(SGW_DIR)/2_floorplan.odb: $(SGW_PNR_NETLIST) $(SGW_SDC_FILE) $(SGW_FLOW) $(SGW_DIR)/lane_views.sum
+$(SGW_DIR)/2_floorplan.odb: $(SGW_PNR_NETLIST) $(SGW_SETTINGS) $(SGW_SDC) flow/sgw/floorplan.tcl flow/sgw/pdn.tcl \
+  $(SGW_DIR)/lane_views.sum
 	$(sgw_dirs)
 	$(sgw_pnr) -log $(SGW_LOGS)/2_floorplan.log flow/sgw/floorplan.tcl || (rm -f $@; false)
 
-$(SGW_DIR)/2_scan.odb: $(SGW_DIR)/2_floorplan.odb
+$(SGW_DIR)/2_scan.odb: $(SGW_DIR)/2_floorplan.odb flow/sgw/scan.tcl flow/common/scan.tcl
 	$(sgw_pnr) -log $(SGW_LOGS)/2_scan.log flow/sgw/scan.tcl || (rm -f $@; false)
 
-$(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb $(SGW_SDC_FILE)
+$(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb flow/sgw/place.tcl flow/common/stitch.tcl \
+  tools/sgw_place_repair.tcl $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/3_place.log flow/sgw/place.tcl || (rm -f $@; false)
+
+$(SGW_DIR)/4_cts.odb: $(SGW_DIR)/3_place.odb flow/sgw/cts.tcl flow/common/crossing.tcl flow/common/summary.tcl \
+  $(SGW_SETTINGS) $(SGW_SDC)
+	$(sgw_pnr) -log $(SGW_LOGS)/4_cts.log flow/sgw/cts.tcl || (rm -f $@; false)
+
+$(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
+	$(sgw_pnr) -log $(SGW_LOGS)/5_route.log flow/common/route.tcl || (rm -f $@; false)
+
+# The last repairs run on extracted parasitics, one corner a session.
+$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
+	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_SS.odb CORNER=SS $(sgw_pnr) -log $(SGW_LOGS)/5_eco_SS.log \
+	  flow/common/eco.tcl || (rm -f $@; false)
+	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(sgw_env) LIB_FILES="$(LIBS_FF)" BLOCK_LIBS=$(SGW_LANE_LIB_FF) \
+	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
+
+$(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
+  $(SGW_LANE_GDS)
+	$(sgw_pnr) -log $(SGW_LOGS)/6_final.log flow/common/finish.tcl || (rm -f $@; false)
+
+# VIEWS
+# Each corner's timing view is written in a session with that corner alone.
+SGW_VIEWS := $(SGW_DIR)/views
+sgw-views: $(SGW_VIEWS)/sgw.lef $(foreach corner,SS TT FF,$(SGW_VIEWS)/sgw_$(corner).lib)
+
+$(SGW_VIEWS)/sgw.lef: $(SGW_DIR)/6_final.odb flow/sgw/abstract.tcl
+	mkdir -p $(SGW_VIEWS)
+	$(sgw_env) VIEWS_DIR=$(SGW_VIEWS) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
+	  -log $(SGW_LOGS)/6_final_abstract.log flow/sgw/abstract.tcl
+
+$(SGW_VIEWS)/sgw_%.lib: $(SGW_DIR)/6_final.odb flow/common/timing_view.tcl constraints/sgw/view.sdc $(SGW_SDC)
+	mkdir -p $(SGW_VIEWS)
+	$(sgw_env) LIB_FILES="$(LIBS_$*)" BLOCK_LIBS=$(BUILD)/lane/views/sgw_lane_$*.lib CORNER=$* DESIGN=sgw \
+	  VIEW_SDC_FILE=constraints/sgw/view.sdc VIEWS_DIR=$(SGW_VIEWS) \
+	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/timing_view_$*.log flow/common/timing_view.tcl
 
 # PICTURE AND CHECK
 sgw-picture: $(SGW_DIR)/sgw_place.png
