@@ -25,11 +25,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_q}]
 # Functional mode holds the scan controls low.
 set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low in functional mode.
-# The layout's repair stages set flow_scan_free to leave it free, so that the
-# shift paths between scan registers get hold repair in the same runs.
-if {![info exists ::flow_scan_free]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# The timer checks the scan registers' SI pins whatever scan_en holds, so
+# the layout's repair sees the shift paths in this mode too.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 source constraints/derates.tcl

@@ -11,8 +11,6 @@ read_db $::env(ECO_INPUT)
 source $::env(SET_RC_TCL)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
-# Repair sees the shift paths too: the SDC leaves scan_en free.
-set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]

@@ -29,6 +29,28 @@ write_verilog -remove_cells $physical_cells $results/6_final.v
 write_gds -tech $::env(KLAYOUT_TECH) -cells [concat $::env(CELL_GDS) [block_libraries BLOCK_GDS]] \
   -allow_empty {^fake} $results/final.gds
 
+# ROUTING
+# Signal nets with two or more pins and no wire are unrouted.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set routing [open $reports/6_final_routing.rpt w]
+puts $routing "UNROUTED [llength $unrouted] signal nets with two or more pins and no wire"
+foreach name [lrange $unrouted 0 49] {
+  puts $routing "  $name"
+}
+close $routing
+puts "UNROUTED [llength $unrouted] signal nets"
+
 # PARASITICS
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef

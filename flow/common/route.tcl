@@ -6,8 +6,6 @@ set_thread_count $::env(THREADS)
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
-# Repair sees the shift paths too: the SDC leaves scan_en free.
-set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)

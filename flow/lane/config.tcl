@@ -69,9 +69,13 @@ set scan_exclude {}
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set scan_register_pattern {SDFHx*}
 set scan_chains 4
-# Chains run through the clocks in this order, so that every chain ends on
-# a clk register, as scan_out is a clk output in func.
-set scan_clock_order {clk_q clk}
+# Chains run through the clocks in this order. scan_in and scan_out are
+# budgeted in clk in func, so a chain starts on a clk register, whose SI is
+# met at the pin's clk phase, and may end on a clk_q register, which
+# launches after clk's edge and so holds scan_out, with setup to spare.
+# Started on clk_q, the top's path from its scan_in pin into a lane missed
+# setup by 257 ps at placement.
+set scan_clock_order {clk clk_q}
 set scan_first_bit 0
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R

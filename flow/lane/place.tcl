@@ -5,8 +5,6 @@ set_thread_count $::env(THREADS)
 
 read_libraries
 read_db $::env(RESULTS_DIR)/2_scan.odb
-# Repair sees the shift paths too: the SDC leaves scan_en free.
-set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE)

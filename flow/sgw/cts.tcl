@@ -6,8 +6,6 @@ set_thread_count $::env(THREADS)
 
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/3_place.odb
-# Repair sees the shift paths too: the SDC leaves scan_en free.
-set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]

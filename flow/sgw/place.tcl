@@ -10,8 +10,6 @@ if {[file exists $::env(LANE_LIB)]} {
   puts "WARNING: no lane timing view, paths into and out of the lanes are untimed"
 }
 read_db $::env(RESULTS_DIR)/2_scan.odb
-# Repair sees the shift paths too: the SDC leaves scan_en free.
-set ::flow_scan_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 # Scan flops are in the netlist by now, so repair may size them.
