@@ -1,6 +1,9 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 patience = 3
+# clk_q is clk divided by four in the top's clock center, so the two pins
+# keep a fixed phase, and the SDC times every path between them.
+related_clocks = [["clk", "clk_q"]]
 
 [files]
 synth = "build/synth/sgw_lane.v"
@@ -36,6 +39,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between the clock domains of a chain, inserted by the stitching after global placement"
+
+# The plan's lane port list carries scan_mode, but the lane has no clock mux:
+# the top's clock center selects scan_clk for both lane clock pins.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "a lane port of the plan that no lane logic reads; scan_clk is selected in the top's clock center"
 
 # Lane port budgets. Every lane port is flop to flop with the top, and the
 # top's wire and register take 40% of the clk period outside the pin.
