@@ -16,18 +16,20 @@ set_propagated_clock [all_clocks]
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
 set reports $::env(REPORTS_DIR)
 set corner $::env(CORNER)
+# A session in shift mode is named after it, beside the corner.
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : $corner}]
 
 # REPAIR ON EXTRACTED PARASITICS
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $reports/5_eco_${corner}_drc.rpt]
+  -route_args [list -output_drc $reports/5_eco_${tag}_drc.rpt]
 check_wiring
 
 # REPORT
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-clock_summary $reports/5_eco_${corner}_timing.rpt "Setup and hold at $corner on extracted parasitics after the ECO"
+clock_summary $reports/5_eco_${tag}_timing.rpt "Setup and hold at $corner ($tag) on extracted parasitics after the ECO"
 
 # SAVE
 write_db $::env(ECO_OUTPUT)

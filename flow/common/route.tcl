@@ -14,7 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set reports $::env(REPORTS_DIR)
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/5_global_route_congestion.rpt
+# A little overflow left by the global router goes on to the detailed
+# router, which usually takes it; the congestion report lists it.
+global_route -allow_congestion -congestion_report_file $reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
 clock_summary $reports/5_global_route_timing.rpt "Setup and hold at SS after global routing, before repair"
 

@@ -371,22 +371,32 @@ check routing_layers [expr {$max_routing_layer eq "M7" && [llength $above] == 0}
 
 # SCAN
 # Every flop of the top is a scan flop, but for the asynchronous-clear flops
-# of the reset synchronizers in the clock center.
+# of the reset synchronizers in the clock center and the two clock dividers
+# that the configuration keeps out of the chains.
 set plain_flops {}
 set async_flops 0
 set scan_flops 0
+set excluded_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern [plain_name $inst]]} {
+      set excluded 1
+    }
+  }
   if {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[string match DFFASRHQN* $master] && [regexp -- $clock_pattern [plain_name $inst]]} {
     incr async_flops
+  } elseif {[string match DFF* $master] && $excluded} {
+    incr excluded_flops
   } elseif {[string match DFF* $master]} {
     lappend plain_flops [plain_name $inst]
   }
 }
-check scan_flops [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
-  "$scan_flops scan flops, $async_flops synchronizer flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
+check scan_flops [expr {[llength $plain_flops] == 0 && $scan_flops > 0 && $excluded_flops <= [llength $scan_exclude]}] \
+  "$scan_flops scan flops, $async_flops synchronizer flops, $excluded_flops excluded dividers, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
 
 # TAPS
 # Every row holds taps, and no site lies farther from one than the reach.

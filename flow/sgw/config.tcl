@@ -3,7 +3,10 @@ set site_name asap7sc7p5t
 set edge_strip 6.0
 set lane_channel 10.0
 set max_lane_channel 12.0
-set band_height 44.0
+# The plan's 44 um band left the first global route of the top 18% of the die
+# over capacity, up to five times over in the band where the response bus
+# crosses the tag array and the ORT (their macros block M1 to M4).
+set band_height 60.0
 set lane_pin_layers {M3 M5}    ;# vertical layers of the lane's pins
 
 # BAND MACROS
@@ -29,6 +32,8 @@ set m7_reserved 26             ;# tracks at the start of every period
 set north_ports {cxl_*}
 set south_ports {qm_* dma_*}
 set west_ports {clk div_sync pclk scan_clk por_n rst_n presetn scan_mode scan_en scan_in* scan_out* apb_*}
+set frag_width 104             ;# dma_frag bits of one lane
+set qm_span 40.0               ;# um of the south edge for the queue manager pins
 set north_layers {M7}
 set south_layers {M7}
 set west_layers {M4}
@@ -58,7 +63,10 @@ set setup_passes 20
 
 # SCAN
 set scan_flop_pattern {DFFHQNx*}
-set scan_exclude {}
+# The dividers stay plain flops. The tree clocks them at the trunk, some
+# 500 ps ahead of the leaves, so a chain link out of them missed hold by
+# 464 ps (SS, after the tree); shift mode bypasses them in the clock muxes.
+set scan_exclude {u_clocks.clk_h_divider* u_clocks.clk_q_divider*}
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set scan_register_pattern {SDFHx*}
 set scan_chains 4

@@ -107,8 +107,10 @@ foreach inst $lanes {
 # BAND MACROS
 # Every band macro has its pins on its west edge. Pairs stand back to back,
 # the west one mirrored, so two pin edges face each other across one
-# pin-access channel. The tag array ends west of the clock center and the
-# ORT starts east of it, with room between for the snoop and response logic.
+# pin-access channel. The tag array ends west of the clock center. The ORT
+# stands at the east end of the band, beyond the last column copy, so that no
+# band bus passes it: placed beside the clock center, its 33.6 um macros left
+# the response bus 10 um of the band, and global routing overflowed there.
 proc pairs_width {insts} {
   global pin_channel pair_gap
   set total [expr {-$pair_gap}]
@@ -119,14 +121,26 @@ proc pairs_width {insts} {
   return $total
 }
 
+# A macro's M4 pins lie on the M4 tracks only when its origin is on both the
+# row grid and the M4 pitch. Off that grid the router found no access point
+# for any pin of the ORT.
+set m4_pitch_nm [[$tech findLayer M4] getPitch]
+set row_nm [$site getHeight]
+set a $row_nm
+set b $m4_pitch_nm
+while {$b} {
+  lassign [list $b [expr {$a % $b}]] a b
+}
+set macro_grid_y [um [expr {$row_nm / $a * $m4_pitch_nm}]]
+
 proc place_pairs {insts x y} {
-  global pin_channel pair_gap grid_x row_height
-  set y [snap $y $row_height]
+  global pin_channel pair_gap grid_x macro_grid_y
+  set y [snap $y $macro_grid_y]
   foreach {west east} $insts {
     set width [um [[$west getMaster] getWidth]]
-    set x [snap $x $grid_x]
+    set x [snap_up $x $grid_x]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-    set x_east [snap [expr {$x + $width + $pin_channel}] $grid_x]
+    set x_east [snap_up [expr {$x + $width + $pin_channel}] $grid_x]
     place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0 -exact
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM
@@ -143,7 +157,8 @@ set tag_height [um [[[lindex $tag_macros 0] getMaster] getHeight]]
 set ort_height [um [[[lindex $ort_macros 0] getMaster] getHeight]]
 place_pairs $tag_macros [expr {$center_x - $center_gap - [pairs_width $tag_macros] - $grid_x}] \
   [expr {$band_mid - $tag_height / 2.0}]
-place_pairs $ort_macros [expr {$center_x + $center_gap}] [expr {$band_mid - $ort_height / 2.0}]
+place_pairs $ort_macros [expr {$die_width - $edge_strip - $macro_halo - [pairs_width $ort_macros] - 4 * $grid_x}] \
+  [expr {$band_mid - $ort_height / 2.0}]
 
 # M7 RESERVATION
 # The chip routes its own buses on a third of the M7 tracks. Of every 78
@@ -187,8 +202,101 @@ foreach bterm [$block getBTerms] {
   }
   lappend $side $name
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+# FREE M7 TRACKS
+# North and south pins sit on M7 tracks that neither the chip's reservation
+# nor a supply strap (with its spacing) takes.
+set m7_width [um [$m7 getWidth]]
+set pin_length 0.5                 ;# um, well above the M7 minimum area at this width
+set strap_reach [expr {int(ceil(($m7_strap_width / 2.0 + [um [$m7 getSpacing]] + $m7_half_width) / $m7_pitch))}]
+set free_x {}
+set track -1
+foreach x_dbu [$m7_grid getGridX] {
+  incr track
+  set x [um $x_dbu]
+  if {$x - $m7_half_width < $edge_strip || $x + $m7_half_width > $die_width - $edge_strip} {
+    continue
+  }
+  set in_period [expr {$track % $m7_period}]
+  if {abs($in_period - $m7_vdd_track) <= $strap_reach || abs($in_period - $m7_vss_track) <= $strap_reach} {
+    continue
+  }
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7 && $x + $m7_half_width > [um [$box xMin]] && $x - $m7_half_width < [um [$box xMax]]} {
+      set blocked 1
+      break
+    }
+  }
+  if {!$blocked} {
+    lappend free_x $x
+  }
+}
+
+# Places the pins, in name order so that buses keep their bit order, evenly
+# over the free tracks between x0 and x1 on the north or south edge.
+proc spread_pins {names x0 x1 side} {
+  global free_x m7_width pin_length die_height
+  set tracks {}
+  foreach x $free_x {
+    if {$x >= $x0 && $x <= $x1} {
+      lappend tracks $x
+    }
+  }
+  set names [lsort -dictionary $names]
+  if {[llength $names] > [llength $tracks]} {
+    error "[llength $tracks] free M7 tracks between $x0 and $x1 um for [llength $names] pins"
+  }
+  set y [expr {$side eq "north" ? $die_height - $pin_length / 2 : $pin_length / 2}]
+  set step [expr {double([llength $tracks]) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $m7_width $pin_length] \
+      -force_to_die_boundary
+    incr index
+  }
+  puts [format "%s pins: %d from %.1f to %.1f um, on every %.1fth of %d free M7 tracks" \
+    $side [llength $names] $x0 $x1 $step [llength $tracks]]
+}
+
+# CXL.CACHE PINS
+# Spread over the two middle columns, above the clock center's logic. Left
+# to the pin placer, they gathered over a short stretch of the edge and
+# global routing overflowed there six times over; spread over the whole
+# edge, the data of the outer pins crossed the band's busiest section twice.
+spread_pins $north_pins [expr {$lane_x0 + $lane_pitch}] [expr {$lane_x0 + 2 * $lane_pitch + $lane_width}] north
+
+# QUEUE MANAGER AND DMA PINS
+# A lane's DMA port lies under its column, the south lane's in the west half
+# and the north lane's in the east half, so that its fragment bus runs
+# straight down. The queue manager's pins share the channel between the two
+# middle columns and the column edges beside it.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set column [expr {$lane % 4}]
+  set half [expr {$lane / 4}]
+  set x0 [expr {$lane_x0 + $column * $lane_pitch + $half * $lane_width / 2.0}]
+  set names {}
+  foreach name $south_pins {
+    if {[regexp {^dma_frag\[(\d+)\]$} $name -> bit] && $bit / $frag_width == $lane} {
+      lappend names $name
+    } elseif {$name in [list "dma_valid\[$lane\]" "dma_ready\[$lane\]"]} {
+      lappend names $name
+    }
+  }
+  spread_pins $names [expr {$x0 + 1}] [expr {$x0 + $lane_width / 2.0 - 1}] south
+}
+set qm_pins [lsearch -all -inline -glob $south_pins qm_*]
+spread_pins $qm_pins [expr {$center_x - $qm_span / 2.0}] [expr {$center_x + $qm_span / 2.0}] south
+set placed 0
+foreach name $south_pins {
+  if {[[[$block findBTerm $name] getBPins] getPlacementStatus] ne "NONE"} {
+    incr placed
+  }
+}
+if {$placed != [llength $south_pins]} {
+  error "$placed of [llength $south_pins] south pins placed"
+}
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" [expr {$band_y0 + 1}] [expr {$band_y1 - 1}]]
 
 set excludes {}

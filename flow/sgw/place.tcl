@@ -69,7 +69,7 @@ add_region clock_center [expr {$center_x - $clock_half_width}] [expr {$center_x 
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   set place_seed $::env(PLACE_SEED)
 }
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
 # The top's own registers form its chains, and the lanes keep theirs.

@@ -1,0 +1,108 @@
+Top global route
+================
+
+The top reached the clock tree with setup and hold met at placement
+parasitics, and global routing then overflowed. These runs went from the
+same lane views (the lane of commit eb61b65) and differ only in the top's
+floorplan and placement. Overflow is the sum of usage over capacity on the
+congested gcell edges of the global router's report, binned by position to
+find its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - die over capacity
+     - worst gcell
+     - edges short of tracks
+     - overflow
+   * - 1
+     - north pins left to the pin placer (previous record)
+     - 27%
+     - 608% at the north pins (348.8, 256.5)
+     - n/a
+     - n/a
+   * - 2
+     - CXL.cache pins spread over the whole north edge
+     - 18%
+     - 496% at (298.7, 108.3)
+     - 19,383
+     - 27,351
+   * - 3
+     - band 60 um high, routability-driven placement
+     - 12%
+     - 244% at the north edge (310.1, 272.5)
+     - 2,656
+     - 2,867
+   * - 4
+     - ORT at the band's east end, logic kept out of the strips by soft
+       blockages, DMA pins below their columns
+     - 10%
+     - 344% at (168.7, 108.3)
+     - 4,545
+     - 5,956
+   * - 4a
+     - as 4 with the plan's 44 um band
+     - 19%
+     - 706% at (174.4, 108.3)
+     - 23,599
+     - 39,636
+   * - 5
+     - as 4, CXL.cache pins over the two middle columns, no soft blockages
+     - 8%
+     - 180% at (180.1, 182.4)
+     - 70
+     - 70
+   * - 5a
+     - as 5 with soft blockages
+     - 11%
+     - 402% at (179.0, 145.9)
+     - 8,604
+     - n/a
+   * - 5b
+     - as 5 with column regions 80 um wide
+     - 16%
+     - 259% at the north edge (350.0, 272.5)
+     - 4,052
+     - n/a
+
+Causes and fixes
+----------------
+
+- Run 2 put the overflow in two narrow stripes across the whole band, at
+  x = 170 to 190 um and x = 290 to 320 um, almost all of it horizontal. The
+  second is where the ORT stood, 12 um east of the clock center: its 33.6 um
+  register files, which block M1 to M4, left the response bus 10 um of the
+  44 um band. The project's plan puts the ORT at the band's east end, beyond
+  the last column copy, where no band bus passes, and the floorplan script
+  now does so.
+- The first stripe is the tag pair at x = 167 to 184 um, where the column
+  copy of x = 202 (its region starts at 177 um) and the tag ways 6 to 9
+  meet the response bus. Its nets are the tag ways' shared write data and
+  address, and the column's feeds to lanes 1 and 5. A 60 um band took the
+  overflow there from about 1,500 to about 150 a bin; at 44 um the same
+  floorplan stayed at 19% of the die over capacity (run 4a), so the band is
+  60 um high. The die is 540.9 x 281.4 um (1.92:1).
+- With the CXL.cache pins over the whole edge, the data of the outer pins
+  crossed the band's busiest section inbound and then again on the way to
+  the column copies. Over the two middle columns, as the plan's pin table
+  has them, that traffic stays at the center (run 5).
+- Soft blockages over the strips and channels kept every logic cell in the
+  band, and raised its density; runs with them overflowed more (4, 5a).
+  Wider column regions (5b) did worse as well. Neither is kept.
+
+Run 5 leaves 70 tracks of overflow in the tag-pair stripe. The route stage
+now continues past a congested global route, so that the detailed router can
+take the rest, and the record of the detailed route follows.
+
+Pin access
+----------
+
+The first detailed route (from run 5) stopped at once: no access point for
+any of the 3,200 pins of the ORT register files (DRT-0073). Their M4 pins are
+24 nm squares on a 48 nm pitch, and the macros' origins were on the row grid
+(0.27 um) but not on the M4 pitch, so every pin lay between two tracks. Band
+macros are now placed on the common grid of rows and M4 tracks (2.16 um),
+and their channels and gaps are rounded up, not to the nearest track, so that
+the pairs stand at least the planned 1 um apart.
