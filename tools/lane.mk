@@ -66,10 +66,17 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb flow/common/route.tcl flow/common
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/5_route.log flow/common/route.tcl
 
-# The last repairs run on extracted parasitics, one corner a session.
-$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
+# The last repairs run on extracted parasitics, one corner a session: shift
+# mode at SS first, for the hold of the shift paths and the clk_q ports, then
+# the functional mode at SS and at FF.
+$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC) \
+  constraints/lane/shift.sdc
 	@echo laypnr $(notdir $@)
-	@ECO_INPUT=$< ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) -log $(LANE_LOGS)/5_eco_SS.log flow/common/eco.tcl
+	@ECO_INPUT=$< ECO_OUTPUT=$(LANE_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS \
+	  $(lane_env) SDC_FILE=constraints/lane/shift.sdc \
+	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_shift_SS.log flow/common/eco.tcl
+	@ECO_INPUT=$(LANE_DIR)/5_eco_shift.odb ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) \
+	  -log $(LANE_LOGS)/5_eco_SS.log flow/common/eco.tcl
 	@ECO_INPUT=$(LANE_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(lane_env) LIB_FILES="$(LIBS_FF)" \
 	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_FF.log flow/common/eco.tcl
 

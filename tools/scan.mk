@@ -4,9 +4,9 @@
 # its eight lanes. A run passes only on its SCAN PASS line.
 SCAN_DIR := $(BUILD)/scan
 SCAN_THREADS := 4
-SCAN_LANE_NETLIST ?= $(LANE_DIR)/3_place.v
+SCAN_LANE_NETLIST ?= $(LANE_DIR)/6_final.v
 SCAN_LANE_CHAINS ?= $(dir $(SCAN_LANE_NETLIST))scan_chains.txt
-SCAN_SGW_NETLIST ?= $(SGW_DIR)/3_place.v
+SCAN_SGW_NETLIST ?= $(SGW_DIR)/6_final.v
 SCAN_SGW_CHAINS ?= $(dir $(SCAN_SGW_NETLIST))scan_chains.txt
 SCAN_MACROS := $(foreach macro,$(MACROS),rtl/macros/$(macro).sv)
 SCAN_CELLS := $(SCAN_DIR)/cells/cells.f

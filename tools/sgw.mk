@@ -85,10 +85,15 @@ $(SGW_DIR)/4_cts.odb: $(SGW_DIR)/3_place.odb flow/sgw/cts.tcl flow/common/crossi
 $(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/5_route.log flow/common/route.tcl || (rm -f $@; false)
 
-# The last repairs run on extracted parasitics, one corner a session.
-$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
-	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_SS.odb CORNER=SS $(sgw_pnr) -log $(SGW_LOGS)/5_eco_SS.log \
-	  flow/common/eco.tcl || (rm -f $@; false)
+# The last repairs run on extracted parasitics, one corner a session: shift
+# mode at SS first, then the functional mode at SS and at FF.
+$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
+  constraints/sgw/shift.sdc
+	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS $(sgw_env) \
+	  SDC_FILE=constraints/sgw/shift.sdc $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
+	  -log $(SGW_LOGS)/5_eco_shift_SS.log flow/common/eco.tcl || (rm -f $@; false)
+	ECO_INPUT=$(SGW_DIR)/5_eco_shift.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_SS.odb CORNER=SS $(sgw_pnr) \
+	  -log $(SGW_LOGS)/5_eco_SS.log flow/common/eco.tcl || (rm -f $@; false)
 	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(sgw_env) LIB_FILES="$(LIBS_FF)" BLOCK_LIBS=$(SGW_LANE_LIB_FF) \
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
 
