@@ -318,8 +318,13 @@ package sgw_ref_pkg;
       return version[line];
     endfunction
 
+    // Test for the line in an if, apart from the read. Within one expression
+    // the wide entry is read ahead of the test in Verilator, which adds the
+    // entry with a random start value.
     function logic [511:0] line_data(input logic [45:0] line, input bit poison);
-      logic [511:0] base = memory.exists(line) ? memory[line] : '0;
+      logic [511:0] base = '0;
+      if (memory.exists(line))
+        base = memory[line];
       if (poison)
         return poisoned(base);
       return versioned(base, line_version(line));
