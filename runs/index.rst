@@ -3,9 +3,9 @@ Runs
 
 Every run that decided something, newest last. Slack is setup at SS with
 the functional constraints and placement parasitics, for clk unless noted;
-hold is with ideal clocks. No run has reached the clock tree or routing yet,
-so overflow and DRC count are not measured (n/a). Each record gives the
-failing paths, the cause and the fix.
+hold is with ideal clocks before the clock tree and with the tree after it.
+Overflow and DRC count are n/a where a run stopped before global or detailed
+routing. Each record gives the failing paths, the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,33 @@ failing paths, the cause and the fix.
      - n/a
      - fragment rate 94.4%, best variant 97.5%
      - ``sgw-line-rate.rst``
+   * - lane to GDS, flow of commit eb61b65
+     - lane
+     - finish (extracted, SS and FF)
+     - +30.3 (SS)
+     - 0
+     - +9.8 SS, +7.3 FF
+     - none at global route
+     - 0
+     - 5,734 um2 of cells
+     - ``lane-signoff.rst``
+   * - first whole lane sign-off
+     - lane
+     - sign-off
+     - +41.6
+     - 0
+     - -30.2 (shift, FF)
+     - n/a
+     - 0 (36 of 143 windows)
+     - 43.2 mW
+     - ``lane-signoff.rst``
+   * - top global routes, runs 2 to 5b
+     - sgw
+     - global route
+     - +3.6 after the tree (run 5)
+     - 0
+     - met after the tree
+     - 27% to 7% of the die
+     - n/a
+     - die 540.9 x 282.2 um from run 3 on
+     - ``sgw-route.rst``

@@ -1,0 +1,102 @@
+Lane sign-off, first whole run
+==============================
+
+The first ``signoff run signoff/lane.toml`` ran on the lane routed by the flow
+of commit eb61b65 (signals M2 to M5, scan chains stitched in placement, ECO
+at SS and then FF on extracted parasitics). The flow's own figures for that
+layout were SS setup +30.3 ps, SS hold +9.8 ps, FF setup +168.6 ps and FF
+hold +7.3 ps, with no router violation and no unrouted net.
+
+Verdict: SIGNOFF FAIL, 22 groups passed. DRC (on 36 of 143 windows), LVS,
+routing, IR, parasitics, clocks, the functional timing at every corner,
+bench, mutants and RTL passed. These failed:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed
+           fail unread_input: 1 unread inputs not listed ...: scan_mode
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 317 crossings with no [[crossing]] entry:
+           u_frag_fifo.transfer_data[9] (clk) to u_frag_out.spare_data[9] (clk_q), ...
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 7 ports meet logic with no buffer or pad between:
+           frag_ready, lr_credit, rel_ack_valid, rsp_valid, rst_q_n and 2 more
+   FAIL  slack        33 of 36 items passed
+           fail hold/shift/FF: -0.030168 ns (at least 0),
+           u_frag_out.phase_toggle$_SDFF_PP0_/QN to u_frag_fifo.phase_seen$_SDFF_PP0_/D
+   FAIL  gatesim      20 of 22 items passed
+           fail synth/test=snoops: fails from seed1, seed2, seed3, ones: BENCH FAIL
+           lane 0 walk 32 (set 16 later 1) fragment 4 ...
+   ERROR record       runs/signoff.csv has no row for lane
+
+Figures: setup slack +41.6 ps, hold slack -30.2 ps (shift, FF), power
+43.2 mW, cell area 5,734 um2, 35,202 timed endpoints.
+
+Diagnosis and fixes
+-------------------
+
+- ``scan_mode`` is a lane port of the plan that no lane logic reads, because
+  the top's clock center selects scan_clk. It is listed under ``[[allow]]``.
+- clk_q is clk divided by four at the top, so the two lane clocks keep a fixed
+  phase, and the SDC times every path between them. ``related_clocks`` now
+  says so.
+- The shift-mode hold miss is a clk_q to clk crossing register. The shift SDC
+  gave both lane clock pins the same arrival, while past the top's clock muxes
+  scan_clk runs down the clk and clk_q trees and reaches clk_q about 235 ps
+  later. The shift SDC now carries the same pin arrivals as the functional one.
+- Port buffers. A buffer inserted at every port whose net several cells share
+  (3 at placement), kept from later repair, put a weak buffer at the head of
+  a reset tree and left the lane's global route 6% over capacity, with setup
+  at -216 ps after repair. The step was taken out again, and the item stays
+  open in ``signoff/pending``.
+- The gate-level failure of ``test=snoops`` appears on both netlists from
+  every start, while the RTL bench passes. Its cause is not found yet; it is
+  listed in ``signoff/pending``.
+- ``record`` needs a run with ``--record``, which comes once the rest passes.
+
+Second and third runs
+---------------------
+
+The second run, on the same layout with the fixes to the configuration,
+passed structure and crossings. It failed sdc: sign-off takes a source
+latency only on a clock, so the shift SDC could not state the two pins'
+arrivals, and that change went back. It also showed the shift-mode hold of
+``rst_q_n`` into the clk_q registers at -136 ps, since the lane's flow
+repaired the functional mode only. The ECO now starts with a session in
+shift mode at SS. The gate-level failure came from the testbench's host
+model: it read a line of its memory in the same expression as the test for
+the line, the simulator ran the read first and added the line with its
+random start value, and the lane was sent bits that the bench never wrote
+(commit a9269ad).
+
+The third run, with ``--record``, is on the lane rebuilt by the flow of this
+commit (ECO in shift mode at SS, then SS and FF; setup margin 15 ps in the
+ECO). The flow's gate passes: SS setup +9.9 ps, SS hold +13.1 ps, FF setup
++130.3 ps, FF hold +1.0 ps, no router violation, no unrouted net. Sign-off
+(``runs/excerpts/lane-signoff-3.txt``):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 6 ports meet logic with no buffer or pad between:
+           frag_ready, lr_credit, rel_ack_valid, rsp_valid, rst_q_n and 1 more
+   FAIL  slack        35 of 36 items passed
+           fail hold/shift/FF: -0.00186 ns (at least 0),
+           u_frag_out.phase_toggle$_SDFF_PP0_/QN to u_frag_fifo.phase_seen$_SDFF_PP0_/D
+   SIGNOFF FAIL lane (not signed off): 25 passed; failed: slack, electrical
+
+======================  ========  ========  ========
+figure                  run 1     run 2     run 3
+======================  ========  ========  ========
+setup slack (ps)        +41.6     +41.6     +24.8
+hold slack (ps)         -30.2     -136.1    -1.9
+power (mW)              43.2      43.2      43.2
+cell area (um2)         5,734     5,734     5,759
+gatesim                 fail      fail      pass
+======================  ========  ========  ========
+
+Open: the shift-mode hold at FF misses by 1.9 ps on four endpoints, since the
+shift session repairs at SS only; the next fix is a larger hold margin in the
+lane's ECO (``routed_hold_margin``), which also widens the functional FF hold
+of +1.0 ps that flat timing is expected to eat. The port buffers stay open as
+above. The DRC ran on 36 of the die's 143 windows.
