@@ -113,10 +113,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # SCAN
 # The chains are idle in functional mode. Their ports, and scan_clk, whose
-# mux input is switched off here, get a tenth of the cycle outside and are
-# timed against clk without an exception.
+# mux input is switched off here, get a tenth of the cycle outside.
 set scan_outside [expr {0.1 * 781.25}]
 set_input_delay {*}$clk_edge -max $scan_outside [get_ports {scan_in scan_clk}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in scan_clk}]
 set_output_delay {*}$clk_edge -max $scan_outside [get_ports scan_out]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out]
+
+# The chain ports pass straight to the lanes' chains, up to 530 um away, and
+# the timer checks a scan register's SI whatever scan_en holds. With scan_en
+# low no register takes SI, so no value on scan_in reaches a register and
+# scan_out carries no functional data. The equivalence of the netlist with
+# the RTL at scan_en = 0, where scan_in is unread and scan_out is left out,
+# proves it (make equiv-final). Shift mode times these paths.
+set_false_path -from [get_ports scan_in]
+# scan_out likewise carries the chains alone.
+set_false_path -to [get_ports scan_out]

@@ -20,10 +20,18 @@ set corner $::env(CORNER)
 set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : $corner}]
 
 # REPAIR ON EXTRACTED PARASITICS
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $reports/5_eco_${tag}_drc.rpt]
-check_wiring
+# A level whose detailed route has not closed (routed_repair 0 in its config)
+# skips the repair: each repair reroutes, and the router's violations would
+# only grow. Its route is then unchanged, and so is the route's DRC report.
+if {![info exists routed_repair] || $routed_repair} {
+  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $reports/5_eco_${tag}_drc.rpt]
+  check_wiring
+} else {
+  puts "ECO $tag: no repair, the route stays as it is"
+  file copy -force $reports/5_route_drc.rpt $reports/5_eco_${tag}_drc.rpt
+}
 
 # REPORT
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

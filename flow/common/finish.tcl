@@ -52,9 +52,21 @@ close $routing
 puts "UNROUTED [llength $unrouted] signal nets"
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+# The extractor writes no parasitics for a layout with shorts. A level whose
+# route has not closed then gets its reports from the extraction for timing
+# alone, with no SPEF, and 6_final_extraction.rpt says so.
+set extraction [open $reports/6_final_extraction.rpt w]
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  puts $extraction "EXTRACTION FAILED, no SPEF written: $message"
+  puts "EXTRACTION FAILED, no SPEF written: $message"
+  file delete -force $results/6_final.spef
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  puts $extraction "EXTRACTION PASSED, $results/6_final.spef"
+  write_spef $results/6_final.spef
+  read_spef $results/6_final.spef
+}
+close $extraction
 # The SDC is read again on the extracted wires, so that the port budgets
 # count from the mean arrival there, as at sign-off.
 read_sdc $::env(SDC_FILE)

@@ -21,15 +21,20 @@ estimate_parasitics -global_routing
 clock_summary $reports/5_global_route_timing.rpt "Setup and hold at SS after global routing, before repair"
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-clock_summary $reports/5_global_route_repaired.rpt "Setup and hold at SS after repair on global routes"
+# Skipped where the level's route does not close (routed_repair 0): on the
+# top's detours repair ran for over half an hour from -1.4 ns and fixed
+# nothing that the next route would keep.
+if {![info exists routed_repair] || $routed_repair} {
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  clock_summary $reports/5_global_route_repaired.rpt "Setup and hold at SS after repair on global routes"
+}
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this check has
@@ -37,7 +42,13 @@ clock_summary $reports/5_global_route_repaired.rpt "Setup and hold at SS after r
 check_antennas -report_file $reports/5_antenna.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+# A level may cap the router's passes (droute_end_iter in its config), so that
+# a route that does not close still ends in a layout.
+set route_args {}
+if {[info exists droute_end_iter]} {
+  set route_args [list -droute_end_iter $droute_end_iter]
+}
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 {*}$route_args
 check_wiring
 
 # SAVE

@@ -94,7 +94,7 @@ set cts_hold_margin 10         ;# ps
 set cts_cluster_size 16
 set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
-set routed_setup_margin 5      ;# ps
+set routed_setup_margin 15     ;# ps, room for the FF session's hold repair
 set routed_hold_margin 5       ;# ps
 
 # FILL

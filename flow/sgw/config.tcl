@@ -33,7 +33,7 @@ set north_ports {cxl_*}
 set south_ports {qm_* dma_*}
 set west_ports {clk div_sync pclk scan_clk por_n rst_n presetn scan_mode scan_en scan_in* scan_out* apb_*}
 set frag_width 104             ;# dma_frag bits of one lane
-set qm_span 40.0               ;# um of the south edge for the queue manager pins
+set qm_span 50.0               ;# um of the south edge for the queue manager pins
 set north_layers {M7}
 set south_layers {M7}
 set west_layers {M4}
@@ -105,6 +105,11 @@ set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 5      ;# ps
 set routed_hold_margin 5       ;# ps
+# The top's detailed route does not close yet (runs/sgw-route.rst): its
+# passes are capped, and neither the route stage nor the ECO repairs timing
+# on it.
+set droute_end_iter 5
+set routed_repair 0
 
 # FILL
 # Gaps take the filler of their neighbours' threshold voltage.

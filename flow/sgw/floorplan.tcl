@@ -236,11 +236,25 @@ foreach x_dbu [$m7_grid getGridX] {
 # Places the pins, in name order so that buses keep their bit order, evenly
 # over the free tracks between x0 and x1 on the north or south edge.
 proc spread_pins {names x0 x1 side} {
-  global free_x m7_width pin_length die_height
+  global free_x m7_width m7_pitch pin_length die_height used_x
+  # Pins stand at least two tracks apart, from each other and from the pins
+  # of the other calls on the same edge.
   set tracks {}
-  foreach x $free_x {
-    if {$x >= $x0 && $x <= $x1} {
+  set last -1e9
+  foreach x [lsort -real -unique $free_x] {
+    if {$x < $x0 || $x > $x1 || $x - $last < 2 * $m7_pitch - 1e-6} {
+      continue
+    }
+    set taken 0
+    foreach used [dict get $used_x $side] {
+      if {abs($x - $used) < 2 * $m7_pitch - 1e-6} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} {
       lappend tracks $x
+      set last $x
     }
   }
   set names [lsort -dictionary $names]
@@ -254,11 +268,14 @@ proc spread_pins {names x0 x1 side} {
     set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
     place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $m7_width $pin_length] \
       -force_to_die_boundary
+    dict lappend used_x $side $x
     incr index
   }
   puts [format "%s pins: %d from %.1f to %.1f um, on every %.1fth of %d free M7 tracks" \
     $side [llength $names] $x0 $x1 $step [llength $tracks]]
 }
+
+set used_x [dict create north {} south {}]
 
 # CXL.CACHE PINS
 # Spread over the two middle columns, above the clock center's logic. Left
@@ -270,8 +287,10 @@ spread_pins $north_pins [expr {$lane_x0 + $lane_pitch}] [expr {$lane_x0 + 2 * $l
 # QUEUE MANAGER AND DMA PINS
 # A lane's DMA port lies under its column, the south lane's in the west half
 # and the north lane's in the east half, so that its fragment bus runs
-# straight down. The queue manager's pins share the channel between the two
-# middle columns and the column edges beside it.
+# straight down. The queue manager's pins go first, around the channel
+# between the two middle columns, and the DMA pins beside them keep clear.
+set qm_pins [lsearch -all -inline -glob $south_pins qm_*]
+spread_pins $qm_pins [expr {$center_x - $qm_span / 2.0}] [expr {$center_x + $qm_span / 2.0}] south
 for {set lane 0} {$lane < 8} {incr lane} {
   set column [expr {$lane % 4}]
   set half [expr {$lane / 4}]
@@ -286,8 +305,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   spread_pins $names [expr {$x0 + 1}] [expr {$x0 + $lane_width / 2.0 - 1}] south
 }
-set qm_pins [lsearch -all -inline -glob $south_pins qm_*]
-spread_pins $qm_pins [expr {$center_x - $qm_span / 2.0}] [expr {$center_x + $qm_span / 2.0}] south
 set placed 0
 foreach name $south_pins {
   if {[[[$block findBTerm $name] getBPins] getPlacementStatus] ne "NONE"} {
