@@ -6,7 +6,8 @@ BUILD := build
 
 export ROOT := $(CURDIR)
 
-.PHONY: all model function function-lane function-sgw early check ci clean
+.PHONY: all model function function-lane function-sgw early check ci clean routed flow-gate \
+  flow-gate-fails equiv-final equiv-placed signoff signoff-lane signoff-sgw
 
 all: sgw
 
@@ -35,11 +36,49 @@ early: lane-early sgw-early
 
 check: lane-check lane-check-fails sgw-check sgw-check-fails
 
-# The placed netlists are the last netlists of the flow that CI runs.
 equiv-placed:
 	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/3_place.v SGW_EQUIV_NETLIST=$(SGW_DIR)/3_place.v
 
-ci: function sim synth lane sgw early check equiv-placed
+# ROUTED DESIGN
+# Both levels through detailed routing, the ECO and fill. The flow gate fails
+# on a router violation, an unrouted net or a negative slack at SS or FF
+# that signoff/pending does not list; the finished netlists, the last of the
+# flow, are then proved equal to the RTL.
+routed: lane sgw-final
+
+flow-gate: routed
+	python3 tests/flow_gate.py lane $(LANE_DIR)/reports signoff/pending
+	python3 tests/flow_gate.py sgw $(SGW_DIR)/reports signoff/pending
+
+# The damaged copies are made from the lane's reports, which pass.
+flow-gate-fails: lane
+	tests/cases/flow_gate_cases.sh lane $(LANE_DIR)/reports signoff/pending $(BUILD)/flow_gate_cases/lane
+
+equiv-final: routed
+	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/6_final.v SGW_EQUIV_NETLIST=$(SGW_DIR)/6_final.v
+
+ci: function sim synth lane sgw early check flow-gate flow-gate-fails equiv-final
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# level, and the project's own checks. Every part runs, and the target fails
+# at the end if any part failed. It runs outside CI.
+SIGNOFF_PARTS := signoff-lane signoff-sgw xcheck scan flat-timing clock-report slvt-share utilization \
+  flow-gate
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) routed lane-views sgw-views
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) $$part || failed="$$failed $$part"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
+signoff-lane:
+	$(SIGNOFF) run signoff/lane.toml
+
+signoff-sgw:
+	$(SIGNOFF) run signoff/sgw.toml
 
 model:
 	$(MAKE) -C model
