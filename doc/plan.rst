@@ -264,10 +264,10 @@ scan on the west edge.
 ===========  =====================  ===============================================
 region       size                   place (origin at the south-west corner)
 ===========  =====================  ===============================================
-die          538 x 264 um (2.04:1)
+die          538 x 280 um (1.92:1)
 lane         124 x 104 um           columns at x = 6, 140, 274 and 408, south row
-                                    y = 6 to 110, north row y = 154 to 258
-band         526 x 44 um            x = 6 to 532, y = 110 to 154
+                                    y = 6 to 110, north row y = 170 to 274
+band         526 x 60 um            x = 6 to 532, y = 110 to 170
 channels     10 um (limit 12 um)    x = 130 to 140, 264 to 274 and 398 to 408
 edge strips  6 um on every side     pins and port buffers
 ===========  =====================  ===============================================
@@ -287,13 +287,14 @@ Derivation
   context store (33.6 um), with the core margin of 1.08 um at each end:
   46.8 + 33.6 + 2 x 1.08 = 82.6 um, which leaves 21.4 um of cell rows
   between them in 104 um.
-- Band. The band is 44 um high. It holds the 33.6 um ORT macros with their
+- Band. The band was planned 44 um high and is 60 um (see Band routing). It
+  holds the 33.6 um ORT macros with their
   keep-outs, and beside the tag row it leaves the M4 tracks that the response
   bus needs (see Band routing). The top's 30,000 cells x 0.15 um2 = 4,500 um2 and its macros (2,758 um2) fill
   (4,500 + 2,758) / 23,144 = 31% of the band, so the band is bounded by
   routing, not by area.
-- Die. Width 4 x 124 + 3 x 10 + 2 x 6 = 538 um. Height 2 x 104 + 44 + 2 x 6
-  = 264 um. The ratio is 2.04.
+- Die. Width 4 x 124 + 3 x 10 + 2 x 6 = 538 um. Height 2 x 104 + 60 + 2 x 6
+  = 280 um. The ratio is 1.92.
 
 Synthesis figures
 ~~~~~~~~~~~~~~~~~
@@ -317,13 +318,13 @@ two lane rows with the band and two edge strips.
    cell area ``N a``                    4,350 um2       4,198 um2
    lane core ``A``                      12,737 um2      12,544 um2
    lane outline ``W x H``               124 x 104 um    124.416 x 104.760 um
-   die                                  538 x 264 um    540.864 x 265.950 um
+   die                                  538 x 280 um    540.864 x 282.150 um
    top cells                            30,000          32,279
    ===================================  ==============  ===============
 
 The outline is printed by the lane's floorplan script, and the die by the
 top's, which takes the lane's abstract. Channels are 10.368 um and the band
-44.01 um after rounding to the track grid. Placement then adds scan flops,
+60.21 um after rounding to the track grid. Placement then adds scan flops,
 taps and repair buffers (28,338 placed cells a lane, 69.1% of the core,
 and 53,383 at the top, of which 18,224 are buffers on the long buses).
 
@@ -333,8 +334,10 @@ Rows and orientation
 - The south row is placed R0 and the north row MX, so one lane layout serves
   both and its inner edge faces the band. Every lane pin is on the inner edge,
   with the clocks at its middle.
-- Partitions route M1 to M6, and the top routes M1 to M7. Over a lane the top
-  has only M7.
+- Partitions route M1 to M6, and the top routes M1 to M7. The lane keeps its
+  signals on M2 to M5 and its supply straps on M6, and its abstract leaves M6
+  open between the straps, so over a lane the top has M6 between the lane's
+  straps and its own M7.
 - The SRAM macros carry all signal pins on one M4 edge (the west edge of the
   LEF view, along its long side), and M4 is horizontal. Macros are therefore
   placed R0 or MY only, so their pins stay on M4 tracks. Each macro gets a
@@ -473,7 +476,7 @@ lane's edge, which still leaves 40 um along the edge.
      - clocks, resets, scan mode and enable 9, scan 72, APB 81
      - 162
      - M4 and M6
-     - 44 um band height holds 458 sites on M4 and 343 on M6, 20% used
+     - 44 um of the band's height hold 458 sites on M4 and 343 on M6, 20% used
    * - east
      - none
      - 0
@@ -520,6 +523,15 @@ cross-section, which gives 759 < 922, so the tag array is one row. The ORT
 macros are 33.6 um tall and leave the same 8.4 um. Beside the clock center
 they would cross the east half's busiest cross-section (also 922 wires), so
 the ORT stands beyond the last column copy, where the bus has ended.
+
+The first global routes of the top showed that this estimate was short. At
+44 um the band overflowed in a narrow section at the tag pair beside the
+column copy of x = 202, where the tag ways' shared write data and the
+column's feeds to its two lanes meet the bus, and the cells' own M2 and M4
+use take more than the estimate allowed. We raised the band to 60 um, which
+adds 16 um / 0.048 = 333 M4 tracks to every cross-section, and global routing
+then left two gcell edges short of tracks. The runs are in
+``runs/sgw-route.rst``.
 
 Port and boundary budgets
 -------------------------

@@ -106,3 +106,30 @@ any of the 3,200 pins of the ORT register files (DRT-0073). Their M4 pins are
 macros are now placed on the common grid of rows and M4 tracks (2.16 um),
 and their channels and gaps are rounded up, not to the nearest track, so that
 the pairs stand at least the planned 1 um apart.
+
+Detailed route
+--------------
+
+From run 5, with repair on the global routes, the detailed router's fifth pass
+still left 289,841 violations (shorts on M2, M4 and M6 above all). That repair
+had sized 10,237 gates to reach -321 ps from -875 ps, and on the next floorplan
+it had not finished after half an hour from -1.4 ns: on detoured global routes
+it spends hours and the detailed route does not keep what it gains. The top
+now skips repair on routes (``routed_repair 0`` in its settings) and caps the
+router at five passes, so that an unclosed route still ends in a layout. With
+that, the fifth pass left 7,201 violations, a sample of which sits in the band
+between x = 150 and 200 um (the tag pair beside the column copy of x = 202)
+and along the north pins.
+
+The extractor keeps no parasitics for a layout with shorts (RCX-0577, 2,766
+faults), so the top has no SPEF. Its timing comes from the extraction for
+timing alone: setup -288.6 ps on 272 endpoints and hold -21.7 ps at SS, hold
+-34.1 ps at FF. The GDS is written with the violations in it.
+
+The floorplan check then found pins one track apart where the spread pins of
+two groups met, and the pin spreading now keeps every pin two tracks clear of
+the others on its edge, with the queue manager's pins placed first.
+
+Next: close the band's routing at the tag pair, where both the global and
+the detailed router concentrate their overflow, then restore repair on routes
+and the ECO for the top.

@@ -89,3 +89,31 @@ reason = "step holds one of the seven step_t codes from reset on, so its default
 [[timing.offset]]
 name = ["u_clocks.clk_h_divider*", "u_clocks.clk_q_divider*"]
 reason = "divider registers clocked at the clock trunk, ahead of the tree; div_sync is timed against their clock pin"
+
+# APB REGISTERS
+# The request and the acknowledgement cross between pclk and clk through
+# two-stage synchronizers; the words they hold are sampled only after them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack", "u_apb_regs.request", "u_clocks.rst_clk_n"]
+reason = "APB request and acknowledgement toggles and the clk reset release, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.access_addr", "u_apb_regs.access_data", "u_apb_regs.access_write", "u_apb_regs.read_data"]
+reason = "APB address, write data and read data are held until the synchronized request or acknowledgement has been seen"
+
+# CHAIN PORTS
+# The functional SDC makes the chain ports false paths, so the first and last
+# links of a chain show as crossings; with scan_en low no register takes SI.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane_*.scan_in"]
+reason = "scan chain input, unread in functional mode with scan_en low; shift mode times it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.apb_pslverr"]
+to = ["scan_out"]
+reason = "last register of a chain into scan_out, which carries no functional data; shift mode times it"
