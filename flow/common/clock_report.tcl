@@ -107,7 +107,18 @@ foreach clock $domains {
       set flop_latency($clock,$name) $latency
     }
   }
-  set falling_count($clock) [llength $falling]
+  # The chains' lockup latches open on the falling edge and are no
+  # registers of the plan's domains: they are counted apart. Any other
+  # falling-edge register fails the sinks item, since it is not measured.
+  set falling_count($clock) 0
+  set lockup_count($clock) 0
+  foreach pin $falling {
+    if {[regexp {(^|/)scan_lockup_[^/]*/[^/]+$} [get_full_name $pin]]} {
+      incr lockup_count($clock)
+    } else {
+      incr falling_count($clock)
+    }
+  }
 }
 
 proc summary {entries} {
@@ -143,8 +154,15 @@ foreach clock $domains {
     set latest($clock) $high
     if {$clock in $family} {
       set target [dict get $insertion_target $clock]
-      judge "insertion $clock" [expr {abs($mean - $target) <= $mean_tolerance}] \
-        [format "mean %.1f ps at %d flops, target %.0f +- %.0f ps" $mean [llength $entries] $target $mean_tolerance]
+      # The plan judges every target at SS, the insertion delay too: at
+      # another corner the mean is listed without a verdict.
+      if {$corner eq "SS"} {
+        judge "insertion $clock" [expr {abs($mean - $target) <= $mean_tolerance}] \
+          [format "mean %.1f ps at %d flops, target %.0f +- %.0f ps" $mean [llength $entries] $target $mean_tolerance]
+      } else {
+        puts $report [format "NOTE insertion %s: mean %.1f ps at %d flops at %s, not judged (the target is at SS)" \
+          $clock $mean [llength $entries] $corner]
+      }
       judge "skew $clock" [expr {$skew <= $skew_limit}] \
         [format "%.1f ps (%.1f to %.1f), limit %.0f ps" $skew [lindex $low 1] [lindex $high 1] $skew_limit]
     }
@@ -155,6 +173,9 @@ foreach clock $domains {
   if {$unmeasured($clock) || $falling_count($clock)} {
     judge "sinks $clock" 0 "$unmeasured($clock) register clock pins without an arrival,\
       $falling_count($clock) falling-edge registers not measured"
+  }
+  if {$lockup_count($clock)} {
+    puts $report "NOTE $clock: $lockup_count($clock) scan lockup latches (falling edge) listed apart, not measured"
   }
 }
 foreach clock $family {

@@ -85,6 +85,12 @@ clock_summary $reports/6_final_timing.rpt "Setup and hold at SS on extracted par
 # top's clock tree adds to its arrival at the pins.
 if {$::env(LEVEL) eq "lane"} {
   set_clock_latency -source 0 [get_clocks {clk clk_q}]
+  # The top's clock tree drives the clock pins, not the port budgets' BUFx2:
+  # with the BUFx2, this mean came out 62 ps above the lanes' registers in
+  # flat timing of the first routed top, which then clocked the lanes early.
+  set_driving_cell -lib_cell $clock_pin_driver -pin Y [get_ports {clk clk_q}]
+  # Nominal latency, as the plan and the clock report count it: no derates.
+  unset_timing_derate
   set crossing [crossing_clock_pins clk {clk_q} plain_pins]
   set clk_pins [concat $plain_pins [dict keys $crossing]]
   set clk_q_pins [lmap pin [all_registers -clock clk_q -edge_triggered -clock_pins] {get_full_name $pin}]

@@ -20,6 +20,13 @@ global_route -allow_congestion -congestion_report_file $reports/5_global_route_c
 estimate_parasitics -global_routing
 clock_summary $reports/5_global_route_timing.rpt "Setup and hold at SS after global routing, before repair"
 
+# ROUTE_STOP=global ends the stage here, to judge a floorplan or placement
+# at global route.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  write_db $::env(RESULTS_DIR)/5_global_route.odb
+  exit
+}
+
 # REPAIR ON GLOBAL ROUTES
 # Skipped where the level's route does not close (routed_repair 0): on the
 # top's detours repair ran for over half an hour from -1.4 ns and fixed

@@ -96,6 +96,9 @@ set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 15     ;# ps, room for the FF session's hold repair
 set routed_hold_margin 5       ;# ps
+# A buffer of the top's clock tree, which drives the clock pins, for the
+# insertion delay that the lane reports to the top.
+set clock_pin_driver BUFx8_ASAP7_75t_L
 
 # FILL
 # Gaps take the filler of their neighbours' threshold voltage.

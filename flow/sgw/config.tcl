@@ -21,6 +21,10 @@ set macro_halo 1.0
 # Patterns are regular expressions on instance names, backslashes removed.
 set column_pattern {^u_rsp_path\.u_column_%d\.}
 set column_half_width 25.0
+# Regions held the inner copies against their outer edges, where the global
+# and detailed routes overflowed (runs/sgw-route.rst). Without them the top
+# routed globally with one gcell edge over and met setup at SS after route.
+set column_regions 0
 set clock_pattern {^u_clocks\.}
 set clock_half_width 8.0
 
@@ -101,6 +105,11 @@ set clk_latency 645            ;# ps, mean at the registers at SS
 set clk_latency_tolerance 10
 set clk_trunk_max_buffers 16
 set clk_trunk_buffer BUFx4_ASAP7_75t_L
+# Placement parasitics read the tree slower than its extraction (see
+# flow/sgw/latency.tcl); global routes read it slower still (clk 665 ps
+# against 644 at placement on one run), so the means are set at the tree
+# stage, aimed above the targets by this much (ps).
+set placement_latency_bias {clk 40 clk_h 25 clk_q 40}
 set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 5      ;# ps

@@ -45,64 +45,11 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# DIVIDED CLOCK PHASE
-# Buffers at the root of each divided tree bring the mean of its registers,
-# the lanes' included, to its insertion delay target.
-source $::env(LANE_LATENCY)
-proc domain_mean {clock} {
-  global lane_latency lane_registers
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
-      if {[get_property [get_lib_cells -of_objects $cell] name] ne "sgw_lane" || [get_name $pin] ne $clock} {
-        continue
-      }
-      set lane_pins [dict get $lane_registers [get_name $pin]]
-      set arrival [expr {[get_property $pin arrival_max_rise] + [dict get $lane_latency [get_name $pin]]}]
-      set total [expr {$total + $lane_pins * $arrival}]
-      incr count $lane_pins
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / max(1, $count)}]
-}
-
-# CLK TRUNK DELAY
-# Buffers between the mux and the tree bring the clk mean to its target,
-# ahead of the divider registers, which keep the early tap.
-set trunk_head [lindex [lsearch -all -inline -not [lmap iterm [$clk_root getITerms] {
-  expr {[[$iterm getInst] getName] eq $clk_mux_instance ? "" : [$iterm getInst]}
-}] ""] 0]
-set clk_mux_location [[$block findInst $clk_mux_instance] getLocation]
-set added 0
-while {[domain_mean clk] < $clk_latency - $clk_latency_tolerance && $added < $clk_trunk_max_buffers} {
-  set head_pin "[$trunk_head getName]/[[lindex [lsearch -all -inline -not [lmap iterm [$trunk_head getITerms] {
-    expr {[$iterm isInputSignal] ? [$iterm getMTerm] : ""}
-  }] ""] 0] getName]"
-  set trunk_head [insert_buffer -load_pins [list $head_pin] -buffer_cell $clk_trunk_buffer \
-    -location [list [um [lindex $clk_mux_location 0]] [um [lindex $clk_mux_location 1]]] -buffer_name clk_trunk]
-  set trunk_head [$block findInst [get_full_name $trunk_head]]
-  incr added
-  estimate_parasitics -placement
-}
-puts [format "CTS clk: %d trunk buffers, domain mean %.1f ps" $added [domain_mean clk]]
-
-foreach {clock mux} [list clk_h $clk_h_mux_instance clk_q $clk_q_mux_instance] {
-  set root [[[$block findInst $mux] findITerm Y] getNet]
-  set mux_location [[$block findInst $mux] getLocation]
-  set added 0
-  while {[domain_mean $clock] < $divided_latency - $divided_latency_tolerance && $added < $divided_max_buffers} {
-    insert_buffer -net [$root getName] -buffer_cell $divided_delay_buffer \
-      -location [list [um [lindex $mux_location 0]] [um [lindex $mux_location 1]]] -buffer_name ${clock}_phase
-    incr added
-    estimate_parasitics -placement
-  }
-  puts [format "CTS %s: %d phase buffers, domain mean %.1f ps" $clock $added [domain_mean $clock]]
-}
+# INSERTION DELAY
+# Trunk and phase buffers bring each domain's mean to its target
+# (flow/sgw/latency.tcl).
+source $::env(FLOW_DIR)/sgw/latency.tcl
+balance_latency placement
 puts [format "CTS clk domain mean %.1f ps" [domain_mean clk]]
 
 set clk_h_pins [lmap pin [all_registers -clock clk_h -edge_triggered -clock_pins] {get_full_name $pin}]

@@ -207,6 +207,10 @@ foreach bterm [$block getBTerms] {
 # nor a supply strap (with its spacing) takes.
 set m7_width [um [$m7 getWidth]]
 set pin_length 0.5                 ;# um, well above the M7 minimum area at this width
+# The pin placer keeps a pin more than its spacing clear of a blockage, and
+# moved each pin on the first track beside a reserved stretch one track on,
+# next to its neighbour (PPL-0070). Pins keep a full pitch from blockages.
+set m7_clearance $m7_pitch
 set strap_reach [expr {int(ceil(($m7_strap_width / 2.0 + [um [$m7 getSpacing]] + $m7_half_width) / $m7_pitch))}]
 set free_x {}
 set track -1
@@ -223,7 +227,8 @@ foreach x_dbu [$m7_grid getGridX] {
   set blocked 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $m7 && $x + $m7_half_width > [um [$box xMin]] && $x - $m7_half_width < [um [$box xMax]]} {
+    if {[$box getTechLayer] eq $m7 && $x + $m7_half_width + $m7_clearance > [um [$box xMin]] \
+        && $x - $m7_half_width - $m7_clearance < [um [$box xMax]]} {
       set blocked 1
       break
     }

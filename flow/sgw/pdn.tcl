@@ -33,4 +33,6 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # BAND MACROS
 define_pdn_grid -name band_macros -voltage_domains CORE -macro -cells [list $tag_macro $ort_macro] \
   -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid band_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid band_macros -layers {M4 M5}
+add_pdn_connect -grid band_macros -layers {M5 M6}

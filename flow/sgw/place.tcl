@@ -58,9 +58,11 @@ proc add_region {name x0 x1 y0 y1 pattern} {
   puts "REGION $name: $count instances of $pattern"
 }
 
-foreach x $columns index {0 1 2 3} {
-  add_region column_$index [expr {$x - $column_half_width}] [expr {$x + $column_half_width}] \
-    $band_y0 $band_y1 [format $column_pattern $index]
+if {$column_regions} {
+  foreach x $columns index {0 1 2 3} {
+    add_region column_$index [expr {$x - $column_half_width}] [expr {$x + $column_half_width}] \
+      $band_y0 $band_y1 [format $column_pattern $index]
+  }
 }
 add_region clock_center [expr {$center_x - $clock_half_width}] [expr {$center_x + $clock_half_width}] \
   $band_y0 $band_y1 $clock_pattern
@@ -83,8 +85,14 @@ connect_clock_gates $scan_gate_pattern
 global_connect
 
 # REPAIR AND LEGALIZATION
+# scan_mode is held by case analysis in the functional SDC, and repair leaves
+# a net under case analysis alone: it reached the eight lanes unbuffered,
+# with a 2.19 ns slew at sign-off. Its case is lifted for this repair, which
+# then builds its buffer tree, and the SDC is read again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+read_sdc $::env(SDC_FILE)
 report_scan_enable
 detailed_placement
 

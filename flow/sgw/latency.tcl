@@ -1,0 +1,114 @@
+# CLOCK INSERTION DELAY
+# The mean latency of each domain at SS, the lanes' registers counted through
+# the lane's latency view, and the buffers that bring it up to its target:
+# clk trunk buffers between the clk mux and the tree, which the divider
+# registers bypass, and phase buffers at the clk_h and clk_q mux outputs.
+# Buffers are only added, so a mean above its target stays.
+#
+# The plan's latencies are nominal, as the clock report measures them
+# (midway between early and late), so the derates are lifted while the means
+# are taken; the caller reads the SDC again afterwards. Placement parasitics
+# read the top's tree slower than the extracted layout: on the first routed
+# top, by 40 ps on clk, 24 on clk_h and 44 on clk_q (late arrivals, the
+# same database). The tree stage therefore aims above each target by the
+# level's placement_latency_bias.
+source $::env(FLOW_DIR)/common/crossing.tcl
+source $::env(LANE_LATENCY)
+
+proc domain_mean {clock} {
+  global lane_latency lane_registers
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      if {[get_property [get_lib_cells -of_objects $cell] name] ne "sgw_lane" || [get_name $pin] ne $clock} {
+        continue
+      }
+      set lane_pins [dict get $lane_registers [get_name $pin]]
+      set arrival [expr {[get_property $pin arrival_max_rise] + [dict get $lane_latency [get_name $pin]]}]
+      set total [expr {$total + $lane_pins * $arrival}]
+      incr count $lane_pins
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+# Returns the number of buffers added. PARASITICS is placement or
+# global_routing.
+proc balance_latency {parasitics} {
+  global clk_mux_instance clk_h_mux_instance clk_q_mux_instance divider_pattern \
+    clk_latency clk_latency_tolerance clk_trunk_max_buffers clk_trunk_buffer \
+    divided_latency divided_latency_tolerance divided_max_buffers divided_delay_buffer \
+    placement_latency_bias
+  set block [ord::get_db_block]
+  unset_timing_derate
+  estimate_parasitics -$parasitics
+  set total 0
+  set aim [dict create clk $clk_latency clk_h $divided_latency clk_q $divided_latency]
+  if {$parasitics eq "placement" && [info exists placement_latency_bias]} {
+    dict for {clock bias} $placement_latency_bias {
+      dict incr aim $clock $bias
+    }
+  }
+
+  # CLK TRUNK
+  # The trunk's head is the one load of the clk mux output that is neither
+  # the mux nor a divider register.
+  set clk_mux [$block findInst $clk_mux_instance]
+  set clk_root [[$clk_mux findITerm Y] getNet]
+  set heads {}
+  foreach iterm [$clk_root getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $clk_mux && ![regexp -- $divider_pattern [$inst getName]]} {
+      lappend heads $iterm
+    }
+  }
+  if {[llength $heads] != 1} {
+    error "clk trunk: expected one tree root on [$clk_root getName], found [llength $heads]"
+  }
+  set head_pin [lindex $heads 0]
+  set location [$clk_mux getLocation]
+  set location [list [um [lindex $location 0]] [um [lindex $location 1]]]
+  set added 0
+  set before [domain_mean clk]
+  while {[domain_mean clk] < [dict get $aim clk] - $clk_latency_tolerance && $added < $clk_trunk_max_buffers} {
+    set pin_name "[[$head_pin getInst] getName]/[[$head_pin getMTerm] getName]"
+    set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell $clk_trunk_buffer \
+      -location $location -buffer_name clk_trunk]
+    set buffer [$block findInst [get_full_name $buffer]]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set head_pin $iterm
+      }
+    }
+    incr added
+    estimate_parasitics -$parasitics
+  }
+  puts [format "LATENCY %s clk: %.1f ps, %d trunk buffers, %.1f ps (aim %.1f)" $parasitics $before $added \
+    [domain_mean clk] [dict get $aim clk]]
+  incr total $added
+
+  # DIVIDED CLOCKS
+  foreach {clock mux} [list clk_h $clk_h_mux_instance clk_q $clk_q_mux_instance] {
+    set root [[[$block findInst $mux] findITerm Y] getNet]
+    set location [[$block findInst $mux] getLocation]
+    set location [list [um [lindex $location 0]] [um [lindex $location 1]]]
+    set added 0
+    set before [domain_mean $clock]
+    while {[domain_mean $clock] < [dict get $aim $clock] - $divided_latency_tolerance \
+        && $added < $divided_max_buffers} {
+      insert_buffer -net [$root getName] -buffer_cell $divided_delay_buffer -location $location \
+        -buffer_name ${clock}_phase
+      incr added
+      estimate_parasitics -$parasitics
+    }
+    puts [format "LATENCY %s %s: %.1f ps, %d phase buffers, %.1f ps (aim %.1f)" $parasitics $clock $before \
+      $added [domain_mean $clock] [dict get $aim $clock]]
+    incr total $added
+  }
+  return $total
+}
