@@ -41,7 +41,7 @@ sgw_env = FLOW_DIR=$(ROOT)/flow LEVEL=sgw THREADS=$(SGW_THREADS) \
 sgw_pnr = $(sgw_env) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS)
 sgw_dirs = mkdir -p $(SGW_LOGS) $(SGW_REPORTS)
 
-.PHONY: sgw-views sgw-final sgw-route sgw-cts sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-check \
+.PHONY: sgw-spef sgw-views sgw-final sgw-route sgw-cts sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-check \
   sgw-check-fails sgw-early sgw-routability sgw-lane-views
 
 sgw: sgw-place sgw-picture sgw-check
@@ -78,7 +78,7 @@ $(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb flow/sgw/place.tcl flow/common/sti
   tools/sgw_place_repair.tcl $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/3_place.log flow/sgw/place.tcl || (rm -f $@; false)
 
-$(SGW_DIR)/4_cts.odb: $(SGW_DIR)/3_place.odb flow/sgw/cts.tcl flow/common/crossing.tcl flow/common/summary.tcl \
+$(SGW_DIR)/4_cts.odb: $(SGW_DIR)/3_place.odb flow/sgw/cts.tcl flow/sgw/latency.tcl flow/common/crossing.tcl flow/common/summary.tcl \
   $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/4_cts.log flow/sgw/cts.tcl || (rm -f $@; false)
 
@@ -101,6 +101,19 @@ $(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/
   $(SGW_LANE_GDS)
 	$(sgw_pnr) -log $(SGW_LOGS)/6_final.log flow/common/finish.tcl || (rm -f $@; false)
 
+# PARASITICS
+# finish.tcl writes 6_final.spef when laypnr's extractor takes the layout. It
+# refused the top's unclosed route (RCX-0577, shorts), and openroad's
+# extractor, with the same rules, then extracts final.def instead. The
+# report says which of the two wrote the SPEF.
+sgw-spef: $(SGW_DIR)/6_final.spef
+
+$(SGW_DIR)/6_final.spef: $(SGW_DIR)/6_final.odb flow/common/extract_def.tcl
+	$(sgw_env) DEF_FILE=$(SGW_DIR)/final.def SPEF_FILE=$@.tmp $(OPENROAD) -exit -no_splash \
+	  -log $(SGW_LOGS)/6_final_extract_def.log flow/common/extract_def.tcl
+	mv $@.tmp $@
+	echo "EXTRACTED BY openroad from final.def after laypnr refused the layout: $@" >> $(SGW_REPORTS)/6_final_extraction.rpt
+
 # VIEWS
 # Each corner's timing view is written in a session with that corner alone.
 SGW_VIEWS := $(SGW_DIR)/views
@@ -111,7 +124,7 @@ $(SGW_VIEWS)/sgw.lef: $(SGW_DIR)/6_final.odb flow/sgw/abstract.tcl
 	$(sgw_env) VIEWS_DIR=$(SGW_VIEWS) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
 	  -log $(SGW_LOGS)/6_final_abstract.log flow/sgw/abstract.tcl
 
-$(SGW_VIEWS)/sgw_%.lib: $(SGW_DIR)/6_final.odb flow/common/timing_view.tcl constraints/sgw/view.sdc $(SGW_SDC)
+$(SGW_VIEWS)/sgw_%.lib: $(SGW_DIR)/6_final.spef flow/common/timing_view.tcl constraints/sgw/view.sdc $(SGW_SDC)
 	mkdir -p $(SGW_VIEWS)
 	$(sgw_env) LIB_FILES="$(LIBS_$*)" BLOCK_LIBS=$(BUILD)/lane/views/sgw_lane_$*.lib CORNER=$* DESIGN=sgw \
 	  VIEW_SDC_FILE=constraints/sgw/view.sdc VIEWS_DIR=$(SGW_VIEWS) \
