@@ -44,7 +44,7 @@ equiv-placed:
 # on a router violation, an unrouted net or a negative slack at SS or FF
 # that signoff/pending does not list; the finished netlists, the last of the
 # flow, are then proved equal to the RTL.
-routed: lane sgw-final
+routed: lane sgw-final sgw-spef
 
 flow-gate: routed
 	python3 tests/flow_gate.py lane $(LANE_DIR)/reports signoff/pending
