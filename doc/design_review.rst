@@ -178,3 +178,283 @@ both levels has not been run yet.
        reports a hit if any copy was resident (the interface specification,
        Line slots).
      - snoops (two walks on one line), ``model/sgw_pipeline.m``
+
+Floorplan change
+----------------
+
+The top's floorplan changed after the first routed runs: the band is 60 um
+high instead of 44, the ORT stands at the band's east end, the CXL.cache,
+queue manager and DMA pins are spread over free M7 tracks, the band macros
+sit on a 2.16 um grid, and the band macros have an M5 grid of their own. The
+change had the same review against the requirements and the plan, worked
+through the floorplan and power grid scripts, the floorplan they wrote, the
+route that ran on it and the first routed layout's sign-off run. Rows 16 to
+22 are its faults. None of them is fixed in this commit apart from row 21,
+whose feed points ``signoff/sgw.toml`` now gives the IR check; the rest are
+listed in ``signoff/pending`` or in the runs records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 34 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 16
+     - The south edge has no spare pin sites. With pins two tracks apart, a
+       pitch clear of the reserved stretches and seven tracks from each strap
+       centre, a 78-track M7 period (4.992 um) holds 13 pins, which is 2.6 per
+       um and not the 5.2 of the plan's pin table (the plan, Pin sites). The
+       queue manager's 130 pins fill all 130 sites of its 50 um window
+       (x = 245.4 to 295.4 um), and lanes 2 and 5 get 107 sites for their 106
+       DMA pins. The window's phase against the period follows the die
+       width, which follows the lane outline. With the lane one placement
+       step wider (124.848 um, die 542.592 um) lane 5 gets 104 sites, and one
+       step narrower (123.984 um) lane 2 gets 104, so the floorplan script
+       stops with an error. The north edge holds 631 pins on 676 sites (93%,
+       where the plan says 47%). It runs short for any lane narrower than
+       115.776 um, which one engine would probably give (the plan's 18,000
+       cells come to about 114 um).
+     - serious
+     - Size each pin window from its pin count at 2.6 sites per um with about
+       10% spare. Move the boundary between the two DMA windows of columns 1
+       and 2 so that lanes 5 and 2 take part of the 51 spare sites of lanes 1
+       and 6. Correct the plan's pin table.
+     - floorplan stage with the lane outline one step wider and one step
+       narrower (124.848 and 123.984 um), CI floorplan check
+   * - 17
+     - The ORT's R0 register files short their pins to their own supply
+       stripes. On the 0.432 um x grid the pin centres of an R0
+       ``fakeregfile_128x64`` fall on M5 tracks, so the router reaches them
+       from M5. In the first routed layout it reaches ``rdata_out[0]`` of
+       bank 1 (x = 501.12 um) by a via at (501.132, 125.340) and adds an M4
+       patch out to x = 501.193. This register file's VSS stripe starts
+       0.024 um from its pins, at 501.168, so the patch shorts to VSS, and
+       sign-off's LVS check lists these nets first (VSS to ``_11572_``). The
+       route on the current scripts has the same fault at both R0 banks
+       (x = 501.17 and 524.06 um, 134 short and 156 spacing markers), where
+       the earlier routes had it at bank 1 alone. The tag register files
+       escape because their stripes start 0.072 um from the pins.
+     - serious
+     - Add M4 and V4 routing blockages over the strip between each ORT
+       register file's pins and its own M4 obstruction (0.024 to 0.1 um
+       inside the pin edge), so that the router reaches the pins on M4 from
+       the channel.
+     - route markers and LVS shorts at the ORT pin edges
+   * - 18
+     - The new macro grid takes 40% of M5 over the tag row, which every
+       shared net of column 1 has to cross. Five pairs of 0.12 um straps on
+       each 6.08 um register file, with the 0.072 um spacing that M5 keeps
+       from wide metal, block 10 of every 22.5 M5 tracks, where the one core
+       pair blocked about 9%. Column 1's copy sits in the strips beside the
+       tag row, and the lane pins of all 638 nets that it drives into both
+       lane 1 and lane 5 lie between x = 145 and 260 um, inside the row's
+       span (114.0 to 261.4 um). For ``rsp_data[291]``, with pins at
+       x = 206.97 um on both lane edges, the crossing falls over way 10,
+       where M5 is the only vertical layer below M7 and the straps leave 12.5
+       tracks per 1.08 um. The route on the current scripts has 58 M5
+       markers over the tag row against 22 before (315 against 203 on all
+       layers) and 5,011 markers left against 4,672. The pin clearance and
+       the tree's latency balancing also changed between the two runs.
+     - serious
+     - Keep the cut count with fewer, wider straps. Two pairs of 0.312 um
+       straps per register file give the same 30 V5 cuts and block 28% of M5
+       instead of 40%. Judge the grid on the route at the tag row as well as
+       on IR.
+     - detailed route markers over the tag row, IR at the top
+   * - 19
+     - The first row above the tag row lost most of its VDD vias. The macro
+       grid's 1 um halo makes the grid generator cut the core M5 straps
+       around each tag register file, and the VDD strap of each core pair
+       now resumes at y = 150.097 um, above that row's VDD rail
+       (y = 149.58 um). Between x = 100 and 280 um the rail has 13 vias up,
+       against 36 in the floorplan before the change, and runs up to 19.6 um
+       without one (x = 196.9 to 216.5 um, in column 1's copy). The grid
+       generator warns about it once for each of the 16 register files. At
+       the band's mean cell current, about 0.35 uA per um of row, the added
+       drop is about 0.5 mV.
+     - minor
+     - Give the macro grid no halo on its north and south sides, or start the
+       rows one row farther from the macros, so that the core straps reach
+       the rail again.
+     - floorplan log without the rail warning, IR at the top
+   * - 20
+     - The plan's IR budget leaves out most of the top's SRAM current. The
+       top's IR run charges each tag register file 8.22 mW and each ORT
+       register file 9.52 mW, because sign-off adds the requirement's figures
+       (1.2 and 2.5 mW) to the macro's Liberty power at the workload's
+       activity. The register files then draw 169.6 of the top's 199.3 mW,
+       where the plan's table has 29.2 mW (the plan, Power grid). The 36.6 mV
+       at way 9 is 13.0 mA through that file's grid, and at the plan's
+       1.9 mA the same grid would have dropped about 5.3 mV. The plan's
+       figures understate the current at the tag array about sevenfold.
+     - serious
+     - Size the band's grid from the instance currents of the power check,
+       and state in the plan how sign-off counts SRAM power. The new straps
+       still need the IR run, because by cut count they bring way 9 to about
+       6.5 to 10.5 mV against 9.45 mV.
+     - IR at the top
+   * - 21
+     - Sign-off never sees the drop along M7. The top's IR run takes every
+       VDD M7 strap over its whole length as a source (108 straps,
+       y = 0.26 to 281.89 um), not the 40 um grid of points that stands for
+       the chip's M8 straps (the plan, Power grid). Let the M8 straps land at
+       y = 120 and 160 um. The 29.5 VDD straps over the tag row then carry
+       its 208.7 mA, 7.07 mA each, from both ends into the row
+       (y = 131.76 to 148.56 um). A 0.544 um M7 strap has 0.737 ohm per um,
+       so the drop from an M8 strap to the middle of the row is
+       3.54 mA x 0.737 ohm/um x (11.76 + 4.2) um = 41.6 mV, which is 6.6% on
+       M7 alone. At the requirement's 1.2 mW per tag register file it is
+       still 6.1 mV, two thirds of the top's 9.45 mV. The run also charges
+       the lanes nothing, although the plan counts their current through
+       their pins.
+     - serious
+     - Feed the top's IR check at the 40 um grid of points that the plan
+       names, with the lanes' current, and size the M7 straps over the band
+       from that run. Otherwise agree the M8 pitch and position over the tag
+       row with chip integration and write it into the plan.
+     - IR at the top with the feed points
+   * - 22
+     - The plan's floorplan section still carries figures of the 44 um band
+       and of the old pins. It puts the tag row at y = 123.6 to 140.4 um and
+       the ORT at y = 115.2 to 148.8 um, both centred on the old band, where
+       the scripts place them at y = 131.76 to 148.56 and 125.28 to
+       158.88 um. It gives 25.2 um of M4 beside the tag row (41.4 um now),
+       column regions 30 um wide (the scripts use 50 um, so column 3's
+       region, x = 447.6 to 497.6 um, takes in the ORT's west pair from
+       x = 486.7 um), 12 um from the tag row to the clock center (9.0 um
+       after the pairs are rounded apart), and 22 um from the band middle to
+       the lane pins (30.1 um). The copy's 48 um reach along the lane edge
+       becomes 39.9 um, and the lane's ``sq_`` and ``rel_ack_`` pins lie 37
+       to 60 um from the centre line. DMA pins are planned within 20 um of
+       the column centre and the queue manager in 25 um, where the scripts
+       give each lane its column half and the queue manager 50 um. The run
+       record Top global route gives the die as 540.9 x 281.4 um, against
+       540.864 x 282.150.
+     - minor
+     - Rewrite the floorplan section and the budgets that use it from the
+       figures that the floorplan script prints. The timing behind the reach
+       rule still holds (see below).
+     - CI floorplan check, which reads the flow's settings
+
+Checked and found sound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Area and shape. The die is 540.864 x 282.150 um, 1.92:1, and the channels
+  are 10.368 um against 12. The 60.21 um band holds the top logic that the
+  requirements place between the rows, so it is not a channel (the
+  requirements, Floorplan).
+- M7 reservation. The blockages take 26 of every 78 tracks from the first,
+  2,834 of 8,451 tracks (33.5%). In the floorplan that the current scripts
+  wrote, none of the 1,609 north and south pins lies on a reserved track, on
+  a strap's track or within two tracks of another pin, and every strap lies
+  in the kept tracks.
+- M7 budget. Over a lane the straps leave 30 of the 52 kept tracks of each
+  period to signals. The busiest columns use 41% of them (631 CXL.cache
+  wires over lanes 5 and 6) and 35% (column 1 south, with two DMA ports and
+  part of the queue manager), so straps may take up to half of the kept
+  tracks as the plan says.
+- Pins on tracks. Every band macro's y origin is a multiple of 2.16 um, so
+  the M4 pin centres of both register files land on M4 tracks. The 162 west
+  pins use 27% of the M4 sites in the band.
+- Timing across the band. The band middle is 30.1 um from each lane's edge.
+  The longest shared top-to-lane net, from column 0's region edge to
+  ``sq_set`` of lanes 0 and 4, is about 93 um, under the 140 um case that
+  the plan puts at 262 ps of 658 ps. The CXL.cache path still crosses only
+  the north row (about 120 um, 137 ps of about 800). A north lane's DMA bus
+  now crosses 58 um of band and jogs up to 89 um to its pins, about 280 ps
+  by the plan's figures against 1,331 ps.
+- Clock. The taller band lengthens each branch from a column tap to the lane
+  clock pins from 22 to 30.1 um and the farthest path from the clock center
+  from 223 to 232 um, a few picoseconds. In the tree built on the current
+  scripts the lane pins see clk at 433 to 469 ps and clk_q at 632 to 651 ps
+  (SS, placement parasitics), latest at column 0 because of the trunk, not
+  the band. The column 1 tap falls on the tag row, as it did at 44 um. The
+  taller band does not break the clock plan. The lane's SDC takes clk at
+  380 ps, which is 53 to 89 ps earlier than these arrivals, but that is not
+  part of this change and belongs to the flat clock report.
+- IR split. The lane's run drops 0.31% against its 1.0% share, so the split
+  holds for the lane. The top's share is covered by rows 20 and 21.
+
+Column copies without regions
+-----------------------------
+
+The fourth routed top placed the column copies without their 50 um regions
+(``runs/sgw-route.rst``). The same review was made of that change, worked
+through its placement, the lane's views and the plan's budgets, with no tool
+run. Rows 23 and 24 are its faults. Both are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 34 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 23
+     - Nothing now bounds where a copy register goes, but the plan and the
+       CI check still assume the regions (the plan, Band macros and Port and
+       boundary budgets). The floorplan check fails ``column_copy`` 0 to 3
+       (column 0's registers stand up to 160 um from x = 68.3 um); the
+       pending list names the four items. The placer also leaves the band. Column 2's
+       ``rsp_data[296]`` stands at (340.3, 277.0) um, in the north edge strip
+       that the plan keeps for pins and port buffers, and its output crosses
+       lane 6 to reach that lane's inner edge. 92 of column 3's registers and 9 of
+       column 2's sit in the channels, at x = 401 to 406 um (up to
+       y = 195 um) and x = 272 to 273 um (down to y = 85 um).
+     - serious
+     - Rewrite the plan's band and budget sections for copies without regions,
+       and replace ``column_copy`` by the reach check of row 24. Until then
+       list the four items in the pending list with their figures. State in
+       the plan whether top logic may sit in the channels and edge strips.
+     - CI floorplan check
+   * - 24
+     - The copies no longer fit the boundary budget. The plan's worst case is
+       140 um for a register that feeds both lanes, and 509 of column 0's
+       656 registers and 342 of column 3's exceed it. The lane's functional
+       constraints give the top 40% of the clk cycle (312.5 ps from the clk
+       mean) on its side of every lane pin. Column 0's ``rsp_data[47]`` at
+       (223.7, 167.9) um drives lanes 0 and 4 at x = 52.0 um over 232 um.
+       That is 72 + 225 = 297 ps, and as a crossing register it launches
+       60 ps late, so it reaches the pins 357 ps after the mean. 89 of the
+       column's 512 ``rsp_data`` registers are beyond the 186 um at which
+       312.5 ps is reached. Column 3's six status registers sit at
+       x = 250 to 252 um and take ``st_`` from lanes 3 and 7 at x = 530.1 um,
+       over 290 to 325 um. ``busy[1]`` needs 315 ps of wire and 56 ps of setup,
+       371 ps against 312.5. Column 3's ``cfg_prefetch`` (306 um) and
+       ``wd_valid[1]`` (273 um) also exceed the 248 um limit for registers
+       that are not on crossings.
+     - minor
+     - The paths close in flat timing today, because the lane registers
+       ``rsp_`` at its pins (setup -94 ps at ``rsp_data[47]`` in its SS view).
+       However, the lane's own sign-off no longer covers its side, and a lane
+       change that stays inside its budget can fail at the top. Either derive
+       the split at these pins again from the lane's views, or bound each
+       copy register's wire at 186 um (``rsp_data``), 248 um (other outputs)
+       and 264 um (status), and check that bound in place of
+       ``column_copy``.
+     - flat timing at SS, with the arrival at each lane pin reported against
+       its budget, and the CI floorplan check
+
+Checked and found sound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Full budget. The longest copy path (325 um) takes 72 + 315 + 56 = 443 ps of
+  the 658 ps. Without repair on routes the top has -1.2 ps on two clk
+  endpoints at SS and +231 ps at FF, and the next run repairs on routes.
+- Hold at FF. At the tree stage the copies are clocked about 350 ps after
+  the lane pins, more than the lane asks for at its pins (at most 195 ps in
+  its SS view). The hold misses there are at the queue manager inputs, not
+  at the copies.
+- Clock and squash path. The tree still puts 3,730 clk registers, the 2,048
+  ``rsp_data`` copies among them, on the late crossing leaves. The squash
+  registers are at most 169 um from their ``sq_`` pins (column 3's
+  ``sq_ways``), inside 248 um, and the snoop bound gains no cycle.
+- Routing, scan and power. One gcell edge is over, and 618 of the 780
+  violations are the ORT shorts of the design review, row 17. Chains are
+  stitched by location after placement and follow the copies. The channels
+  and edge strips carry the top's rails.

@@ -378,22 +378,23 @@ that two pin edges face each other across one 5 um channel. Pairs are 1 um
 apart.
 
 - Tag array. The sixteen ``fakeregfile_32x46`` (6.08 x 16.8 um) stand in one
-  row of eight pairs, centred on the band height and ending 12 um west of the
-  clock center. A pair is 6.08 + 5 + 6.08 = 17.16 um wide, and the row is
-  8 x 17.16 + 7 x 1 = 144.3 um long (x = 112.7 to 257, y = 123.6 to 140.4).
-  With its keep-outs it blocks M1 to M4 over 18.8 um of the band height and
-  leaves 25.2 um.
+  row of eight pairs, centred on the band height and ending west of the
+  clock center. A pair is 6.08 + 5 + 6.08 = 17.16 um wide before rounding,
+  and the floorplan puts the row at x = 114.0 to 261.4 um and
+  y = 131.76 to 148.56 um, on the 2.16 um grid of rows and M4 tracks. With
+  its keep-outs it blocks M1 to M4 over 18.8 um of the band height and
+  leaves 41.4 um.
 - ORT. The four ``fakeregfile_128x64`` (8.36 x 33.6 um) stand at the east end
   of the band, beyond the last column copy, as two pairs:
-  2 x (8.36 + 5 + 8.36) + 1 = 44.4 um (x = 486 to 530.4, y = 115.2 to 148.8).
-  They hold only the addresses for reissued reads, so their read is off the
-  response path, and no band bus passes them.
+  2 x (8.36 + 5 + 8.36) + 1 = 44.4 um (x = 486.7 to 531.1,
+  y = 125.28 to 158.88 um). They hold only the addresses for reissued reads,
+  so their read is off the response path, and no band bus passes them.
 - Areas. 16 x 102.1 + 4 x 280.9 = 2,758 um2, 11.9% of the band.
 
 The snoop and response logic sits between the tag array and the ORT, around
 the clock center at x = 269. The four column copies of the response and
-squash registers sit at x = 68, 202, 336 and 470, each in a region 30 um wide
-across the band. The copy at x = 202 fills the strips above and below the tag
+squash registers sit at x = 68, 202, 336 and 470, each in a region 50 um wide
+across the band (column 3's takes in the ORT's west pair). The copy at x = 202 fills the strips above and below the tag
 row.
 
 Pin sites
@@ -657,7 +658,11 @@ chip owns everything above M7.
   M7 straps over the whole die on the kept two thirds of the M7 tracks, joined
   to the lanes' M6 pins. The top's supply pins are its M7 straps. Sign-off
   feeds them at a 40 um grid of points, which stands for the chip's M8 straps
-  landing on them.
+  landing on them (13 x 7 points a net, ``flow/sgw/power_sources.py``).
+- Band macros. Sign-off loads a register file at the middle of its middle M4
+  supply stripe. Over each one, M5 straps at a 1.08 um pitch join its M4
+  stripes to the M6 straps, so that a strap lies within 0.31 um of every tag
+  register file's centre.
 
 The static IR-drop limit is 2.5% per rail (the requirements, Targets). Because
 the drop inside a lane adds to the drop at the top, we share it out between
@@ -679,6 +684,14 @@ comes from the workload's activity at SS. The stock ASAP7 grid ends on M6 and
 has been seen to drop far more than 1.5% with sparse feeds, so the M7 strap
 width and pitch are sized from the drop at the top level, not taken from the
 stock grid.
+
+Note that sign-off adds the SRAM figures above to each register file's
+Liberty power at the workload's activity. On the first routed top it charged
+a tag register file 8.22 mW and an ORT one 9.52 mW, 169.6 of the top's own
+199.3 mW, about seven times the table's SRAM current (the design review, row
+20). With the feed points and the lanes' current through their pins, the
+third routed top dropped 12.6% at the tag array, and the M7 straps and the
+band's grid must be sized again from that run.
 
 Test
 ----

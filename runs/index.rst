@@ -160,3 +160,73 @@ routing. Each record gives the failing paths, the cause and the fix.
      - n/a
      - die 540.9 x 282.2 um from run 3 on
      - ``sgw-route.rst``
+   * - top detailed route capped at five passes, second layout (commit fb656c1)
+     - sgw
+     - finish (extraction for timing), SS and FF
+     - -216.9
+     - n/a
+     - +28.6 SS, -9.7 FF
+     - 9% of the die
+     - 4,672
+     - die 540.864 x 282.150 um
+     - ``sgw-route.rst``
+   * - second whole top sign-off, second layout
+     - sgw
+     - sign-off
+     - -230.2
+     - -11,060
+     - -12.1 FF, -289.7 shift SS
+     - n/a
+     - 776 LVS shorts
+     - 199 mW at SS
+     - ``sgw-signoff.rst``
+   * - flat timing and clock report, second layout
+     - both
+     - flat timing (SPEF from the DEF)
+     - -205.3 (clk_q -176.4)
+     - -81,524
+     - -5.3 FF
+     - n/a
+     - n/a
+     - clk mean 589.6 ps, skew 179.5 ps
+     - ``sgw-clocks.rst``
+   * - fourth whole lane sign-off, lane of this commit
+     - lane
+     - sign-off
+     - +24.8
+     - 0
+     - -1.9 (shift, FF)
+     - n/a
+     - 0 (36 of 143 windows)
+     - 43.2 mW
+     - ``lane-signoff.rst``
+   * - third routed top (column regions)
+     - sgw
+     - finish (extraction for timing), SS and FF
+     - -359.7
+     - -16,170
+     - -1.4 SS, -11.9 FF
+     - 9% of the die
+     - 5,011
+     - clk mean 646.1 ps flat, skew 197.6 ps
+     - ``sgw-clocks.rst``, ``sgw-signoff.rst``
+   * - fourth routed top, flow of this commit (no column regions)
+     - sgw
+     - finish (extraction for timing), SS and FF
+     - -1.2
+     - -1.6
+     - -95.6 SS, -55.7 FF (no repair on routes)
+     - one gcell edge
+     - 799
+     - clk mean 631.1 ps flat, skew 159.2 ps
+     - ``sgw-route.rst``, ``sgw-clocks.rst``
+   * - fourth whole top sign-off, fourth layout
+     - sgw
+     - sign-off
+     - -27.2
+     - -329
+     - -72.7 SS, -41.2 FF, -341.6 shift SS
+     - n/a
+     - 17 LVS shorts, 31 DRC markers
+     - 541 mW at SS, lanes counted
+     - ``sgw-signoff.rst``

@@ -100,3 +100,16 @@ shift session repairs at SS only; the next fix is a larger hold margin in the
 lane's ECO (``routed_hold_margin``), which also widens the functional FF hold
 of +1.0 ps that flat timing is expected to eat. The port buffers stay open as
 above. The DRC ran on 36 of the die's 143 windows.
+
+Fourth run
+----------
+
+The lane's flow changed only in what it reports to the top: its insertion
+delay is now measured with a clock buffer of the top's tree at its clock
+pins, not the port budgets' BUFx2, and without derates (clk 227.8 ps,
+clk_q 158.7 ps, against 253.6 and 189.1). Its layout is that of the third
+run, and the fourth whole run on it, made with ``--record`` in the same
+checkout as the top's third run so that the top's levels check finds it,
+gave the same two open items and figures (``runs/excerpts/lane-signoff-4.txt``):
+port buffers on six shared port nets, and shift-mode hold at FF at -1.9 ps
+on 4 endpoints. It ends OPEN, not FAIL, since both items are listed.

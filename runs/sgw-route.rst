@@ -133,3 +133,113 @@ the others on its edge, with the queue manager's pins placed first.
 Next: close the band's routing at the tag pair, where both the global and
 the detailed router concentrate their overflow, then restore repair on routes
 and the ECO for the top.
+
+Third routed layout
+-------------------
+
+The flow of this commit (pins a pitch clear of the reserved M7 stretches, the
+band macros' M5 grid, the insertion delays on target, the same five-pass
+cap) routed globally with 9% of the die over capacity, up to 176% near
+(179.0, 88.9) um, and left 5,011 violations after the fifth pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route, violations after iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - end
+   * - second layout
+     - 43,978
+     - 28,741
+     - 12,141
+     - 9,337
+     - 7,217
+     - 4,426
+     - 4,672
+   * - third layout
+     - 40,986
+     - 26,512
+     - 10,644
+     - 9,098
+     - 6,889
+     - 4,546
+     - 5,011
+
+Continuing the second layout's route from its saved database did not
+converge: the next three passes went from 4,672 to 5,084, 5,357 and 5,525
+violations, and the run was stopped. The router's violations and the global
+router's overflow sit in vertical lines at x = 177 to 182 um and x = 357 to
+380 um across the band, and the placement's congestion map
+(``doc/sgw_congestion_regions.png``) shows the same lines at the edges of the column
+regions of the copies at x = 202 and 336 um: placement pulls the inner
+copies' registers toward the outer copies and piles them against the
+region's edge. That is the next thing to change in the band, ahead of the
+router's settings.
+
+Two placement changes were judged at global route and dropped, each on one
+placement against the second layout's global route. Soft
+blockages over the north and south edge strips, to keep logic away from the
+pins, moved that logic into the band and raised the gcell edges short of
+tracks from 38 to 1,811. A lower placement density (0.45) spread the band's
+clusters but left 1,095 such edges and a worse setup slack at global route
+(-582.9 against -444.8 ps).
+
+Fourth routed layout: copies without regions
+--------------------------------------------
+
+The third layout's congestion lines lay on the edges of the column regions,
+so the next run placed the copies without regions, on the same floorplan and
+netlist (this commit's flow). The placer then pulled the outer copies toward
+the band's middle: column 0's registers lie at x = 60 to 228 um (mean 173)
+and column 3's at 250 to 468 um (mean 400), while the inner copies stay near
+their lanes (means 209 and 346 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third layout (regions)
+     - fourth layout (no regions)
+   * - global route
+     - 9% of the die over capacity, up to 176%
+     - one gcell edge over capacity
+   * - setup at global route, SS
+     - -594.9 ps, 749 endpoints
+     - -29.2 ps, 55 endpoints
+   * - detailed route, violations after iterations 0, 1, 2
+     - 40,986, 26,512, 10,644
+     - 4,080, 3,061, 799
+   * - violations left
+     - 5,011 after five iterations
+     - 799; the router stopped after three rounds, with the rest at fixed
+       shapes
+   * - setup at SS after route (extraction for timing)
+     - -359.7 ps, 296 endpoints
+     - -1.2 ps, 2 endpoints
+   * - hold at SS and FF after route
+     - -1.4 and -11.9 ps
+     - -95.6 and -55.7 ps (no repair on routes)
+   * - flat timing, clk setup at SS
+     - -333.1 ps
+     - +6.0 ps
+   * - time from floorplan to GDS, 8 threads
+     - about 30 minutes
+     - 18 minutes
+
+Of the 780 violations in the router's last report, 618 lie at the ORT's two
+R0 register files (banks 1 and 3), Metal Spacing and Short on M4 against
+their VDD and VSS stripes, which is the design review's row 17. The rest are
+scattered in the band between x = 280 and 380 um. The placement's congestion
+map of this layout (``doc/sgw_congestion.png``) has no such lines left.
+
+Hold is now the top's main timing miss, since nothing repairs it on the
+routes. A run with repair on the global routes (``routed_repair 1``) was
+stopped: the repair inserted 22,629 buffers in 20,207 nets for long wires,
+and 6,100 hold buffers, and the detailed route started from 46,582
+violations. The repair's long-wire buffering has to be held back before the
+routes are repaired.

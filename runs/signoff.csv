@@ -15,3 +15,20 @@ lane,setup_slack_ns,0.024837
 lane,synth_cells,25601
 lane,timed_endpoints,35202
 lane,wire_length_um,241361
+sgw,bench_cycles,3718
+sgw,bench_fragment_rate_pct,94.4
+sgw,bench_line_rate_pct,97.8
+sgw,bench_snoop_fragment_rate_pct,90.8
+sgw,cell_area_um2,8643.16
+sgw,core_area_um2,152313
+sgw,die_area_um2,152605
+sgw,excepted_endpoints,506
+sgw,exceptions,14
+sgw,hold_slack_ns,-0.341612
+sgw,max_delays_ns,0.78125
+sgw,period_ns,0.78125
+sgw,power_mw,541.282
+sgw,setup_slack_ns,-0.027189
+sgw,synth_cells,32236
+sgw,timed_endpoints,59402
+sgw,wire_length_um,1.18085e+06
