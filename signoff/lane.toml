@@ -40,13 +40,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between the clock domains of a chain, inserted by the stitching after global placement"
 
-# The plan's lane port list carries scan_mode, but the lane has no clock mux:
-# the top's clock center selects scan_clk for both lane clock pins.
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "a lane port of the plan that no lane logic reads; scan_clk is selected in the top's clock center"
-
 # Lane port budgets. Every lane port is flop to flop with the top, and the
 # top's wire and register take 40% of the clk period outside the pin.
 [[timing.port]]

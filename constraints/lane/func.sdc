@@ -22,8 +22,12 @@ set_clock_uncertainty -setup 93.75 [get_clocks clk_q]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_q}]
 
 # MODE
-# Functional mode holds the scan controls low.
-set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds the scan controls low. The lane's timing view leaves
+# scan_mode free: the chains end on gates of scan_mode, and the view keeps
+# their arcs to scan_out for the top's shift mode.
+if {![info exists ::lane_view]} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
 # Scan enable is low in functional mode.
 # The timer checks the scan registers' SI pins whatever scan_en holds, so
 # the layout's repair sees the shift paths in this mode too.

@@ -71,16 +71,13 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # The divider registers take clk at the trunk, ahead of the tree, so that
 # the divided clocks reach their registers at their insertion targets.
 # div_sync leaves a register of the chip clock controller that is clocked at
-# the chip's trunk as well, so it is timed from the dividers' clock pin. It
-# gets 40% of the cycle outside, which leaves the rest for the wire to the
-# clock center.
+# the chip's trunk as well, so it is timed from the clock's edge at the clk
+# pin, not from the tree's mean (pin timing, as sign-off's budget for it
+# states). It gets 40% of the cycle outside, which leaves the rest for the
+# wire to the clock center.
 set clk_edge [at_mean_arrival clk]
-set divider_edge [list -clock clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend divider_edge -reference_pin [lindex [get_pins {u_clocks.clk_h_divider*/CLK}] 0]
-}
-set_input_delay {*}$divider_edge -max [expr {0.4 * 781.25}] [get_ports div_sync]
-set_input_delay {*}$divider_edge -min 0 [get_ports div_sync]
+set_input_delay -clock clk -max [expr {0.4 * 781.25}] [get_ports div_sync]
+set_input_delay -clock clk -min 0 [get_ports div_sync]
 
 # RESETS
 # The resets carry a delay of 0 so that no input is left without one. The

@@ -12,6 +12,9 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
   set skew_limit $::env(CLOCK_SKEW_LIMIT)
 }
 set family {clk clk_h clk_q}
+# The phase counter is clocked at the trunk with the dividers, and is listed
+# with them.
+set trunk_pattern {u_clocks.phase*}
 set source_port {clk clk clk_h clk clk_q clk pclk pclk scan_clk scan_clk}
 
 set items {}
@@ -87,7 +90,8 @@ foreach clock $domains {
     } elseif {[get_property $cell is_clock_gate]} {
       set kind gate
     } elseif {[dict exists $generator_pins $name]
-              || [llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+              || [llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]
+              || ($trunk_pattern ne "" && [string match $trunk_pattern [string map {\\ ""} [get_full_name $cell]]])} {
       set kind generator
     } elseif {![get_property $cell is_sequential]} {
       continue
@@ -134,7 +138,7 @@ puts $report "Latencies are in ps from the block's clock pin (clk for clk, clk_h
 puts $report "midway between early and late arrival. The plan counts the registers and the"
 puts $report "requirements the crossing flops, and neither names SRAMs or clock gates. The"
 puts $report "sinks are therefore the flip-flops of both levels. SRAM clock pins, clock gates"
-puts $report "and the divider registers are listed apart without a verdict. pclk and"
+puts $report "and the divider and phase registers are listed apart without a verdict. pclk and"
 puts $report "scan_clk have no insertion or skew target in the plan and are listed only.\n"
 puts $report [format "%-9s %-10s %7s %9s %9s %9s %9s" clock sinks count mean min max skew]
 foreach clock $domains {

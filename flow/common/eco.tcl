@@ -5,17 +5,24 @@ set_thread_count $::env(THREADS)
 
 # One corner a session, as sign-off times it: port budgets count from the
 # mean clock arrival of the corner at hand, which a session with both
-# corners does not give. The SDC follows the extraction for the same reason.
-read_libraries
+# corners gives only about. The SDC follows the extraction for the same
+# reason. CORNER SS_FF loads both corners, for a hold repair at FF that
+# keeps setup at SS: alone at FF, the top's 1,443 hold buffers left setup at
+# SS 151 ps short.
+set corner $::env(CORNER)
+if {$corner eq "SS_FF"} {
+  read_corner_libraries
+} else {
+  read_libraries
+}
 read_db $::env(ECO_INPUT)
 source $::env(SET_RC_TCL)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+tool_extract_for_timing $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
 set reports $::env(REPORTS_DIR)
-set corner $::env(CORNER)
 # A session in shift mode is named after it, beside the corner.
 set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : $corner}]
 
@@ -23,18 +30,28 @@ set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : $corner}]
 # A level whose detailed route has not closed (routed_repair 0 in its config)
 # skips the repair: each repair reroutes, and the router's violations would
 # only grow. Its route is then unchanged, and so is the route's DRC report.
+# A shift-mode session (ECO_TAG shift_*) repairs hold alone: its setup has
+# nanoseconds to spare, and its slew repair put chains of buffers on the
+# top's functional paths, which then missed setup by 295 ps at SS. The
+# session with both corners pads only the ends that miss hold.
+if {[string match shift* $tag]} {
+  set policy hold_only
+} elseif {$corner eq "SS_FF"} {
+  set policy missed_hold
+} else {
+  set policy all
+}
 if {![info exists routed_repair] || $routed_repair} {
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $reports/5_eco_${tag}_drc.rpt]
-  check_wiring
+  tool_routed_repair $routed_setup_margin $routed_hold_margin $::env(RCX_RULES) \
+    $reports/5_eco_${tag}_drc.rpt $policy
+  tool_check_wiring
 } else {
   puts "ECO $tag: no repair, the route stays as it is"
   file copy -force $reports/5_route_drc.rpt $reports/5_eco_${tag}_drc.rpt
 }
 
 # REPORT
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+tool_extract_for_timing $::env(RCX_RULES)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 clock_summary $reports/5_eco_${tag}_timing.rpt "Setup and hold at $corner ($tag) on extracted parasitics after the ECO"

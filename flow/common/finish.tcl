@@ -26,8 +26,8 @@ write_db $results/6_final.odb
 write_def $results/final.def
 set physical_cells [list $tap_cell {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $results/6_final.v
-write_gds -tech $::env(KLAYOUT_TECH) -cells [concat $::env(CELL_GDS) [block_libraries BLOCK_GDS]] \
-  -allow_empty {^fake} $results/final.gds
+tool_write_gds $::env(KLAYOUT_TECH) [concat $::env(CELL_GDS) [block_libraries BLOCK_GDS]] \
+  $results/final.gds
 
 # ROUTING
 # Signal nets with two or more pins and no wire are unrouted.
@@ -60,7 +60,7 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   puts $extraction "EXTRACTION FAILED, no SPEF written: $message"
   puts "EXTRACTION FAILED, no SPEF written: $message"
   file delete -force $results/6_final.spef
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  tool_extract_for_timing $::env(RCX_RULES)
 } else {
   puts $extraction "EXTRACTION PASSED, $results/6_final.spef"
   write_spef $results/6_final.spef

@@ -1,3 +1,9 @@
+# The router's own commands stand behind procedures (tool_*) that the make
+# line supplies (PNR_STEPS_TCL).
+if {[info exists ::env(PNR_STEPS_TCL)] && $::env(PNR_STEPS_TCL) ne ""} {
+  source $::env(PNR_STEPS_TCL)
+}
+
 # Hardened blocks' views come last, after the cells and SRAMs.
 proc block_libraries {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : {}}]

@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 read_libraries
 read_db $::env(REPORT_INPUT)
 source $::env(SET_RC_TCL)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+tool_extract_for_timing $::env(RCX_RULES)
 # The SDC follows the parasitics, so that the port budgets count from the
 # mean arrival on extracted wires, as at sign-off.
 set ::clock_tree_built 1

@@ -28,11 +28,17 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Skipped where the level's route does not close (routed_repair 0): on the
-# top's detours repair ran for over half an hour from -1.4 ns and fixed
-# nothing that the next route would keep.
-if {![info exists routed_repair] || $routed_repair} {
-  repair_design
+# A level sets global_route_repair 0 to skip it (it follows routed_repair
+# where it is not set): on the top's early detours repair ran for over half
+# an hour from -1.4 ns and fixed nothing that the next route would keep.
+# global_route_repair_design 0 leaves out repair_design.
+if {![info exists global_route_repair]} {
+  set global_route_repair [expr {![info exists routed_repair] || $routed_repair}]
+}
+if {$global_route_repair} {
+  if {![info exists global_route_repair_design] || $global_route_repair_design} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
@@ -56,7 +62,7 @@ if {[info exists droute_end_iter]} {
   set route_args [list -droute_end_iter $droute_end_iter]
 }
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 {*}$route_args
-check_wiring
+tool_check_wiring
 
 # SAVE
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -152,7 +152,11 @@ proc scan_clock {inst} {
 # Stitches every scan register of the block into chains on scan_in[bit] to
 # scan_out[bit] for bits first to first + count - 1, and writes the chain
 # file for the shift simulation.
-proc stitch_scan_chains {count first flop_pattern clock_order sync_pattern lockup_cell buffer_cell chain_file} {
+# Each chain ends on a two-input AND (gate_cell) of its last register and
+# scan_mode, so that scan_out holds 0 in functional mode: the last register
+# of a chain may have no reset, and its unknown value reached scan_out from
+# reset on in the four-state check of the finished netlists.
+proc stitch_scan_chains {count first flop_pattern clock_order sync_pattern lockup_cell gate_cell chain_file} {
   global scan_old_nets
   set scan_old_nets {}
   set block [ord::get_db_block]
@@ -263,9 +267,21 @@ proc stitch_scan_chains {count first flop_pattern clock_order sync_pattern locku
   # STITCH
   set scan_en [[$block findBTerm scan_en] getNet]
   set lockup_master [$db findMaster $lockup_cell]
-  set buffer_master [$db findMaster $buffer_cell]
-  set buffer_in [lindex [scan_pins $buffer_master INPUT] 0]
-  set buffer_out [lindex [scan_pins $buffer_master OUTPUT] 0]
+  set gate_master [$db findMaster $gate_cell]
+  lassign [scan_pins $gate_master INPUT] gate_data gate_enable
+  set gate_out [lindex [scan_pins $gate_master OUTPUT] 0]
+  if {$gate_master eq "NULL" || $gate_enable eq "" || $gate_out eq ""} {
+    error "SCAN chain-end gate $gate_cell is not a two-input cell of this library"
+  }
+  set scan_mode_port [$block findBTerm scan_mode]
+  if {$scan_mode_port eq "NULL"} {
+    error "SCAN the block has no scan_mode port for the chain-end gates"
+  }
+  set scan_mode [$scan_mode_port getNet]
+  if {$scan_mode eq "NULL"} {
+    set scan_mode [odb::dbNet_create $block scan_mode]
+    $scan_mode_port connect $scan_mode
+  }
   set out [open $chain_file w]
   puts $out "# chain order instance kind clock inverting"
   set summary {}
@@ -309,8 +325,14 @@ proc stitch_scan_chains {count first flop_pattern clock_order sync_pattern locku
     }
 
     # CHAIN END
-    # The port keeps its output buffer where there is one, and only its
-    # input moves from the tie to the last register.
+    # The gate stands at the last register. The port keeps its output buffer
+    # where there is one, and only its input moves from the tie to the gate;
+    # else the gate drives the port.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$bit]
+    $gate setLocation {*}[$previous_inst getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm $gate_data] connect $previous
+    [$gate findITerm $gate_enable] connect $scan_mode
     set port_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
     set driver [scan_driver $port_net]
     set inputs {}
@@ -318,7 +340,9 @@ proc stitch_scan_chains {count first flop_pattern clock_order sync_pattern locku
       set inputs [scan_pins [[$driver getInst] getMaster] INPUT]
     }
     if {[llength $inputs] == 1} {
-      scan_reconnect [[$driver getInst] findITerm [lindex $inputs 0]] $previous
+      set gated [odb::dbNet_create $block scan_out_gated_$bit]
+      [$gate findITerm $gate_out] connect $gated
+      scan_reconnect [[$driver getInst] findITerm [lindex $inputs 0]] $gated
     } else {
       if {[llength [$port_net getITerms]] > ($driver ne "NULL")} {
         error "SCAN scan_out\[$bit\] has loads inside the block"
@@ -330,11 +354,7 @@ proc stitch_scan_chains {count first flop_pattern clock_order sync_pattern locku
           odb::dbInst_destroy $old
         }
       }
-      set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$bit]
-      $buffer setLocation {*}[$previous_inst getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm $buffer_in] connect $previous
-      [$buffer findITerm $buffer_out] connect $port_net
+      [$gate findITerm $gate_out] connect $port_net
     }
     lappend summary [list $bit [llength $chain] $latches $clocks [scan_plain_name [[lindex $chain end] getName]]]
     incr bit

@@ -78,7 +78,10 @@ set scan_chains 4
 set scan_clock_order {clk clk_q}
 set scan_first_bit 0
 set scan_lockup_cell DLLx1_ASAP7_75t_R
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+# Input port buffers (flow/lane/place.tcl), strong enough to head a reset
+# tree.
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set scan_gate_pattern {ICGx*}
 # First stages of the sgw_sync instances, which no chain may end on.
 set scan_sync_first {_sync\.first(\[[0-9]+\])?\$}

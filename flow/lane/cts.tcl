@@ -29,8 +29,8 @@ proc build_tree {late_pins} {
       set_clock_latency $delay [get_pins $pins]
     }
   }
-  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -latency_as_skew
+  tool_clock_tree $cts_max_skew 1 -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }

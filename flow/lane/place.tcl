@@ -17,11 +17,22 @@ global_placement -timing_driven -density $place_density
 # The chains follow the first placement. scan_en stays free of don't-touch,
 # so that repair_design builds its tree.
 stitch_scan_chains $scan_chains $scan_first_bit $scan_register_pattern $scan_clock_order \
-  $scan_sync_first $scan_lockup_cell $scan_out_buffer $::env(RESULTS_DIR)/scan_chains.txt
+  $scan_sync_first $scan_lockup_cell $scan_out_gate $::env(RESULTS_DIR)/scan_chains.txt
 connect_clock_gates $scan_gate_pattern
 # The lockup latches and chain-end buffers are new instances: join their
 # supply pins to the grid's nets.
 global_connect
+
+# PORT BUFFERS
+# Every input port that switches gets a buffer of its own, and the repair
+# below grows the port's tree from it: six ports (frag_ready, lr_credit,
+# rel_ack_valid, rsp_valid, rst_q_n and one more) met several cells with no
+# buffer between (sign-off's electrical check). The make line's settings
+# keep these buffers through later repairs.
+if {[info exists ::env(PLACE_REPAIR_TCL)] && $::env(PLACE_REPAIR_TCL) ne ""} {
+  source $::env(PLACE_REPAIR_TCL)
+}
+buffer_ports -inputs -buffer_cell $port_buffer_cell
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

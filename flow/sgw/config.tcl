@@ -80,7 +80,9 @@ set scan_chains 4
 set scan_clock_order {clk_h clk_q clk pclk}
 set scan_first_bit 32
 set scan_lockup_cell DLLx1_ASAP7_75t_R
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+# Input port buffers (flow/sgw/place.tcl).
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set scan_gate_pattern {ICGx*}
 # First stages of the sgw_sync instances, which no chain may end on.
 set scan_sync_first {_sync\.first(\[[0-9]+\])?\$}
@@ -94,9 +96,14 @@ set crossing_delay 60          ;# ps, late branch of clk crossing registers
 set cts_setup_margin 10        ;# ps
 set cts_hold_margin 10         ;# ps
 set clk_mux_instance {u_clocks.u_clk_mux.u_mux}
+set clk_mux_cell AO22x2_ASAP7_75t_R  ;# sized at the tree stage (flow/sgw/cts.tcl)
 set clk_h_mux_instance {u_clocks.u_clk_h_mux.u_mux}
 set clk_q_mux_instance {u_clocks.u_clk_q_mux.u_mux}
-set divider_pattern {^u_clocks\.clk_[hq]_divider}
+set pclk_mux_instance {u_clocks.u_pclk_mux.u_mux}
+# The phase counter samples div_sync on the dividers' edge, so it is clocked
+# with them at the trunk. Down the tree, div_sync into it needed 450 ps of
+# hold delay at FF from the clk pin, which left 19 ps of setup at SS.
+set divider_pattern {^u_clocks\.(clk_[hq]_divider|phase)}
 set divided_latency 765        ;# ps, mean at the registers at SS
 set divided_latency_tolerance 10
 set divided_max_buffers 16
@@ -114,11 +121,19 @@ set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 5      ;# ps
 set routed_hold_margin 5       ;# ps
-# The top's detailed route does not close yet (runs/sgw-route.rst): its
-# passes are capped, and neither the route stage nor the ECO repairs timing
-# on it.
-set droute_end_iter 5
-set routed_repair 0
+# The router's passes are capped, so that a route that does not close still
+# ends in a layout. The route stage repairs setup and hold on the global
+# routes, without repair_design:
+# on the fourth layout that repair put 22,629 buffers into 20,207 long nets,
+# and the detailed route began from 46,582 violations, where the layout
+# without it met sign-off's slew and capacitance limits on every net but
+# scan_mode's.
+# With the ORT's pins clear of the M5 tracks the fifth layout's detailed
+# route closed, and the ECO repairs timing on the extracted routes.
+set droute_end_iter 10
+set global_route_repair 1
+set global_route_repair_design 0
+set routed_repair 1
 
 # FILL
 # Gaps take the filler of their neighbours' threshold voltage.

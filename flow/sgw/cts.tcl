@@ -22,8 +22,8 @@ if {[llength $crossing_pins]} {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size -latency_as_skew -no_tree_balance
+tool_clock_tree $cts_max_skew 0 -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -43,6 +43,12 @@ foreach inst [$block getInsts] {
   $clock_pin connect $clk_root
   puts "CTS [$inst getName] moved from [$leaf getName] to [$clk_root getName]"
 }
+# The clk mux drives the trunk and the divider registers. As the netlist's
+# AO22x1 it left 68.1 ps of slew at the clk_q divider's clock pin at TT in
+# the fourth layout, against sign-off's 60 ps for ASAP7.
+set clk_mux [$block findInst $clk_mux_instance]
+$clk_mux swapMaster [[ord::get_db] findMaster $clk_mux_cell]
+puts "CTS $clk_mux_instance is now $clk_mux_cell"
 estimate_parasitics -placement
 
 # INSERTION DELAY
@@ -50,6 +56,7 @@ estimate_parasitics -placement
 # (flow/sgw/latency.tcl).
 source $::env(FLOW_DIR)/sgw/latency.tcl
 balance_latency placement
+balance_shift_phase placement
 puts [format "CTS clk domain mean %.1f ps" [domain_mean clk]]
 
 set clk_h_pins [lmap pin [all_registers -clock clk_h -edge_triggered -clock_pins] {get_full_name $pin}]

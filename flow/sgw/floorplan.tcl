@@ -133,14 +133,65 @@ while {$b} {
 }
 set macro_grid_y [um [expr {$row_nm / $a * $m4_pitch_nm}]]
 
+# A macro's M4 pins are also kept clear of the M5 tracks. Where an M5 track
+# crossed the pins of the ORT's R0 register files, the router reached them
+# by a V4 via at the pin centre, whose M4 landing and area patch reached the
+# register file's own supply stripe 0.024 um inside the pin edge: 618 of the
+# fourth routed layout's 799 violations and the LVS shorts of VDD and VSS to
+# their signals (design review, row 17). The mirrored macros, whose pins no
+# M5 track crosses, were reached on M4 from the channel without a fault.
+# Such a macro moves east until its pin centres lie midway between two M5
+# tracks.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch_nm [[$tech findLayer M5] getPitch]
+
+proc pin_track_shift {master x orient} {
+  global m5_origin m5_pitch_nm
+  set lo ""
+  set hi ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set lo [expr {$lo eq "" ? [$box xMin] : min($lo, [$box xMin])}]
+        set hi [expr {$hi eq "" ? [$box xMax] : max($hi, [$box xMax])}]
+      }
+    }
+  }
+  if {$lo eq "" || $hi - $lo > $m5_pitch_nm / 2} {
+    error "[$master getName]: pins are expected on one M4 column at one edge"
+  }
+  set width [$master getWidth]
+  if {$orient eq "MY"} {
+    lassign [list [expr {$width - $hi}] [expr {$width - $lo}]] lo hi
+  }
+  set x_nm [dbu $x]
+  set first [expr {int(ceil(double($x_nm + $lo - $m5_origin) / $m5_pitch_nm))}]
+  if {$m5_origin + $first * $m5_pitch_nm > $x_nm + $hi} {
+    return 0.0
+  }
+  set center [expr {$x_nm + ($lo + $hi) / 2}]
+  set phase [expr {($center - $m5_origin) % $m5_pitch_nm}]
+  set shift [expr {($m5_pitch_nm / 2 - $phase + $m5_pitch_nm) % $m5_pitch_nm}]
+  return [um $shift]
+}
+
 proc place_pairs {insts x y} {
   global pin_channel pair_gap grid_x macro_grid_y
   set y [snap $y $macro_grid_y]
   foreach {west east} $insts {
     set width [um [[$west getMaster] getWidth]]
     set x [snap_up $x $grid_x]
+    set x [expr {$x + [pin_track_shift [$west getMaster] $x MY]}]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
     set x_east [snap_up [expr {$x + $width + $pin_channel}] $grid_x]
+    set x_east [expr {$x_east + [pin_track_shift [$east getMaster] $x_east R0]}]
     place_macro -macro_name [$east getName] -location [list $x_east $y] -orientation R0 -exact
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM

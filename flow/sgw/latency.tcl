@@ -112,3 +112,63 @@ proc balance_latency {parasitics} {
   }
   return $total
 }
+
+# SHIFT-MODE PHASE
+# In shift mode the clk_h and clk_q muxes take scan_clk straight, past the
+# dividers, so the divided trees ran about 190 ps earlier against clk than in
+# func, and shift-mode hold failed at 485 endpoints, down to -338 ps. Their
+# scan inputs now take the clk mux output, which carries scan_clk in shift
+# mode, through buffers that match the divider's delay. pclk gets trunk
+# buffers at its mux to the clk mean, because its registers meet clk ones in
+# the shift chains and paths. Returns the number of buffers added.
+proc balance_shift_phase {parasitics} {
+  global clk_mux_instance clk_h_mux_instance clk_q_mux_instance pclk_mux_instance \
+    divided_delay_buffer divided_max_buffers clk_trunk_buffer clk_trunk_max_buffers \
+    divided_latency_tolerance clk_latency_tolerance
+  set block [ord::get_db_block]
+  unset_timing_derate
+  estimate_parasitics -$parasitics
+  set clk_root [[[$block findInst $clk_mux_instance] findITerm Y] getNet]
+  set total 0
+
+  foreach mux [list $clk_h_mux_instance $clk_q_mux_instance] {
+    set inst [$block findInst $mux]
+    set scan_pin [$inst findITerm B1]
+    set func_pin [$inst findITerm A1]
+    $scan_pin disconnect
+    $scan_pin connect $clk_root
+    estimate_parasitics -$parasitics
+    set location [$inst getLocation]
+    set location [list [um [lindex $location 0]] [um [lindex $location 1]]]
+    set aim [get_property [get_pins $mux/A1] arrival_max_rise]
+    set added 0
+    while {[get_property [get_pins $mux/B1] arrival_max_rise] < $aim - $divided_latency_tolerance \
+        && $added < $divided_max_buffers} {
+      insert_buffer -load_pins [list $mux/B1] -buffer_cell $divided_delay_buffer -location $location \
+        -buffer_name shift_phase
+      incr added
+      estimate_parasitics -$parasitics
+    }
+    puts [format "LATENCY %s %s scan input: %d buffers, %.1f ps against %.1f ps through the divider" \
+      $parasitics $mux $added [get_property [get_pins $mux/B1] arrival_max_rise] $aim]
+    incr total $added
+  }
+
+  set pclk_inst [$block findInst $pclk_mux_instance]
+  set pclk_root [[$pclk_inst findITerm Y] getNet]
+  set location [$pclk_inst getLocation]
+  set location [list [um [lindex $location 0]] [um [lindex $location 1]]]
+  set aim [domain_mean clk]
+  set added 0
+  set before [domain_mean pclk]
+  while {[domain_mean pclk] < $aim - $clk_latency_tolerance && $added < $clk_trunk_max_buffers} {
+    insert_buffer -net [$pclk_root getName] -buffer_cell $clk_trunk_buffer -location $location \
+      -buffer_name pclk_trunk
+    incr added
+    estimate_parasitics -$parasitics
+  }
+  puts [format "LATENCY %s pclk: %.1f ps, %d trunk buffers, %.1f ps (aim %.1f, the clk mean)" $parasitics \
+    $before $added [domain_mean pclk] $aim]
+  incr total $added
+  return $total
+}

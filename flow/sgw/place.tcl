@@ -71,38 +71,49 @@ add_region clock_center [expr {$center_x - $clock_half_width}] [expr {$center_x 
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   set place_seed $::env(PLACE_SEED)
 }
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+tool_global_placement $place_seed -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # The top's own registers form its chains, and the lanes keep theirs.
 # scan_en stays free of don't-touch, so that repair_design builds its tree
 # to the lanes' pins and the top's loads.
 stitch_scan_chains $scan_chains $scan_first_bit $scan_register_pattern $scan_clock_order \
-  $scan_sync_first $scan_lockup_cell $scan_out_buffer $::env(RESULTS_DIR)/scan_chains.txt
+  $scan_sync_first $scan_lockup_cell $scan_out_gate $::env(RESULTS_DIR)/scan_chains.txt
 connect_clock_gates $scan_gate_pattern
 # The lockup latches and chain-end buffers are new instances: join their
 # supply pins to the grid's nets.
 global_connect
 
+# The router's own settings for the repairs below come from the make line.
+# They may add options to repair_design (repair_design_args).
+set repair_design_args {}
+if {[info exists ::env(PLACE_REPAIR_TCL)] && $::env(PLACE_REPAIR_TCL) ne ""} {
+  source $::env(PLACE_REPAIR_TCL)
+}
+
+# PORT BUFFERS
+# Every input port that switches gets a buffer of its own, at its pin, and
+# the repair below grows the port's tree from it: the fourth layout had 131
+# input ports meeting logic with no buffer between (sign-off's electrical
+# check). Constant ports and clocks get none.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+
 # REPAIR AND LEGALIZATION
-# scan_mode is held by case analysis in the functional SDC, and repair leaves
-# a net under case analysis alone: it reached the eight lanes unbuffered,
-# with a 2.19 ns slew at sign-off. Its case is lifted for this repair, which
-# then builds its buffer tree, and the SDC is read again after it.
+# scan_mode is held by case analysis in the functional SDC, and repair left
+# the net of a port under case analysis alone: it reached the eight lanes
+# unbuffered, with a 2.25 ns slew at sign-off, even with its case lifted for
+# the repair. Its case is still lifted here, and the make line's settings
+# have the repair buffer it; the SDC is read again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design {*}$repair_design_args
 read_sdc $::env(SDC_FILE)
 report_scan_enable
 detailed_placement
 
 # TIMING REPAIR
 # The placed WNS is this stage's result, so setup is repaired here on
-# placement parasitics. The stages after the clock tree repair again. The
-# router's own settings for this repair come from the make line.
-if {[info exists ::env(PLACE_REPAIR_TCL)] && $::env(PLACE_REPAIR_TCL) ne ""} {
-  source $::env(PLACE_REPAIR_TCL)
-}
+# placement parasitics. The stages after the clock tree repair again.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 detailed_placement
