@@ -4,7 +4,7 @@ LANE_VIEWS := $(LANE_DIR)/views
 LANE_LOGS := $(LANE_DIR)/logs
 LANE_REPORTS := $(LANE_DIR)/reports
 LANE_THREADS := 4
-LANE_SETTINGS := flow/lane/config.tcl flow/common/load.tcl
+LANE_SETTINGS := flow/lane/config.tcl flow/common/load.tcl tools/pnr_steps.tcl
 LANE_SDC := constraints/lane/func.sdc constraints/lane/drive.sdc constraints/derates.tcl
 
 # Another netlist, such as one of make synth-engines, is placed with
@@ -24,7 +24,8 @@ lane_env = FLOW_DIR=$(ROOT)/flow LEVEL=lane THREADS=$(LANE_THREADS) \
   SDC_FILE=constraints/lane/func.sdc VIEW_SDC_FILE=constraints/lane/view.sdc \
   KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   CELL_GDS="$(CELL_GDS)" \
-  RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_REPORTS) VIEWS_DIR=$(LANE_VIEWS)
+  RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_REPORTS) VIEWS_DIR=$(LANE_VIEWS) \
+  PLACE_REPAIR_TCL=$(ROOT)/tools/lane_place_repair.tcl
 
 lane_pnr = $(lane_env) $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS)
 lane_dirs = mkdir -p $(LANE_LOGS) $(LANE_REPORTS) $(LANE_VIEWS)
@@ -54,7 +55,8 @@ $(LANE_DIR)/2_scan.odb: $(LANE_DIR)/2_floorplan.odb flow/lane/scan.tcl flow/comm
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/2_scan.log flow/lane/scan.tcl
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl flow/common/stitch.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/2_scan.odb flow/lane/place.tcl flow/common/stitch.tcl tools/lane_place_repair.tcl \
+  $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/3_place.log flow/lane/place.tcl
 
@@ -67,15 +69,18 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb flow/common/route.tcl flow/common
 	@$(lane_pnr) -log $(LANE_LOGS)/5_route.log flow/common/route.tcl
 
 # The last repairs run on extracted parasitics, one corner a session: shift
-# mode at SS first, for the hold of the shift paths and the clk_q ports, then
-# the functional mode at SS and at FF.
+# mode at SS and at FF first, for the hold of the shift paths and the clk_q
+# ports, then the functional mode at SS and at FF.
 $(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC) \
   constraints/lane/shift.sdc
 	@echo laypnr $(notdir $@)
 	@ECO_INPUT=$< ECO_OUTPUT=$(LANE_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS \
 	  $(lane_env) SDC_FILE=constraints/lane/shift.sdc \
 	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_shift_SS.log flow/common/eco.tcl
-	@ECO_INPUT=$(LANE_DIR)/5_eco_shift.odb ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) \
+	@ECO_INPUT=$(LANE_DIR)/5_eco_shift.odb ECO_OUTPUT=$(LANE_DIR)/5_eco_shift_FF.odb CORNER=FF ECO_TAG=shift_FF \
+	  $(lane_env) SDC_FILE=constraints/lane/shift.sdc LIB_FILES="$(LIBS_FF)" \
+	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_shift_FF.log flow/common/eco.tcl
+	@ECO_INPUT=$(LANE_DIR)/5_eco_shift_FF.odb ECO_OUTPUT=$(LANE_DIR)/5_eco_SS.odb CORNER=SS $(lane_pnr) \
 	  -log $(LANE_LOGS)/5_eco_SS.log flow/common/eco.tcl
 	@ECO_INPUT=$(LANE_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(lane_env) LIB_FILES="$(LIBS_FF)" \
 	  $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) -log $(LANE_LOGS)/5_eco_FF.log flow/common/eco.tcl

@@ -8,7 +8,7 @@ SGW_LOGS := $(SGW_DIR)/logs
 SGW_REPORTS := $(SGW_DIR)/reports
 SGW_SCRATCH := $(SGW_DIR)/scratch
 SGW_THREADS := 8
-SGW_SETTINGS := flow/sgw/config.tcl flow/common/load.tcl
+SGW_SETTINGS := flow/sgw/config.tcl flow/common/load.tcl tools/pnr_steps.tcl
 SGW_SDC := $(SGW_SDC_FILE) constraints/derates.tcl
 
 # The synthesized netlist; before the first synthesis pass
@@ -85,16 +85,20 @@ $(SGW_DIR)/4_cts.odb: $(SGW_DIR)/3_place.odb flow/sgw/cts.tcl flow/sgw/latency.t
 $(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/5_route.log flow/common/route.tcl || (rm -f $@; false)
 
-# The last repairs run on extracted parasitics, one corner a session: shift
-# mode at SS first, then the functional mode at SS and at FF.
+# The last repairs run on extracted parasitics: shift mode at SS and at FF
+# first, a corner a session, then the functional mode at SS, and at FF in a
+# session that holds SS too, so that hold buffers at FF keep setup at SS.
 $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
   constraints/sgw/shift.sdc
 	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS $(sgw_env) \
 	  SDC_FILE=constraints/sgw/shift.sdc $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
 	  -log $(SGW_LOGS)/5_eco_shift_SS.log flow/common/eco.tcl || (rm -f $@; false)
-	ECO_INPUT=$(SGW_DIR)/5_eco_shift.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_SS.odb CORNER=SS $(sgw_pnr) \
+	ECO_INPUT=$(SGW_DIR)/5_eco_shift.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_shift_FF.odb CORNER=FF ECO_TAG=shift_FF $(sgw_env) \
+	  SDC_FILE=constraints/sgw/shift.sdc LIB_FILES="$(LIBS_FF)" BLOCK_LIBS=$(SGW_LANE_LIB_FF) \
+	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_shift_FF.log flow/common/eco.tcl || (rm -f $@; false)
+	ECO_INPUT=$(SGW_DIR)/5_eco_shift_FF.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_SS.odb CORNER=SS $(sgw_pnr) \
 	  -log $(SGW_LOGS)/5_eco_SS.log flow/common/eco.tcl || (rm -f $@; false)
-	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=FF $(sgw_env) LIB_FILES="$(LIBS_FF)" BLOCK_LIBS=$(SGW_LANE_LIB_FF) \
+	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=SS_FF ECO_TAG=FF $(sgw_env) \
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
 
 $(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \

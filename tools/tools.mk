@@ -6,6 +6,10 @@ EQCHECK := eqcheck
 SIGNOFF := signoff
 STA := sta
 
+# laypnr's own commands and options, which the layout scripts in flow/ reach
+# through the procedures of this file (sourced by flow/common/load.tcl).
+export PNR_STEPS_TCL := $(ROOT)/tools/pnr_steps.tcl
+
 SYNTH_THREADS := 8
 EQUIV_THREADS := 8
 
