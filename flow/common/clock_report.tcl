@@ -98,9 +98,19 @@ foreach clock $domains {
     } else {
       set kind flop
     }
+    # The clk_h and clk_q scan muxes take the clk mux output in shift mode,
+    # and the timer lists their registers under clk as well, with no clk
+    # arrival past the mux that case analysis holds. A pin that another
+    # clock reaches belongs to that clock.
     set arrival [rise_arrival $pin $clock]
     if {$arrival eq ""} {
-      if {$kind ne "gate"} {
+      set elsewhere 0
+      foreach other $domains {
+        if {$other ne $clock && [rise_arrival $pin $other] ne ""} {
+          set elsewhere 1
+        }
+      }
+      if {$kind ne "gate" && !$elsewhere} {
         incr unmeasured($clock)
       }
       continue

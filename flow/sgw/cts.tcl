@@ -55,6 +55,7 @@ estimate_parasitics -placement
 # Trunk and phase buffers bring each domain's mean to its target
 # (flow/sgw/latency.tcl).
 source $::env(FLOW_DIR)/sgw/latency.tcl
+balance_lane_pins $plain_pins placement
 balance_latency placement
 balance_shift_phase placement
 puts [format "CTS clk domain mean %.1f ps" [domain_mean clk]]

@@ -172,3 +172,54 @@ proc balance_shift_phase {parasitics} {
   incr total $added
   return $total
 }
+
+# LANE CLOCK PINS
+# The band's registers sit deeper in the top's tree than the lanes' registers
+# behind their clock pins (735 against 671 ps at placement on the twelfth
+# layout), and flat timing put the clk skew at 149 ps against 120. Buffers in
+# front of every lane's clk and clk_q pins bring the lanes' clk registers up
+# to the band's plain ones, the same on both pins so that the lane keeps the
+# pin offset that it was closed against. The trunk and phase buffers, set
+# after this, then move both together. Returns the number of buffers added.
+proc lane_clk_mean {lanes} {
+  global lane_latency
+  set total 0.0
+  foreach lane $lanes {
+    set total [expr {$total + [get_property [get_pins $lane/clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $lanes] + [dict get $lane_latency clk]}]
+}
+
+proc balance_lane_pins {plain_pins parasitics} {
+  global divider_pattern clk_trunk_buffer clk_latency_tolerance clk_trunk_max_buffers
+  set block [ord::get_db_block]
+  unset_timing_derate
+  estimate_parasitics -$parasitics
+  set band_pins {}
+  foreach pin $plain_pins {
+    if {![regexp -- $divider_pattern [string map {\\ ""} $pin]]} {
+      lappend band_pins $pin
+    }
+  }
+  set lanes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sgw_lane" ? [$inst getName] : [continue]}
+  }]
+  set band [mean_arrival $band_pins]
+  set before [lane_clk_mean $lanes]
+  set rounds 0
+  while {[lane_clk_mean $lanes] < $band - $clk_latency_tolerance && $rounds < $clk_trunk_max_buffers} {
+    foreach lane $lanes {
+      foreach pin {clk clk_q} {
+        set box [[[$block findInst $lane] findITerm $pin] getBBox]
+        set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -load_pins [list $lane/$pin] -buffer_cell $clk_trunk_buffer -location $location \
+          -buffer_name lane_${pin}_delay
+      }
+    }
+    incr rounds
+    estimate_parasitics -$parasitics
+  }
+  puts [format "LATENCY %s lane clk registers: %.1f ps, %d buffers at each lane clock pin, %.1f ps (band plain registers %.1f)" \
+    $parasitics $before $rounds [lane_clk_mean $lanes] $band]
+  return [expr {$rounds * 2 * [llength $lanes]}]
+}
