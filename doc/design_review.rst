@@ -189,9 +189,13 @@ sit on a 2.16 um grid, and the band macros have an M5 grid of their own. The
 change had the same review against the requirements and the plan, worked
 through the floorplan and power grid scripts, the floorplan they wrote, the
 route that ran on it and the first routed layout's sign-off run. Rows 16 to
-22 are its faults. None of them is fixed in this commit apart from row 21,
-whose feed points ``signoff/sgw.toml`` now gives the IR check; the rest are
-listed in ``signoff/pending`` or in the runs records.
+22 are its faults. Row 21 is fixed by the feed points that
+``signoff/sgw.toml`` gives the IR check. Row 17 is fixed in another way than
+the table proposes: each band macro stands so that no M5 track crosses its
+pins (``flow/sgw/floorplan.tcl``), the router reaches them on M4 from the
+channel, and the detailed route of the fifth routed layout closed with no
+violation (``runs/sgw-route.rst``). The rest are listed in
+``signoff/pending`` or in the runs records.
 
 .. list-table::
    :header-rows: 1

@@ -389,6 +389,11 @@ apart.
   2 x (8.36 + 5 + 8.36) + 1 = 44.4 um (x = 486.7 to 531.1,
   y = 125.28 to 158.88 um). They hold only the addresses for reissued reads,
   so their read is off the response path, and no band bus passes them.
+- Pin tracks. Each macro's M4 pins lie on M4 tracks and clear of the M5
+  tracks, with their centres midway between two. Where an M5 track crossed
+  the pins of an R0 register file, the router reached them by a V4 via whose
+  M4 landing shorted to the file's own supply stripe, 24 nm inside the pin
+  edge (the design review, row 17).
 - Areas. 16 x 102.1 + 4 x 280.9 = 2,758 um2, 11.9% of the band.
 
 The snoop and response logic sits between the tag array and the ORT, around
@@ -641,6 +646,15 @@ divided clocks drive mostly crossing registers and keep 765 ps.
   others 150 ps.
 - The top's own band registers get the same totals through their local trees.
 
+In shift mode the four scan muxes take ``scan_clk`` directly, past the
+dividers. Left so, the divided trees would run about 190 ps earlier against
+clk than in the functional mode, and every crossing would fail hold in shift
+mode (485 endpoints down to -338 ps on the fifth routed top). The scan inputs
+of the clk_h and clk_q muxes therefore take the clk mux output through
+buffers that match the divider's delay, and pclk gets trunk buffers at its mux
+up to the clk mean, because pclk registers meet clk registers in the chains
+and on the configuration paths. Both modes then see the same skews.
+
 The insertion delay target is met when a domain's mean latency is within 25 ps
 of its target. Our own script reports mean latency, skew within each domain,
 and latency and skew at every crossing, at SS and FF, from flat timing across
@@ -716,6 +730,10 @@ top    4       ``scan_in[35:32]``, ``scan_out[35:32]``   clk, clk_h, clk_q, pclk
   tree, from the west pin along the band to each lane's pin and then inside
   each lane, so that it meets the slew and fanout limits.
 - The lane's ``scan_out`` is 0 until the chains are stitched.
+- Each chain ends on an AND of its last register and ``scan_mode``, so that
+  ``scan_out`` holds 0 in the functional mode. The last register may have no
+  reset, and its unknown value reached ``scan_out`` after reset in the
+  four-state check of the finished netlists.
 
 Verification
 ------------

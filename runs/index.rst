@@ -230,3 +230,43 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 17 LVS shorts, 31 DRC markers
      - 541 mW at SS, lanes counted
      - ``sgw-signoff.rst``
+   * - fifth whole lane sign-off, lane of this commit: SIGNOFF PASS
+     - lane
+     - sign-off
+     - +28.2
+     - 0
+     - +7.3
+     - n/a
+     - 0 (36 of 143 windows)
+     - 43.0 mW
+     - ``lane-signoff.rst``
+   * - fifth routed top: pins clear of M5 tracks, repair on global routes
+     - sgw
+     - finish, SS and FF
+     - -63.8
+     - -127.8
+     - +20.1 SS, +5.9 FF, -344.4 shift SS (no ECO)
+     - one gcell edge
+     - 0
+     - SPEF from the router session
+     - ``sgw-route.rst``
+   * - thirteenth routed top, flow of this commit
+     - sgw
+     - finish, SS and FF (ECO in both modes)
+     - +7.4
+     - 0
+     - +31.9 SS, +7.4 FF, +5.2 shift SS, +6.8 shift FF
+     - n/a
+     - 0
+     - clk mean 655.6 ps flat, skew 99.4 ps
+     - ``sgw-route.rst``, ``sgw-clocks.rst``
+   * - fifth whole top sign-off, thirteenth layout
+     - sgw
+     - sign-off
+     - +4.9
+     - 0
+     - -2.5 shift SS (2 endpoints)
+     - n/a
+     - 0 (319 of 1,595 windows), LVS clean
+     - 539 mW at SS, lanes counted
+     - ``sgw-signoff.rst``

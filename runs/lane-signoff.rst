@@ -113,3 +113,39 @@ checkout as the top's third run so that the top's levels check finds it,
 gave the same two open items and figures (``runs/excerpts/lane-signoff-4.txt``):
 port buffers on six shared port nets, and shift-mode hold at FF at -1.9 ps
 on 4 endpoints. It ends OPEN, not FAIL, since both items are listed.
+
+Fifth run: signed off
+---------------------
+
+The lane's flow changed in three ways since the fourth run. Its chains end on
+an AND with ``scan_mode``, so that ``scan_out`` holds 0 in the functional
+mode. Its input ports get a buffer each (``BUFx4``) at placement, which later
+repairs keep. The ECO adds a shift-mode session at FF after the one at SS.
+The fifth whole run, made with ``--record`` on the lane of this commit
+(``runs/excerpts/lane-signoff-5.txt``), passed every check:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================  ========  ========
+figure                  run 4     run 5
+======================  ========  ========
+setup slack (ps)        +24.8     +28.2
+hold slack (ps)         -1.9      +7.3
+power (mW)              43.2      43.0
+cell area (um2)         5,759     5,616
+wire length (um)        241,361   252,657
+======================  ========  ========
+
+The structure check no longer needs the allowance for an unread
+``scan_mode``, since the chain-end gates read it, and the two pending rows of
+the lane (port buffers, shift-mode hold at FF) are gone. The DRC ran on 36 of
+the die's 143 windows. The mutant check passes its bars with eight survivors
+(four of 30 drawn over all modules, four of 20 in control logic), listed in
+the excerpt. Each survivor is to get a better test, and none has one in this
+commit.

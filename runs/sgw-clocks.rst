@@ -49,6 +49,14 @@ Runs
      - +6.0, -82.3
      - -33.4
      - -314.3
+   * - thirteenth routed top (this commit's flow)
+     - 655.6
+     - 750.9
+     - 757.7
+     - 99.4
+     - +7.4, -41.4
+     - +7.4
+     - -25.7
 
 Figures are in ps, at SS unless noted. The targets are 645 ps on clk and
 765 ps on the divided clocks, each within 25 ps, and 120 ps of skew within a
@@ -57,6 +65,51 @@ and fourth layouts' reports are in ``runs/excerpts/clock-report-run3.txt`` and
 ``clock-report-run4.txt``. On the fourth, clk_h misses its target by 4.9 ps
 (735.1 against 740 at the least), and hold misses at every clock because no
 repair ran on the routes.
+
+Thirteenth layout
+-----------------
+
+The clock report passes every item at SS and FF
+(``runs/excerpts/clock-report-layout13.txt``):
+
+.. code-block:: text
+
+   func_SS PASS insertion clk: mean 655.6 ps at 71646 flops, target 645 +- 25 ps
+   func_SS PASS skew clk: 99.4 ps (622.6 to 722.1), limit 120 ps
+   func_SS PASS insertion clk_h: mean 750.9 ps at 1661 flops, target 765 +- 25 ps
+   func_SS PASS insertion clk_q: mean 757.7 ps at 1835 flops, target 765 +- 25 ps
+   func_SS PASS crossing clk > clk_q: worst skew 67.2 ps over 2523 flop pairs, limit 120 ps
+   CLOCKS func SS: PASS (10 items)
+   CLOCKS func FF: PASS (7 items)
+
+The lanes' clk and clk_q pins get three buffers each in front of them, so
+that the lanes' registers (524.6 ps at placement before) meet the band's
+plain registers (588.4 ps). The trunk then needs four buffers instead of six,
+and the clk skew fell from 148.6 ps on the twelfth layout to 99.4 ps. clk_h's
+mean was already within its target on the twelfth layout (756.6 ps); which
+of this flow's changes since the fourth layout moved it was not isolated.
+The phase counter is clocked at the trunk with the dividers and is listed
+with them.
+
+Flat timing is clean at FF in the functional mode, and misses in three
+sessions (``runs/excerpts/flat-timing-layout13.txt``):
+
+- func SS, clk_q setup -41.4 ps on 276 endpoints, all inside the lanes from
+  clk to clk_q (``u_frag_fifo.transfer_valid`` to ``u_frag_out.spare_data``).
+  The lane was closed against its clk and clk_q pins 235 ps apart at SS
+  (380 and 615 ps in its SDC). The top now puts them about 194 ps apart
+  (486 and 680 ps at placement), because the same buffers went in front of
+  both pins and the trunk, which only clk passes, is two buffers shorter.
+  Before the lane pins were balanced, on the twelfth layout, the miss was
+  18.7 ps with the pins 216 ps apart. The next fix writes the top's pin
+  arrivals into the lane's SDC at every corner and closes the lane against
+  them, or buffers only the lanes' clk pins and gives clk_q the difference.
+- shift SS and FF, hold -25.7 and -6.1 ps on ``cxl_data`` into
+  ``u_cxl_port.data_line``. The input delay counts from the mean scan_clk
+  arrival, which flat timing takes over the lanes' registers too and the
+  top's own session over its registers and the lanes' latency views, so the
+  two means differ. The top's shift-mode sessions meet hold (+5.2 ps SS,
+  +6.8 ps FF).
 
 Insertion delay
 ---------------

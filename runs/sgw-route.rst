@@ -243,3 +243,92 @@ stopped: the repair inserted 22,629 buffers in 20,207 nets for long wires,
 and 6,100 hold buffers, and the detailed route started from 46,582
 violations. The repair's long-wire buffering has to be held back before the
 routes are repaired.
+
+Fifth to twelfth routed layouts: the route closes, repair on the routes
+-----------------------------------------------------------------------
+
+The fifth layout took the fixes of the fourth run's record together, on the
+same floorplan and netlist: the band macros moved east by up to half an M5
+pitch, so that no M5 track crosses their M4 pins (design review, row 17),
+repair of setup and hold on the global routes without ``repair_design``,
+buffers on the input ports, ``scan_mode`` buffered under its case analysis,
+the clk mux sized up for the divider's clock pin, and ten router passes.
+
+.. code-block:: text
+
+   DRT-0199  Number of violations = 10025   (iteration 0)
+   DRT-0199  Number of violations = 235     (iteration 5)
+   DRT-0199  Number of violations = 0
+   UNROUTED 0 signal nets with two or more pins and no wire
+   EXTRACTION PASSED, build/sgw/6_final.spef
+
+The detailed route closed with no violation, and the extractor took the
+layout, so the top has its own SPEF again. The repair on the global routes
+added 487 hold buffers where the earlier run had put 22,629 buffers into
+long wires. Setup at SS after extraction missed by 63.8 ps on 3 endpoints
+without an ECO, and shift-mode hold missed by 344.4 ps on 333 endpoints,
+since the ECO did not yet repair the top's routes.
+
+With the ECO on (sixth layout), the shift-mode sessions, whose setup has
+nanoseconds to spare, ran ``repair_design`` on 6,838 nets and put chains of
+up to 17 buffers on functional paths such as ``lr_addr`` into
+``u_req_arb.capture_addr``. Setup at SS then missed by 295.5 ps on 410
+endpoints, and the functional session could not take the buffers out. The
+shift sessions now repair hold alone. That left the cause in view (seventh
+layout, stopped): in shift mode the four scan muxes take ``scan_clk``
+directly, past the dividers, so the clk_h and clk_q trees ran about 190 ps
+earlier against clk than in the functional mode. Shift-mode hold failed at
+485 endpoints (pclk to clk configuration paths, clk_h to clk response paths,
+clk_h outputs), and its 4,751 hold buffers put the functional session at
+-778.6 ps.
+
+From the eighth layout on, the scan inputs of the clk_h and clk_q muxes take
+the clk mux output through six buffers that match the divider (312.0 ps
+against 298.8 ps through the divider at placement), and pclk takes 14 trunk
+buffers up to the clk mean (698.2 ps against 361.6 ps). Shift-mode hold then
+closed with +18.5 ps at SS and +5.2 ps at FF, and setup at SS after the
+functional session was +14.3 ps. The FF session, alone at FF, then padded
+1,443 ends that met hold narrowly and left setup at SS 151.1 ps short on 28
+endpoints. It now runs with both corners loaded and pads only the ends that
+miss hold, without ``repair_design`` (layouts nine to eleven). Two ends were
+left, both ``div_sync`` into the phase counter (-31.3 ps at FF): timed from
+the clk pin, that path needed 450 ps of hold delay at FF and kept only
+18.7 ps of setup at SS, so no buffer fitted. The phase counter samples
+``div_sync`` on the dividers' edge, and the twelfth layout clocks it with
+them at the trunk. Its flow gate then passed with nothing listed. The
+thirteenth layout adds the lane pin buffers of ``runs/sgw-clocks.rst`` and
+is the layout of this commit. Its placement congestion map is now
+``doc/sgw_congestion.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth layout
+     - thirteenth layout (this commit's flow)
+   * - router violations left
+     - 799
+     - 0
+   * - unrouted signal nets
+     - 3
+     - 0
+   * - top SPEF
+     - from the DEF, by the open extractor (shorts)
+     - the router session's own extraction
+   * - setup at SS, worst clock
+     - -1.2 ps
+     - +7.4 ps
+   * - hold at SS and FF
+     - -95.6 and -55.7 ps
+     - +31.9 and +7.4 ps
+   * - shift-mode hold at SS and FF
+     - -314.3 ps at SS (flat)
+     - +5.2 and +6.8 ps
+   * - flow gate
+     - 5 items listed
+     - passes, nothing listed
+
+The SS figures are the finish stage's on the final extraction, the FF ones
+the last ECO session's, which loads SS too, so its setup column is the SS
+setup. The fourth layout's congestion map, named in the text above, was
+replaced.

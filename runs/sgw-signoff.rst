@@ -288,3 +288,85 @@ drives, so lifting its case analysis did nothing, and the next fix puts a
 buffer at the port for the repair to grow a tree from. The port buffer item
 now lists 131 input ports. The shift simulation of the 36 chains and the
 equivalence of the finished netlist with the RTL both pass on this layout.
+
+Fifth whole run
+===============
+
+The fifth run, made with ``--record`` on the thirteenth routed layout (this
+commit's flow, route closed, ECO in both modes), ended with 19 checks
+passing (``runs/excerpts/sgw-signoff-5.txt``). Routing, LVS, parasitics,
+DRC and the clocks check passed on the layout and failed only on their
+pending rows, which named the fourth layout's faults and are removed. The
+lane's fifth run (SIGNOFF PASS) was found by ``levels``.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 12.714 % (at most 1.5), 80.1 mV at u_tag_array.g_way[10].u_mem.u_regfile
+   OPEN  slack        44 of 45 items passed
+           fail hold/shift/SS: -0.002529 ns (at least 0), cxl_data[502] to u_cxl_port.data_line[502]$_DFF_P_/D
+   OPEN  electrical   9 of 13 items passed
+           fail slew/func/SS: 161 pins over; worst u_ort.owed[491]$_DFF_P_/SE 0.5343 ns (at most 0.32)
+   OPEN  sdc          21 of 22 items passed
+           fail input_delay/func: div_sync: [-0.6714, -0.3589] ns against the mean clock arrival at SS
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL sgw (not signed off): 19 passed; failed: routing, drc, lvs, parasitics, clocks;
+     open: ir, slack, electrical, sdc, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth run
+     - fifth run
+   * - routing
+     - 3 of 29 items, 3 nets open
+     - passes
+   * - lvs
+     - 17 shorts, 3 opens
+     - passes
+   * - drc (319 of 1,595 windows)
+     - 31 markers in 5 rules
+     - passes
+   * - slack
+     - setup -27.2 ps SS, hold -72.7 SS, -41.2 FF, -341.6 shift SS
+     - setup +4.9 ps, hold -2.5 ps on 2 endpoints in shift mode at SS
+   * - electrical
+     - ``scan_mode`` 2.25 ns, 131 input ports without a buffer
+     - ``scan_en`` to the ORT's SE pins 0.534 ns (161 pins)
+   * - clocks
+     - ``clk_q_divider`` clock pin 68.1 ps at TT
+     - passes
+   * - crossings
+     - passes after the chain-end entry moved
+     - passes, the chain-end entry dropped
+   * - ir (VDD)
+     - 12.71%
+     - 12.71%
+   * - power at SS
+     - 541 mW
+     - 539 mW
+
+- Routing, LVS, DRC, parasitics. The route closes, the extractor takes the
+  layout, and nothing is short or open. The DRC deck ran on 319 of the
+  1,595 windows, as before.
+- Slack. Functional setup and hold pass at SS and FF, and so does shift-mode
+  hold at FF. Two input port paths into ``u_cxl_port.data_line`` miss
+  shift-mode hold at SS by 2.5 ps, where the flow's own shift session met
+  them by 5.2 ps; the port budget counts from a mean that sign-off takes
+  over its own session.
+- Electrical. ``scan_mode`` and the input ports pass. ``scan_en`` is held by
+  case analysis in both modes, and repair leaves such a net as it is, so
+  the branch that reaches the ORT's 161 SE pins at the band's east end has
+  0.534 ns of slew at SS. The next fix lifts ``scan_en``'s case for the
+  placement's repair, as ``scan_mode``'s is.
+- sdc. ``div_sync`` is timed from the clk pin, which the dividers and the
+  phase counter at the trunk need, and a budget against the pin is for
+  locked files alone. The chip's clock controller launches it at its own
+  trunk, so the window against the tree's mean is the chip's to give.
+- IR. Unchanged: the M7 straps and the band grid are not sized yet.
+- Mutants. Both bars pass with eight survivors (four over all modules, four
+  in control logic), listed in the excerpt. Each is to get a better test.
+- The pending rows of routing, lvs, parasitics, drc and clocks were removed
+  after this run; ``--only parasitics,lvs,routing,clocks`` was run again on
+  the same layout with the list as committed, and drc was not.

@@ -3,32 +3,32 @@ lane,bench_cycles,3718
 lane,bench_fragment_rate_pct,94.4
 lane,bench_line_rate_pct,97.8
 lane,bench_snoop_fragment_rate_pct,90.8
-lane,cell_area_um2,5759.07
+lane,cell_area_um2,5616.39
 lane,core_area_um2,12543.5
 lane,die_area_um2,13033.8
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,-0.00186
+lane,hold_slack_ns,0.007345
 lane,period_ns,0.78125
-lane,power_mw,43.222
-lane,setup_slack_ns,0.024837
+lane,power_mw,42.9747
+lane,setup_slack_ns,0.028212
 lane,synth_cells,25601
-lane,timed_endpoints,35202
-lane,wire_length_um,241361
+lane,timed_endpoints,35198
+lane,wire_length_um,252657
 sgw,bench_cycles,3718
 sgw,bench_fragment_rate_pct,94.4
 sgw,bench_line_rate_pct,97.8
 sgw,bench_snoop_fragment_rate_pct,90.8
-sgw,cell_area_um2,8643.16
+sgw,cell_area_um2,9965.47
 sgw,core_area_um2,152313
 sgw,die_area_um2,152605
-sgw,excepted_endpoints,506
+sgw,excepted_endpoints,500
 sgw,exceptions,14
-sgw,hold_slack_ns,-0.341612
+sgw,hold_slack_ns,-0.002529
 sgw,max_delays_ns,0.78125
 sgw,period_ns,0.78125
-sgw,power_mw,541.282
-sgw,setup_slack_ns,-0.027189
+sgw,power_mw,539.228
+sgw,setup_slack_ns,0.004882
 sgw,synth_cells,32236
 sgw,timed_endpoints,59402
-sgw,wire_length_um,1.18085e+06
+sgw,wire_length_um,1.19014e+06
