@@ -96,7 +96,8 @@
    "+test=hazards",
    "+test=apb",
    "+test=backpressure +seed=2",
-   "+test=snoop_rate +seed=3"
+   "+test=snoop_rate +seed=3",
+   "+test=collisions"
   ]
  },
  "spec": "doc/interface.rst",

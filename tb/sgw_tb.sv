@@ -1903,6 +1903,96 @@ module sgw_tb;
     end
   endtask
 
+  task automatic wait_walks(input sgw_walk walks[$], input int limit_q_cycles, input string what);
+    bit open = 1;
+    for (int cycles = 0; open; cycles++) begin
+      open = 0;
+      foreach (walks[i])
+        if (!walks[i].done)
+          open = 1;
+      if (open && cycles > limit_q_cycles) begin
+        note(model.status());
+        fail($sformatf("%s: walks still open after %0d clk_q cycles", what, limit_q_cycles));
+        return;
+      end
+      if (open)
+        q_cycles(1);
+    end
+  endtask
+
+  // EVICTION AGAINST ADVANCE
+  // Set 13 of lane 2 holds a current line that the host keeps back (way 0)
+  // and the resident line Y that walk A prefetched (way 1). Walk B's head
+  // line is also in set 13, so its demand evicts Y. B is swept past the
+  // release answer that makes Y the current line of A, and the data of a
+  // third walk's line is swept across A's parse to move that answer by
+  // single cycles. A Y evicted in the very cycle of the answer would be
+  // released unparsed while A parses it next.
+  task automatic evict_race();
+    int          lane = 2;
+    logic [4:0]  set_index = 5'd13;
+    int          trials = 0;
+    for (int gap = 0; gap < 6; gap++)
+      for (int delay = 0; delay < 6; delay++) begin
+        logic [63:0] base = model.region(16384);
+        logic [45:0] held;
+        logic [45:0] head_a;
+        logic [45:0] x;
+        logic [45:0] y;
+        logic [45:0] z;
+        logic [45:0] other;
+        sgw_walk     walks[$];
+        held = line_in_set(line_of(base), set_index);
+        z = line_in_set(held + 46'd1, set_index);
+        y = line_in_set(z + 46'd2, set_index);
+        x = y - 46'd1;
+        head_a = line_of(base + 64'd12288);
+        while (line_set(head_a) == set_index)
+          head_a++;
+        other = head_a + 46'd1;
+        while (line_set(other) == set_index)
+          other++;
+        for (int d = 0; d < 4; d++) begin
+          model.write_descriptor(line_address(held) + 64'(16 * d),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+          model.write_descriptor(line_address(z) + 64'(16 * d), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+          model.write_descriptor(line_address(other) + 64'(16 * d),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        end
+        model.write_descriptor(line_address(head_a), descriptor(DESC_LAST_SEGMENT, line_address(x), 32'd128));
+        for (int d = 0; d < 8; d++)
+          model.write_descriptor(line_address(x) + 64'(16 * d), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+
+        u_host.hold_line(held);
+        void'(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(held), "evict held"));
+        wait_requested(held, 300, "evict held");
+        u_host.hold_line(x);
+        u_host.hold_line(other);
+        walks.push_back(model.submit_walk(lane, 16'h0001, 32'd4096, line_address(head_a), "evict a"));
+        walks.push_back(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(other), "evict other"));
+        wait_requested(x, 300, "evict a");
+        wait_received(y, lane, 300, "evict a");
+        wait_requested(other, 300, "evict other");
+        u_host.release_line(x);
+        wait_received(x, lane, 300, "evict a");
+        h_cycles(gap);
+        u_host.release_line(other);
+        q_cycles(delay);
+        walks.push_back(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(z), "evict b"));
+        wait_walks(walks, 400, "evict race");
+        u_host.release_line(held);
+        wait_until_done(400, "evict race");
+        trials++;
+      end
+    note($sformatf("eviction race: %0d trials", trials));
+  endtask
+
+  task automatic run_collisions();
+    u_host.latency_min = 12;
+    u_host.latency_max = 12;
+    evict_race();
+  endtask
+
   // One walk refused by the dispatcher and one short walk.
   task automatic run_smoke();
     logic [63:0] base = model.region(256);
@@ -1945,6 +2035,7 @@ module sgw_tb;
       "apb":          run_apb();
       "smoke":        run_smoke();
       "hazards":      run_hazards();
+      "collisions":   run_collisions();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
