@@ -1987,10 +1987,57 @@ module sgw_tb;
     note($sformatf("eviction race: %0d trials", trials));
   endtask
 
+  // PREFETCH AGAINST A DEMAND
+  // Walk A in lane 4 jumps from its head line to a two-line segment whose
+  // first line the host keeps back, and the release answer of the jump
+  // hints the second line. Walk B's head line is admitted at a swept time,
+  // and A's head line is returned on either clk_h phase of clk_q, so that
+  // B's demand meets that prefetch in some trial. A prefetch that meets a
+  // demand waits a cycle and is then taken, so the second line must be
+  // requested while the first is still held.
+  task automatic stage_race();
+    int lane = 4;
+    int trials = 0;
+    for (int shift = 0; shift < 2; shift++)
+      for (int delay = 0; delay < 8; delay++) begin
+        logic [63:0] base = model.region(8192);
+        logic [45:0] head = line_of(base);
+        logic [45:0] first = head + 46'd4;
+        logic [45:0] head_b = head + 46'd64;
+        sgw_walk     walks[$];
+        for (int d = 0; d < 4; d++)
+          model.write_descriptor(line_address(head_b) + 64'(16 * d),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(line_address(head), descriptor(DESC_LAST_SEGMENT, line_address(first), 32'd128));
+        for (int d = 0; d < 8; d++)
+          model.write_descriptor(line_address(first) + 64'(16 * d),
+                                 descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        u_host.hold_line(head);
+        u_host.hold_line(first);
+        walks.push_back(model.submit_walk(lane, 16'h0001, 32'd4096, line_address(head), "stage a"));
+        wait_requested(head, 300, "stage a");
+        q_cycles(1);
+        h_cycles(shift);
+        u_host.release_line(head);
+        q_cycles(delay);
+        walks.push_back(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(head_b), "stage b"));
+        wait_requested(first, 300, "stage a");
+        h_cycles(40);
+        if (!model.lines.exists(first + 46'd1) || !model.lines[first + 46'd1].requested)
+          fail($sformatf("stage %0d %0d: line %012h after the jump target was not fetched while the target was held",
+                         shift, delay, first + 46'd1));
+        u_host.release_line(first);
+        wait_walks(walks, 400, "stage race");
+        trials++;
+      end
+    note($sformatf("prefetch against a demand: %0d trials", trials));
+  endtask
+
   task automatic run_collisions();
     u_host.latency_min = 12;
     u_host.latency_max = 12;
     evict_race();
+    stage_race();
   endtask
 
   // One walk refused by the dispatcher and one short walk.
