@@ -2033,11 +2033,79 @@ module sgw_tb;
     note($sformatf("prefetch against a demand: %0d trials", trials));
   endtask
 
+  // SHORT LINES ON BOTH ENGINES
+  // Four walks at a time in every lane run out of their bounded segment
+  // inside a line, from every index, so that both engines of a lane parse a
+  // line that ends in a SHORT error.
+  task automatic short_pairs();
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < 8; lane++)
+        for (int k = 0; k < 4; k++) begin
+          int index = (k + round + lane) % 4;
+          int count = 1 + (k + 2 * round) % (4 - index);
+          void'(runout_walk(lane, index, count, $sformatf("short pair %0d %0d", index, count)));
+        end
+      wait_until_done(1500, "short pairs");
+    end
+  endtask
+
+  // ABANDONED LINE AGAINST A REFUSED PREFETCH
+  // Walk W of lane 3 prefetches R, the second line of its first segment, in
+  // way 0 of set 28, and the host keeps R back. W leaves by a Segment
+  // descriptor for a two-line detour, so R is abandoned while pending. Two
+  // walks hold both ways of the set of the detour's second line with reads
+  // that the host keeps back, so that line cannot be prefetched and W must
+  // ask for it when it advances. The detour ends on R again.
+  task automatic abandoned_detour();
+    int          lane = 3;
+    logic [45:0] blockers[$];
+    logic [63:0] base = model.region(65536);
+    logic [45:0] head = line_of(base);
+    logic [45:0] r = line_in_set(head + 46'd8, 5'd28);
+    logic [45:0] p = r - 46'd1;
+    logic [45:0] detour = line_of(base + 64'd32768);
+    sgw_walk     w[$];
+    while (line_set(detour + 46'd1) == 5'd28 || line_set(detour + 46'd1) == line_set(head) ||
+           line_set(detour + 46'd1) == line_set(p) || line_set(detour + 46'd1) == line_set(detour))
+      detour++;
+    for (int k = 0; k < 2; k++) begin
+      logic [45:0] line = line_in_set(line_of(base + 64'd16384) + 46'(k * 64), line_set(detour + 46'd1));
+      model.write_descriptor(line_address(line), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      u_host.hold_line(line);
+      blockers.push_back(line);
+      void'(model.submit_walk(lane, 16'h0001, 32'd512, line_address(line), "detour blocker"));
+      wait_requested(line, 300, "detour blocker");
+    end
+    model.write_descriptor(line_address(head), descriptor(DESC_SEGMENT, line_address(p), 32'd768));
+    for (int i = 0; i < 3; i++)
+      model.write_descriptor(line_address(p) + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+    model.write_descriptor(line_address(p) + 48, descriptor(DESC_SEGMENT, line_address(detour), 32'd128));
+    for (int i = 0; i < 7; i++)
+      model.write_descriptor(line_address(detour) + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+    model.write_descriptor(line_address(detour) + 112, descriptor(DESC_LAST_SEGMENT, line_address(r), 32'd64));
+    for (int i = 0; i < 4; i++)
+      model.write_descriptor(line_address(r) + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+    u_host.hold_line(r);
+    u_host.hold_line(r + 46'd1);
+    w.push_back(model.submit_walk(lane, 16'h0001, 32'd14 * 512, line_address(head), "abandoned detour"));
+    wait_received(detour, lane, 600, "abandoned detour");
+    h_cycles(60);
+    foreach (blockers[k])
+      u_host.release_line(blockers[k]);
+    wait_received(detour + 46'd1, lane, 600, "abandoned detour");
+    u_host.release_line(r);
+    u_host.release_line(r + 46'd1);
+    wait_walks(w, 600, "abandoned detour");
+    wait_until_done(600, "abandoned detour");
+  endtask
+
   task automatic run_collisions();
     u_host.latency_min = 12;
     u_host.latency_max = 12;
     evict_race();
     stage_race();
+    short_pairs();
+    abandoned_detour();
   endtask
 
   // One walk refused by the dispatcher and one short walk.
