@@ -1252,6 +1252,37 @@ module sgw_tb;
     end
     void'(data_walk(1, 4, 1, 0, 0, "after cut access"));
     wait_until_done(600, "after cut access");
+
+    // A 1.5 ns rst_n pulse just after a pclk edge, too short for pclk to
+    // sample. The pclk side learns of the release through a two-register
+    // synchronizer, so an access that sets up on either of the two pclk
+    // edges after the pulse ends with pslverr, and one on the third is served.
+    for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+      logic error;
+      fork
+        begin
+          repeat (setup_edge - 1) @(posedge pclk);
+          u_apb.write(12'h014, 32'h0000_4000 | 32'(setup_edge), error);
+        end
+        begin
+          @(posedge pclk);
+          #0.5ns;
+          rst_n = 0;
+          model.warm_reset_start();
+          #1.5ns;
+          rst_n = 1;
+          model.warm_reset_end();
+        end
+      join
+      if (error !== (setup_edge < 3))
+        fail($sformatf("APB write set up on pclk edge %0d after a short rst_n pulse: pslverr %b, expected %b",
+                       setup_edge, error, setup_edge < 3));
+      clk_cycles(16);
+      apb_expect(12'h014, setup_edge < 3 ? 32'h0 : 32'h0000_4003, 0);
+      apb_write(12'h014, 32'h0, 0);
+    end
+    void'(data_walk(2, 4, 1, 0, 0, "after short pulse"));
+    wait_until_done(600, "after short pulse");
   endtask
 
   // rst_n alone, with every port busy and every valid held through it
