@@ -2130,6 +2130,46 @@ module sgw_tb;
     wait_until_done(600, "abandoned detour");
   endtask
 
+  // RELEASE HINT BEHIND AN ENGINE HINT
+  // Walk A of lane 7 jumps from its head line to a last segment of four
+  // descriptors, so the release answer of the jump hints no line. Walk E
+  // starts a long bounded segment in the same lane, and its line is
+  // returned at a swept offset so that its engine hint takes the stage
+  // ahead of A's release hint. No line after A's segment belongs to A.
+  task automatic hint_race();
+    int lane = 7;
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [63:0] base = model.region(16384);
+      logic [45:0] head_a = line_of(base);
+      logic [45:0] target = head_a + 46'd8;
+      logic [45:0] head_e = head_a + 46'd32;
+      logic [45:0] segment_e = head_a + 46'd40;
+      sgw_walk     walks[$];
+      model.write_descriptor(line_address(head_a), descriptor(DESC_LAST_SEGMENT, line_address(target), 32'd64));
+      model.write_descriptor(line_address(head_e), descriptor(DESC_LAST_SEGMENT, line_address(segment_e), 32'd768));
+      for (int d = 0; d < 4; d++) begin
+        model.write_descriptor(line_address(target) + 64'(16 * d),
+                               descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(line_address(segment_e) + 64'(16 * d),
+                               descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      end
+      u_host.hold_line(head_a);
+      u_host.hold_line(segment_e);
+      walks.push_back(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(head_a), "hint a"));
+      walks.push_back(model.submit_walk(lane, 16'h0001, 32'd2048, line_address(head_e), "hint e"));
+      wait_requested(head_a, 300, "hint a");
+      wait_requested(segment_e, 300, "hint e");
+      u_host.release_line(head_a);
+      h_cycles(offset);
+      u_host.release_line(segment_e);
+      wait_walks(walks, 400, "hint race");
+      for (int i = 1; i <= 2; i++)
+        if (model.lines.exists(target + 46'(i)) && model.lines[target + 46'(i)].requested)
+          fail($sformatf("hint %0d: line %012h past the end of a last segment was fetched", offset, target + 46'(i)));
+      settle(20);
+    end
+  endtask
+
   task automatic run_collisions();
     u_host.latency_min = 12;
     u_host.latency_max = 12;
@@ -2137,6 +2177,7 @@ module sgw_tb;
     stage_race();
     short_pairs();
     abandoned_detour();
+    hint_race();
   endtask
 
   // One walk refused by the dispatcher and one short walk.
