@@ -789,8 +789,16 @@ it stopped.
      - the kind, code and ``last`` of every fragment
    * - apb
      - every register, unlisted addresses, clk-side accesses during
-       ``rst_n``
+       ``rst_n`` and in the two pclk cycles after a pulse too short for
+       pclk to sample
      - reset values, read-back, ``apb_pslverr``
+   * - collisions
+     - single-cycle meetings swept across their window: an eviction and the
+       release answer that makes the evicted line current, a demand and a
+       prefetch, a release hint and an engine hint, SHORT lines on both
+       engines, an abandoned pending line and a refused prefetch
+     - every walk ends, prefetches are kept and none passes the end of a
+       segment
 
 The testbench runs in the simulator and in Verilator, because sign-off runs
 it there, on the RTL and on the netlists of both levels. Sign-off also runs
