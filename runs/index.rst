@@ -270,3 +270,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0 (319 of 1,595 windows), LVS clean
      - 539 mW at SS, lanes counted
      - ``sgw-signoff.rst``
+   * - collisions run and short-reset apb case, bench, mutants, coverage and gate level
+     - both
+     - sign-off ``--only``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 27 of 30 and 17 of 20 caught, top 27 and 19; gatesim 24 of 24 each
+     - ``mutants.rst``

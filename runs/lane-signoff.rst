@@ -147,5 +147,4 @@ The structure check no longer needs the allowance for an unread
 the lane (port buffers, shift-mode hold at FF) are gone. The DRC ran on 36 of
 the die's 143 windows. The mutant check passes its bars with eight survivors
 (four of 30 drawn over all modules, four of 20 in control logic), listed in
-the excerpt. Each survivor is to get a better test, and none has one in this
-commit.
+the excerpt. ``runs/mutants.rst`` answers them.

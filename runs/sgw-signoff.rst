@@ -358,15 +358,20 @@ lane's fifth run (SIGNOFF PASS) was found by ``levels``.
 - Electrical. ``scan_mode`` and the input ports pass. ``scan_en`` is held by
   case analysis in both modes, and repair leaves such a net as it is, so
   the branch that reaches the ORT's 161 SE pins at the band's east end has
-  0.534 ns of slew at SS. The next fix lifts ``scan_en``'s case for the
-  placement's repair, as ``scan_mode``'s is.
+  0.534 ns of slew at SS. A trial run of this flow with ``scan_en``'s case
+  lifted for the placement's repair as well (``--only electrical,slack``
+  on its layout) left 187 SE pins over, the worst at clock gates with
+  0.638 ns, because the repairs after the clock tree, on the routes and in
+  the ECO still leave the net as it is. The next fix lifts the case in
+  those repairs too. The trial is not in this commit.
 - sdc. ``div_sync`` is timed from the clk pin, which the dividers and the
   phase counter at the trunk need, and a budget against the pin is for
   locked files alone. The chip's clock controller launches it at its own
   trunk, so the window against the tree's mean is the chip's to give.
 - IR. Unchanged: the M7 straps and the band grid are not sized yet.
 - Mutants. Both bars pass with eight survivors (four over all modules, four
-  in control logic), listed in the excerpt. Each is to get a better test.
+  in control logic), listed in the excerpt. ``runs/mutants.rst`` answers
+  them.
 - The pending rows of routing, lvs, parasitics, drc and clocks were removed
   after this run; ``--only parasitics,lvs,routing,clocks`` was run again on
   the same layout with the list as committed, and drc was not.
