@@ -646,6 +646,15 @@ divided clocks drive mostly crossing registers and keep 765 ps.
   others 150 ps.
 - The top's own band registers get the same totals through their local trees.
 
+The band's registers sit deeper in the top's tree than the lanes' registers
+behind their pins, so buffers in front of every lane's clk and clk_q pins
+bring the lanes' clk registers up to the band's plain ones, the same number
+on both pins, and the trunk then sets both to the target. On the thirteenth
+routed top that took three buffers a pin and brought the clk skew in flat
+timing from 148.6 to 99.4 ps. The pins then lie about 194 ps apart at SS
+where the lane's SDC takes 235 ps, which the lane's clk to clk_q paths miss
+in flat timing (``runs/sgw-clocks.rst``).
+
 In shift mode the four scan muxes take ``scan_clk`` directly, past the
 dividers. Left so, the divided trees would run about 190 ps earlier against
 clk than in the functional mode, and every crossing would fail hold in shift
