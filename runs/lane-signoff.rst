@@ -148,3 +148,42 @@ the lane (port buffers, shift-mode hold at FF) are gone. The DRC ran on 36 of
 the die's 143 windows. The mutant check passes its bars with eight survivors
 (four of 30 drawn over all modules, four of 20 in control logic), listed in
 the excerpt. ``runs/mutants.rst`` answers them.
+
+Sixth run: the top's pin arrivals
+---------------------------------
+
+Flat timing of the top's thirteenth layout missed clk_q setup by 41.4 ps on
+276 lane endpoints, from ``u_frag_fifo.transfer_valid`` (clk) to
+``u_frag_out.spare_data`` (clk_q). The lane's SDC put its clk and clk_q pins
+at 380 and 615 ps (SS), where the top's tree gives about 460 and 645 ps
+nominal, and flat timing also derates the top's two branches beyond the
+divider, which part clk_q from clk. Read at each lane's pins with the 5%
+derate, clk_q follows clk by at least 120 ps for a setup check and by at
+most 238 ps for a hold check at SS, against 185 ps nominal.
+
+The lane's SDC now sets the pins at the top's nominal means for each corner
+(SS 460 and 645 ps, TT 342 and 462, FF 273 and 358) and adds the difference
+to the uncertainty of the clk to clk_q and clk_q to clk checks (65 and 53 ps
+at SS, 47 and 40 at TT, 38 and 32 at FF). Timed on the old lane with the new
+SDC, 35 endpoints missed setup by up to 35.5 ps; the flow closed the lane
+against it from placement on. The sixth whole run, made with ``--record``
+into ``build/signoff/lane-run7`` (``runs/excerpts/lane-signoff-6.txt``),
+passed every check.
+
+======================  ========  ========
+figure                  run 5     run 6
+======================  ========  ========
+setup slack (ps)        +28.2     +26.6
+hold slack (ps)         +7.3      +4.6
+power (mW)              43.0      43.4
+cell area (um2)         5,616     5,767
+wire length (um)        252,657   262,867
+synthesized cells       25,601    25,429
+======================  ========  ========
+
+Synthesis ran again for this run, because the checkout's dates were newer
+than the build's, and gave 172 fewer cells from the same RTL; equivalence
+with the RTL passed on the new netlist. The pin arrivals come from the top's
+thirteenth layout; a top rebuilt against this lane moves them by a few ps,
+which the flat timing of that top shows. The mutant check kept the same six
+survivors as the fifth run.

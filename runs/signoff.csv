@@ -3,18 +3,18 @@ lane,bench_cycles,3718
 lane,bench_fragment_rate_pct,94.4
 lane,bench_line_rate_pct,97.8
 lane,bench_snoop_fragment_rate_pct,90.8
-lane,cell_area_um2,5616.39
+lane,cell_area_um2,5766.52
 lane,core_area_um2,12543.5
 lane,die_area_um2,13033.8
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.007345
+lane,hold_slack_ns,0.004646
 lane,period_ns,0.78125
-lane,power_mw,42.9747
-lane,setup_slack_ns,0.028212
-lane,synth_cells,25601
+lane,power_mw,43.4157
+lane,setup_slack_ns,0.026596
+lane,synth_cells,25429
 lane,timed_endpoints,35198
-lane,wire_length_um,252657
+lane,wire_length_um,262867
 sgw,bench_cycles,3718
 sgw,bench_fragment_rate_pct,94.4
 sgw,bench_line_rate_pct,97.8

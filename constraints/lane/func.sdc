@@ -5,14 +5,14 @@ create_clock -name clk -period 781.25 [get_ports clk]
 # with a common edge at 0 and every path between them is timed.
 create_clock -name clk_q -period 3125 [get_ports clk_q]
 
-# The top's trees reach the lane pins at these times (SS, from the top's
-# clock tree stage; FF scaled by the lane tree's own FF to SS ratio), so the
-# crossings inside the lane are timed at their real phase. The partition's
-# timing views leave them out, because the top adds its own arrival.
+# The top's trees reach the lane pins at these times (nominal, the mean over
+# the eight lanes in the top's thirteenth routed layout), so the crossings
+# inside the lane are timed at their real phase. The partition's timing views
+# leave them out, because the top adds its own arrival.
 if {![info exists ::lane_view]} {
   set pin_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : \
     ([info exists ::env(CORNER)] ? $::env(CORNER) : "SS")}]
-  set pin_arrival [dict get {SS {380 615} TT {300 485} FF {230 370}} $pin_corner]
+  set pin_arrival [dict get {SS {460 645} TT {342 462} FF {273 358}} $pin_corner]
   set_clock_latency -source [lindex $pin_arrival 0] [get_clocks clk]
   set_clock_latency -source [lindex $pin_arrival 1] [get_clocks clk_q]
 }
@@ -20,6 +20,20 @@ if {![info exists ::lane_view]} {
 set_clock_uncertainty -setup 23.4375 [get_clocks clk]
 set_clock_uncertainty -setup 93.75 [get_clocks clk_q]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_q}]
+
+# The top's clk and clk_q branches part at the divider, and its 5% derate on
+# them moves the pins apart by more than the lane's own derate covers. Flat
+# timing of the thirteenth layout gives, over all lanes, clk_q at least
+# 120 ps (SS), 73 (TT) and 47 (FF) after clk for a setup check from clk and
+# at most 238, 160 and 117 ps for a hold check, so the crossings carry the
+# difference from the nominal pins on top of their own uncertainty.
+if {![info exists ::lane_view]} {
+  set pin_ocv [dict get {SS {65 53} TT {47 40} FF {38 32}} $pin_corner]
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_q] -setup [expr {93.75 + [lindex $pin_ocv 0]}]
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_q] -hold [expr {8 + [lindex $pin_ocv 1]}]
+  set_clock_uncertainty -from [get_clocks clk_q] -to [get_clocks clk] -setup [expr {23.4375 + [lindex $pin_ocv 1]}]
+  set_clock_uncertainty -from [get_clocks clk_q] -to [get_clocks clk] -hold [expr {8 + [lindex $pin_ocv 0]}]
+}
 
 # MODE
 # Functional mode holds the scan controls low. The lane's timing view leaves
