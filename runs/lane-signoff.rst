@@ -181,9 +181,9 @@ wire length (um)        252,657   262,867
 synthesized cells       25,601    25,429
 ======================  ========  ========
 
-Synthesis ran again for this run, because the checkout's dates were newer
-than the build's, and gave 172 fewer cells from the same RTL; equivalence
-with the RTL passed on the new netlist. The pin arrivals come from the top's
+Synthesis reads the lane's SDC, so it ran again for this run and gave 172
+fewer cells from the same RTL; equivalence with the RTL passed on the new
+netlist. The pin arrivals come from the top's
 thirteenth layout; a top rebuilt against this lane moves them by a few ps,
 which the flat timing of that top shows. The mutant check kept the same six
 survivors as the fifth run.
