@@ -41,8 +41,25 @@ if {[string match shift* $tag]} {
 } else {
   set policy all
 }
+
+# The flow's shift sessions read port budgets from a mean that sign-off
+# takes over another set of registers, so a level may ask more hold there
+# (routed_shift_hold_margin).
+set hold_margin $routed_hold_margin
+if {[string match shift* $tag] && [info exists routed_shift_hold_margin]} {
+  set hold_margin $routed_shift_hold_margin
+}
+
+# Repair leaves the nets of a port under case analysis as they are, and
+# sign-off checks their slew all the same. In the session that repairs
+# everything, a level's slew_ports are freed for the slew repair, and their
+# paths stay untimed, as every mode holds them.
+if {$policy eq "all" && [info exists slew_ports]} {
+  unset_case_analysis [get_ports $slew_ports]
+  set_false_path -from [get_ports $slew_ports]
+}
 if {![info exists routed_repair] || $routed_repair} {
-  tool_routed_repair $routed_setup_margin $routed_hold_margin $::env(RCX_RULES) \
+  tool_routed_repair $routed_setup_margin $hold_margin $::env(RCX_RULES) \
     $reports/5_eco_${tag}_drc.rpt $policy
   tool_check_wiring
 } else {

@@ -121,6 +121,13 @@ set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 5      ;# ps
 set routed_hold_margin 5       ;# ps
+# Sign-off read two cxl_data port paths 7.7 ps worse in shift mode than the
+# flow's shift session at SS (+5.2 against -2.5 ps).
+set routed_shift_hold_margin 12 ;# ps
+# scan_en's tree is held by case analysis in both modes. The thirteenth
+# layout reached the ORT's SE pins with 0.534 ns at SS, from a BUFx2 that
+# drove 58 of them over 60 um.
+set slew_ports {scan_en}
 # The router's passes are capped, so that a route that does not close still
 # ends in a layout. The route stage repairs setup and hold on the global
 # routes, without repair_design:

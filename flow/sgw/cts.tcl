@@ -75,7 +75,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# scan_en's tree is freed from its case analysis for the slew repair alone
+# (slew_ports, as in the ECO).
+unset_case_analysis [get_ports $slew_ports]
+set_false_path -from [get_ports $slew_ports]
 repair_design
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
