@@ -57,6 +57,7 @@ set tap_reach 30
 set m7_strap_width 0.544
 set m7_vdd_track 39            ;# track within the period, at the strap centre
 set m7_vss_track 65
+set m7_band_track 52           ;# third strap over the band's register files
 set v6_cut_pitch {0.078 0.078}
 
 # PLACEMENT

@@ -397,6 +397,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # POWER GRID
 source $::env(FLOW_DIR)/sgw/pdn.tcl
 pdngen
+add_band_straps [concat $tag_macros $ort_macros] $m7_band_track
 check_power_grid -net VDD
 check_power_grid -net VSS
 

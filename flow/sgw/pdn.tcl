@@ -31,8 +31,82 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells sgw_lane -halo {
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # BAND MACROS
+# The register files draw most of the top's current, since sign-off adds the
+# requirement's figure to their Liberty power (design review, row 20). Their
+# grid takes M5 as densely as its width table allows and M6 every 1.08 um,
+# both joined down to the files' M4 stripes and up to the M7 straps.
 define_pdn_grid -name band_macros -voltage_domains CORE -macro -cells [list $tag_macro $ort_macro] \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid band_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_stripe -grid band_macros -layer M5 -width 0.312 -spacing 0.072 -pitch 0.768 -offset 0.2
+add_pdn_stripe -grid band_macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid band_macros -layers {M4 M5}
 add_pdn_connect -grid band_macros -layers {M5 M6}
+add_pdn_connect -grid band_macros -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# BAND STRAPS
+# Over each register file a third M7 strap takes the kept track between the
+# VDD and VSS straps of every period, VDD and VSS by turns, and is joined to
+# the file's M6 straps with the grid's own V6 via. The chip's M8 pair over
+# the band lands on it, so that the files' current spreads along three M7
+# straps a period instead of two.
+proc strap_via {net bottom top} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top} {
+        return $via
+      }
+    }
+  }
+  error "no $bottom to $top via on [$net getName]"
+}
+
+proc add_band_straps {macros track} {
+  global m7_offset m7_pitch m7_period m7_strap_width
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set half [dbu [expr {$m7_strap_width / 2.0}]]
+  set period [expr {$m7_period * $m7_pitch}]
+  # The files' M6 straps stop short of their edges.
+  set inset 0.45
+  set straps 0
+  set vias 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[um [$box xMin]] + $inset}]
+    set x1 [expr {[um [$box xMax]] - $inset}]
+    set y0 [expr {[$box yMin] - [dbu 1.0]}]
+    set y1 [expr {[$box yMax] + [dbu 1.0]}]
+    set first [expr {int(floor(($x0 - $m7_offset - $track * $m7_pitch) / $period))}]
+    for {set index $first} {$m7_offset + ($index * $m7_period + $track) * $m7_pitch <= $x1} {incr index} {
+      set x [expr {$m7_offset + ($index * $m7_period + $track) * $m7_pitch}]
+      if {$x - $m7_strap_width / 2.0 < $x0 || $x + $m7_strap_width / 2.0 > $x1} {
+        continue
+      }
+      set net [$block findNet [expr {$index % 2 ? "VSS" : "VDD"}]]
+      set via [strap_via $net M6 M7]
+      set center [dbu $x]
+      set wire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $wire $m7 [expr {$center - $half}] $y0 [expr {$center + $half}] $y1 STRIPE
+      incr straps
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [$shape getTechLayer] ne $m6 || [$shape getDX] <= [$shape getDY]} {
+            continue
+          }
+          if {[$shape xMin] > $center - $half || [$shape xMax] < $center + $half \
+              || [$shape yMin] < $y0 || [$shape yMax] > $y1} {
+            continue
+          }
+          odb::dbSBox_create $wire $via $center [expr {([$shape yMin] + [$shape yMax]) / 2}] STRIPE
+          incr vias
+        }
+      }
+    }
+  }
+  puts "band straps: $straps M7 straps with $vias V6 vias"
+}
