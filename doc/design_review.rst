@@ -296,9 +296,9 @@ violation (``runs/sgw-route.rst``). The rest are listed in
        figures understate the current at the tag array about sevenfold.
      - serious
      - Size the band's grid from the instance currents of the power check,
-       and state in the plan how sign-off counts SRAM power. The new straps
-       still need the IR run, because by cut count they bring way 9 to about
-       6.5 to 10.5 mV against 9.45 mV.
+       and state in the plan how sign-off counts SRAM power. The band's grid
+       now has dense M5 and M6 straps and a third M7 strap a period over
+       every register file (the plan, Power grid).
      - IR at the top
    * - 21
      - Sign-off never sees the drop along M7. The top's IR run takes every
@@ -315,10 +315,13 @@ violation (``runs/sgw-route.rst``). The rest are listed in
        the lanes nothing, although the plan counts their current through
        their pins.
      - serious
-     - Feed the top's IR check at the 40 um grid of points that the plan
-       names, with the lanes' current, and size the M7 straps over the band
-       from that run. Otherwise agree the M8 pitch and position over the tag
-       row with chip integration and write it into the plan.
+     - Feed the top's IR check where the chip's M8 straps land, with the
+       lanes' current, and size the M7 straps over the band from that run.
+       A grid of single points, one a net every 40 um, fed 40 um of width
+       through one strap and dropped 12.7%. The check now feeds every
+       landing of M8 pairs 40 um apart, and the plan states their pitch and
+       the pair over the band's macros as part of the hand-off (the plan,
+       Power grid).
      - IR at the top with the feed points
    * - 22
      - The plan's floorplan section still carries figures of the 44 um band

@@ -678,14 +678,22 @@ chip owns everything above M7.
 - Lane. M1 and M2 rails, M5 and M6 straps, supply pins on M6, and macro grids
   down to the SRAMs' M4 supply stripes.
 - Top. Rails and M5 and M6 straps in the band, channels and edge strips, and
-  M7 straps over the whole die on the kept two thirds of the M7 tracks, joined
-  to the lanes' M6 pins. The top's supply pins are its M7 straps. Sign-off
-  feeds them at a 40 um grid of points, which stands for the chip's M8 straps
-  landing on them (13 x 7 points a net, ``flow/sgw/power_sources.py``).
-- Band macros. Sign-off loads a register file at the middle of its middle M4
-  supply stripe. Over each one, M5 straps at a 1.08 um pitch join its M4
-  stripes to the M6 straps, so that a strap lies within 0.31 um of every tag
-  register file's centre.
+  M7 straps over the whole die on the kept two thirds of the M7 tracks, one
+  VDD and one VSS strap in each 78-track period (tracks 39 and 65), joined to
+  the lanes' M6 pins. The top's supply pins are its M7 straps.
+- Band macros. Over each register file, M5 straps 0.312 um wide at a
+  0.768 um pitch (the densest that M5's width table allows) and M6 straps
+  every 1.08 um join its M4 stripes to the M7 straps. A third M7 strap takes
+  track 52 of each period over the file, VDD and VSS by turns, and is joined
+  to the file's M6 straps.
+- Feed. The chip's M8 straps run east to west in VDD and VSS pairs, one pair
+  every 40 um with the pairs centred on the die's height (y = 21.075 um plus
+  multiples of 40 um). A pair's VDD strap lies 1.2 um below its centre line
+  and its VSS strap 1.2 um above, each 1.6 um wide, and each lands on every M7
+  strap of its net that it crosses. The pair at y = 141.075 um crosses the
+  tag and ORT register files, whose centres lie at 140.16 and 142.08 um. This
+  is what the block needs from the chip's grid. Sign-off feeds every landing
+  at three points 0.53 um apart (``flow/sgw/power_sources.py``).
 
 The static IR-drop limit is 2.5% per rail (the requirements, Targets). Because
 the drop inside a lane adds to the drop at the top, we share it out between
@@ -712,9 +720,33 @@ Note that sign-off adds the SRAM figures above to each register file's
 Liberty power at the workload's activity. On the first routed top it charged
 a tag register file 8.22 mW and an ORT one 9.52 mW, 169.6 of the top's own
 199.3 mW, about seven times the table's SRAM current (the design review, row
-20). With the feed points and the lanes' current through their pins, the
-third routed top dropped 12.6% at the tag array, and the M7 straps and the
-band's grid must be sized again from that run.
+20). The band's grid is sized from that current.
+
+The feed was first taken as a 40 um grid of single points, one a net at each
+grid point on the nearest strap (13 x 7 points a net). Each point then fed
+40 um of die width through one M7 strap, where the chip's M8 straps feed every
+strap they cross, and the thirteenth routed top dropped 12.7% at the tag
+array. We sized the band's grid on that layout with the feed above in our own
+drop runs of the router (a study, not a sign-off result). The first four
+rows feed both nets on the pairs' centre lines, one point a landing, and the
+last feeds them as above:
+
+==========================================================  ======  ======
+band grid                                                   VDD     VSS
+==========================================================  ======  ======
+thirteenth layout's                                         2.97%   3.12%
+M5 at a 0.54 um pitch over the files                        1.93%   2.02%
+and M6 every 1.08 um                                        1.95%   1.87%
+M5 0.312 um wide at a 0.768 um pitch, M6 every 1.08 um      1.56%   1.51%
+and the third M7 strap (this plan)                          1.21%   1.39%
+==========================================================  ======  ======
+
+The worst drop stays at the tag register files that the fewest VSS straps
+cross. A tag register file is 16.8 um tall, and its current spreads north and
+south from the M8 pair along the M7 and M5 straps, so the drop grows with the
+square of the distance to the pair. An M8 pair that did not cross the band's
+macros would leave them far outside the limit, so its position is part of the
+hand-off.
 
 Test
 ----

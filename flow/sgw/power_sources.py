@@ -51,7 +51,7 @@ def main():
                 raise SystemExit(f"no {net} M7 strap at y = {y:.3f} um")
             points += [f'["M7", {x / units:.3f}, {y + step:.3f}]' for x in crossed for step in LANDING_UM]
         counts[net] = len(points)
-        lines = [f"sources.{net} = ["]
+        lines = [f"power.sources.{net} = ["]
         for index in range(0, len(points), 4):
             lines.append("  " + ", ".join(points[index:index + 4]) + ",")
         lines.append("]")
