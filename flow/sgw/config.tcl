@@ -54,10 +54,14 @@ set tap_reach 30
 
 # POWER
 # One VDD and one VSS M7 strap in the kept tracks of every reserved period.
+# Sign-off feeds a lane's current in at the middle of each of its M6 supply
+# pins, which lies on track 52 of a period. With the straps on tracks 39 and
+# 65 the fourteenth layout dropped 11.5 mV along the last 0.85 um of those
+# pins; on tracks 47 and 57 both straps pass 0.32 um from it.
 set m7_strap_width 0.544
-set m7_vdd_track 39            ;# track within the period, at the strap centre
-set m7_vss_track 65
-set m7_band_track 52           ;# third strap over the band's register files
+set m7_vdd_track 47            ;# track within the period, at the strap centre
+set m7_vss_track 57
+set m7_band_track 70           ;# third strap over the band's register files
 set v6_cut_pitch {0.078 0.078}
 
 # PLACEMENT
@@ -124,7 +128,7 @@ set routed_setup_margin 5      ;# ps
 set routed_hold_margin 5       ;# ps
 # Sign-off read two cxl_data port paths 7.7 ps worse in shift mode than the
 # flow's shift session at SS (+5.2 against -2.5 ps).
-set routed_shift_hold_margin 12 ;# ps
+set routed_shift_hold_margin 20 ;# ps
 # scan_en's tree is held by case analysis in both modes. The thirteenth
 # layout reached the ORT's SE pins with 0.534 ns at SS, from a BUFx2 that
 # drove 58 of them over 60 um.

@@ -44,7 +44,7 @@ add_pdn_connect -grid band_macros -layers {M5 M6}
 add_pdn_connect -grid band_macros -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # BAND STRAPS
-# Over each register file a third M7 strap takes the kept track between the
+# Over each register file a third M7 strap takes a kept track beside the
 # VDD and VSS straps of every period, VDD and VSS by turns, and is joined to
 # the file's M6 straps with the grid's own V6 via. The chip's M8 pair over
 # the band lands on it, so that the files' current spreads along three M7
