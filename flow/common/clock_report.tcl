@@ -121,6 +121,11 @@ foreach clock $domains {
       set flop_latency($clock,$name) $latency
     }
   }
+  set file [open $out_dir/latency_$clock.tsv w]
+  foreach entry $latencies($clock,flop) {
+    puts $file [format "%s\t%.1f" {*}$entry]
+  }
+  close $file
   # The chains' lockup latches open on the falling edge and are no
   # registers of the plan's domains: they are counted apart. Any other
   # falling-edge register fails the sinks item, since it is not measured.

@@ -19,6 +19,18 @@ proc draw {} {
   gui::set_display_controls "Misc/Detailed view" visible true
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 
+  # ROUTED LAYOUT
+  # The whole die with its wires, and the band's register files with their
+  # supply straps up to M7.
+  if {[info exists ::env(ROUTE_PNG)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    save_image -width $::env(PICTURE_WIDTH) $::env(ROUTE_PNG)
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    save_image -area $::env(BAND_AREA) -width $::env(PICTURE_WIDTH) $::env(BAND_PNG)
+  }
+
   # CONGESTION
   if {[info exists ::env(CONGESTION_PNG)]} {
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
