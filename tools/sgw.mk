@@ -41,7 +41,7 @@ sgw_env = FLOW_DIR=$(ROOT)/flow LEVEL=sgw THREADS=$(SGW_THREADS) \
 sgw_pnr = $(sgw_env) $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS)
 sgw_dirs = mkdir -p $(SGW_LOGS) $(SGW_REPORTS)
 
-.PHONY: sgw-spef sgw-views sgw-final sgw-route sgw-cts sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-check \
+.PHONY: sgw-spef sgw-views sgw-final sgw-route sgw-cts sgw sgw-scratch sgw-floorplan sgw-scan sgw-place sgw-picture sgw-route-picture sgw-check \
   sgw-check-fails sgw-early sgw-routability sgw-lane-views
 
 sgw: sgw-place sgw-picture sgw-check
@@ -141,6 +141,14 @@ $(SGW_DIR)/sgw_place.png: $(SGW_DIR)/3_place.odb flow/sgw/picture.tcl
 	$(sgw_env) PICTURE_DEF=$(SGW_DIR)/3_place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 \
 	  CONGESTION_PNG=$(abspath $(SGW_REPORTS)/congestion.png) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash -no_init -log $(SGW_LOGS)/picture.log flow/sgw/picture.tcl
+
+# The routed top, and the tag array's corner of the band with its grid.
+sgw-route-picture: $(SGW_DIR)/sgw_route.png
+
+$(SGW_DIR)/sgw_route.png: $(SGW_DIR)/6_final.odb flow/sgw/picture.tcl
+	$(sgw_env) PICTURE_DEF=$(SGW_DIR)/final.def PICTURE_PNG=$(abspath $(SGW_DIR)/sgw_final.png) PICTURE_WIDTH=1400 \
+	  ROUTE_PNG=$(abspath $@) BAND_PNG=$(abspath $(SGW_DIR)/sgw_band.png) BAND_AREA="180 124 262 158" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init -log $(SGW_LOGS)/route_picture.log flow/sgw/picture.tcl
 
 # A failed item passes only where signoff/pending lists it (sgw_check:ITEM).
 sgw-check:
