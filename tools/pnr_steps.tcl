@@ -44,9 +44,14 @@ proc tool_write_gds {tech cells out} {
 # holds SS and FF, padding every narrow end at FF put in 1,502 buffers, and
 # the slew repair at FF 326 more, and each cost setup at SS, so that the
 # round was undone.
-proc tool_routed_repair {setup_margin hold_margin rules drc_report policy} {
+# SLEW_MARGIN is the percent of each slew limit that the design repair
+# keeps in hand (-design_args -slew_margin); 0 keeps none.
+proc tool_routed_repair {setup_margin hold_margin rules drc_report policy {slew_margin 0}} {
   set args [list -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]]
+  if {$slew_margin > 0} {
+    lappend args -design_args [list -slew_margin $slew_margin]
+  }
   switch -- $policy {
     all {}
     hold_only {
