@@ -58,9 +58,12 @@ if {$policy eq "all" && [info exists slew_ports]} {
   unset_case_analysis [get_ports $slew_ports]
   set_false_path -from [get_ports $slew_ports]
 }
+# A level may keep part of each slew limit in hand (routed_slew_margin, in
+# percent), where sign-off's extraction reads slews a little above the flow's.
+set slew_margin [expr {[info exists routed_slew_margin] ? $routed_slew_margin : 0}]
 if {![info exists routed_repair] || $routed_repair} {
   tool_routed_repair $routed_setup_margin $hold_margin $::env(RCX_RULES) \
-    $reports/5_eco_${tag}_drc.rpt $policy
+    $reports/5_eco_${tag}_drc.rpt $policy $slew_margin
   tool_check_wiring
 } else {
   puts "ECO $tag: no repair, the route stays as it is"

@@ -120,8 +120,11 @@ set clk_trunk_buffer BUFx4_ASAP7_75t_L
 # Placement parasitics read the tree slower than its extraction (see
 # flow/sgw/latency.tcl); global routes read it slower still (clk 665 ps
 # against 644 at placement on one run), so the means are set at the tree
-# stage, aimed above the targets by this much (ps).
-set placement_latency_bias {clk 40 clk_h 25 clk_q 40}
+# stage, aimed above the targets by this much (ps). The gap is not steady:
+# flat timing read clk 49 ps and clk_q 53 ps below the tree stage on the
+# fourteenth layout, whose trunk and phase buffers were few, and 14 and 7 ps
+# below on the fifteenth, which had 2 and 4 of them.
+set placement_latency_bias {clk 15 clk_h 15 clk_q 20}
 set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 5      ;# ps
@@ -133,6 +136,9 @@ set routed_shift_hold_margin 20 ;# ps
 # layout reached the ORT's SE pins with 0.534 ns at SS, from a BUFx2 that
 # drove 58 of them over 60 um.
 set slew_ports {scan_en}
+# Sign-off read four pins on a lane's scan_out net at 0.3226 ns against the
+# 0.32 ns limit, where the flow's session met it.
+set routed_slew_margin 3       ;# percent
 # The router's passes are capped, so that a route that does not close still
 # ends in a layout. The route stage repairs setup and hold on the global
 # routes, without repair_design:
