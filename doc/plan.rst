@@ -679,12 +679,16 @@ chip owns everything above M7.
   down to the SRAMs' M4 supply stripes.
 - Top. Rails and M5 and M6 straps in the band, channels and edge strips, and
   M7 straps over the whole die on the kept two thirds of the M7 tracks, one
-  VDD and one VSS strap in each 78-track period (tracks 39 and 65), joined to
-  the lanes' M6 pins. The top's supply pins are its M7 straps.
+  VDD and one VSS strap in each 78-track period (tracks 47 and 57), joined to
+  the lanes' M6 pins. The top's supply pins are its M7 straps. Sign-off
+  feeds each lane's current in at the middle of its M6 supply pins, on track
+  52 of a period, and the two straps pass 0.32 um from that point. With them
+  on tracks 39 and 65 (0.85 um away) the fourteenth routed top dropped
+  11.5 mV at the lanes along that last stretch of pin.
 - Band macros. Over each register file, M5 straps 0.312 um wide at a
   0.768 um pitch (the densest that M5's width table allows) and M6 straps
   every 1.08 um join its M4 stripes to the M7 straps. A third M7 strap takes
-  track 52 of each period over the file, VDD and VSS by turns, and is joined
+  track 70 of each period over the file, VDD and VSS by turns, and is joined
   to the file's M6 straps.
 - Feed. The chip's M8 straps run east to west in VDD and VSS pairs, one pair
   every 40 um with the pairs centred on the die's height (y = 21.075 um plus
@@ -738,8 +742,10 @@ thirteenth layout's                                         2.97%   3.12%
 M5 at a 0.54 um pitch over the files                        1.93%   2.02%
 and M6 every 1.08 um                                        1.95%   1.87%
 M5 0.312 um wide at a 0.768 um pitch, M6 every 1.08 um      1.56%   1.51%
-and the third M7 strap (this plan)                          1.21%   1.39%
+and the third M7 strap                                      1.21%   1.39%
 ==========================================================  ======  ======
+
+The study kept the straps on tracks 39 and 65 and put the third on track 52.
 
 The worst drop stays at the tag register files that the fewest VSS straps
 cross. A tag register file is 16.8 um tall, and its current spreads north and
