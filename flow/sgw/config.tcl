@@ -57,10 +57,11 @@ set tap_reach 30
 # Sign-off feeds a lane's current in at the middle of each of its M6 supply
 # pins, which lies on track 52 of a period. With the straps on tracks 39 and
 # 65 the fourteenth layout dropped 11.5 mV along the last 0.85 um of those
-# pins; on tracks 47 and 57 both straps pass 0.32 um from it.
+# pins, and on tracks 47 and 57 the fifteenth 9.63 mV on VDD and 7.8 mV on
+# VSS. VDD, the worse, now passes 0.27 um from it and VSS 0.37 um.
 set m7_strap_width 0.544
-set m7_vdd_track 47            ;# track within the period, at the strap centre
-set m7_vss_track 57
+set m7_vdd_track 48            ;# track within the period, at the strap centre
+set m7_vss_track 58
 set m7_band_track 70           ;# third strap over the band's register files
 set v6_cut_pitch {0.078 0.078}
 
