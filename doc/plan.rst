@@ -679,12 +679,15 @@ chip owns everything above M7.
   down to the SRAMs' M4 supply stripes.
 - Top. Rails and M5 and M6 straps in the band, channels and edge strips, and
   M7 straps over the whole die on the kept two thirds of the M7 tracks, one
-  VDD and one VSS strap in each 78-track period (tracks 47 and 57), joined to
+  VDD and one VSS strap in each 78-track period (tracks 48 and 58), joined to
   the lanes' M6 pins. The top's supply pins are its M7 straps. Sign-off
   feeds each lane's current in at the middle of its M6 supply pins, on track
-  52 of a period, and the two straps pass 0.32 um from that point. With them
-  on tracks 39 and 65 (0.85 um away) the fourteenth routed top dropped
-  11.5 mV at the lanes along that last stretch of pin.
+  52 of a period, and the straps pass 0.27 um (VDD) and 0.37 um (VSS) from
+  that point. With them on tracks 39 and 65 (0.85 um away) the fourteenth
+  routed top dropped 11.5 mV at the lanes along that last stretch of pin; on
+  47 and 57 the fifteenth dropped 9.63 mV on VDD and 7.81 mV on VSS, and on
+  48 and 58 the sixteenth 7.99 mV on VDD (beside the tag array) and 9.81 mV
+  on VSS (at the lanes), 0.36 mV over the limit.
 - Band macros. Over each register file, M5 straps 0.312 um wide at a
   0.768 um pitch (the densest that M5's width table allows) and M6 straps
   every 1.08 um join its M4 stripes to the M7 straps. A third M7 strap takes

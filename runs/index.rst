@@ -250,7 +250,7 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - SPEF from the router session
      - ``sgw-route.rst``
-   * - thirteenth routed top, flow of this commit
+   * - thirteenth routed top
      - sgw
      - finish, SS and FF (ECO in both modes)
      - +7.4
@@ -280,3 +280,53 @@ routing. Each record gives the failing paths, the cause and the fix.
      - n/a
      - lane 27 of 30 and 17 of 20 caught, top 27 and 19; gatesim 24 of 24 each
      - ``mutants.rst``
+   * - lane closed against the top's pin arrivals and tree derate, sixth lane sign-off
+     - lane
+     - sign-off
+     - +26.6
+     - 0
+     - +4.6
+     - n/a
+     - 0 (36 of 143 windows)
+     - 43.4 mW, SIGNOFF PASS
+     - ``lane-signoff.rst``
+   * - fourteenth routed top: band grid, M8 pair feeds, scan_en slew repair; sixth top sign-off
+     - sgw
+     - sign-off
+     - +8.0
+     - 0
+     - -0.8 shift FF (1 endpoint)
+     - n/a
+     - 0
+     - IR 1.82% at the lanes; clk skew 127.0 ps flat
+     - ``sgw-signoff.rst``, ``sgw-clocks.rst``
+   * - fifteenth routed top: M7 straps on tracks 47 and 57; seventh top sign-off
+     - sgw
+     - sign-off
+     - +29.1
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - IR VDD 1.53%; clk mean 677.5 ps flat
+     - ``sgw-signoff.rst``, ``sgw-clocks.rst``
+   * - lane with 0.544 um supply pins (not kept)
+     - lane
+     - finish, SS and FF
+     - -18.5
+     - n/a
+     - -22.3 SS, -21.7 FF
+     - n/a
+     - 550 before the ECO, 0 after
+     - tried for the top's VSS drop
+     - ``sgw-signoff.rst``
+   * - sixteenth routed top, flow of this commit; eighth top sign-off
+     - sgw
+     - sign-off
+     - +9.2
+     - 0
+     - +2.2
+     - n/a
+     - 0 (319 of 1,595 windows), LVS clean
+     - IR VDD 1.27%, VSS 1.56%; clock report passes
+     - ``sgw-signoff.rst``, ``sgw-clocks.rst``

@@ -49,7 +49,7 @@ Runs
      - +6.0, -82.3
      - -33.4
      - -314.3
-   * - thirteenth routed top (this commit's flow)
+   * - thirteenth routed top
      - 655.6
      - 750.9
      - 757.7
@@ -57,6 +57,30 @@ Runs
      - +7.4, -41.4
      - +7.4
      - -25.7
+   * - fourteenth (lane closed against the top's pins, band grid)
+     - 649.9
+     - 768.4
+     - 786.3
+     - 127.0
+     - +5.6, +41.9
+     - +6.8
+     - -17.1
+   * - fifteenth (M7 straps on tracks 47 and 57)
+     - 677.5
+     - 786.3
+     - 800.8
+     - 103.0
+     - +19.7, +29.1
+     - +9.8
+     - +23.1
+   * - sixteenth (this commit's flow)
+     - 632.1
+     - 770.4
+     - 777.6
+     - 99.5
+     - +9.0, +55.0
+     - +5.5
+     - -22.2
 
 Figures are in ps, at SS unless noted. The targets are 645 ps on clk and
 765 ps on the divided clocks, each within 25 ps, and 120 ps of skew within a
@@ -65,6 +89,47 @@ and fourth layouts' reports are in ``runs/excerpts/clock-report-run3.txt`` and
 ``clock-report-run4.txt``. On the fourth, clk_h misses its target by 4.9 ps
 (735.1 against 740 at the least), and hold misses at every clock because no
 repair ran on the routes.
+
+Sixteenth layout
+----------------
+
+The clock report passes every item at SS and FF
+(``runs/excerpts/clock-report-layout16.txt``). The tree stage now aims 15 ps
+above the clk and clk_h targets and 20 ps above clk_q. The gap between the
+tree stage's placement parasitics and flat timing was 49 ps on clk in the
+fourteenth layout and 14 ps in the fifteenth, so the aims of 40 ps left the
+fifteenth's means above their targets (677.5 and 800.8 ps). Which part of
+the tree makes the gap vary was not isolated; a balance on the routed
+layout would take it out.
+
+.. code-block:: text
+
+   func_SS PASS insertion clk: mean 632.1 ps at 71646 flops, target 645 +- 25 ps
+   func_SS PASS skew clk: 99.5 ps (617.4 to 717.0), limit 120 ps
+   func_SS PASS insertion clk_h: mean 770.4 ps at 1661 flops, target 765 +- 25 ps
+   func_SS PASS insertion clk_q: mean 777.6 ps at 1835 flops, target 765 +- 25 ps
+   func_SS PASS crossing clk > clk_q: worst skew 113.7 ps over 2523 flop pairs, limit 120 ps
+   CLOCKS func SS: PASS (10 items)
+   CLOCKS func FF: PASS (7 items)
+
+Flat timing (``runs/excerpts/flat-timing-layout16.txt``) passes in the
+functional mode at SS and FF and in shift mode at FF. In shift mode at SS it
+misses hold by 22.2 ps on 289 endpoints. The worst reported start at input
+ports (``scan_in[32]``, ``dma_ready``, ``cxl_data``), whose input delays flat
+timing counts from a register at the mean over the registers of both
+levels, and which the top's own shift sessions (+20.4 ps) and sign-off (the
+eighth run) meet. The other endpoints were not listed one by one. On the
+fifteenth layout, with the same flow but the tree's older aims, shift mode
+at SS passed (+23.1 ps), so the miss moves with the reference register.
+
+=========  ==========  ============  =========  ========
+session    clk setup   clk_q setup   hold       failing
+=========  ==========  ============  =========  ========
+func SS    +9.0 ps     +55.0 ps      +32.4 ps   0
+func FF    +254.1 ps   +208.8 ps     +5.5 ps    0
+shift SS   +3471.0 ps               -22.2 ps   289
+shift FF   +4365.9 ps               +0.5 ps    0
+=========  ==========  ============  =========  ========
 
 Thirteenth layout
 -----------------

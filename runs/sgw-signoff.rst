@@ -375,3 +375,161 @@ lane's fifth run (SIGNOFF PASS) was found by ``levels``.
 - The pending rows of routing, lvs, parasitics, drc and clocks were removed
   after this run; ``--only parasitics,lvs,routing,clocks`` was run again on
   the same layout with the list as committed, and drc was not.
+
+Sixth whole run
+===============
+
+The sixth run, made with ``--record`` into ``build/signoff/sgw-run6``, judged
+the fourteenth routed layout: the lane of the lane's sixth run, the band's
+new grid with the chip's M8 pairs as feeds (the plan, Power grid),
+``scan_en`` freed for the slew repairs after the tree and in the ECO, and
+12 ps of hold asked in the shift-mode ECO. It took 28 minutes and ended with
+24 checks passing (``runs/excerpts/sgw-signoff-6.txt``).
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row sgw:electrical: remove the row
+   OPEN  slack        44 of 45 items passed
+           fail hold/shift/FF: -0.00083 ns (at least 0), apb_paddr[5] to u_apb_regs.access_addr[5]$_DFFE_PP_/D
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 1.8225 % (at most 1.5), 11.5 mV at u_lane_1 (203.04, 58.974)
+           fail drop/VSS: 1.8137 % (at most 1.5), 11.4 mV at u_lane_5 (203.04, 223.56)
+   OPEN  sdc          21 of 22 items passed
+   SIGNOFF FAIL sgw (not signed off): 24 passed; failed: electrical; open: ir, slack, sdc, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth run
+     - sixth run
+   * - electrical
+     - ``scan_en`` 0.534 ns at the ORT's SE pins (161 pins)
+     - passes (the ORT's SE pins at 76 ps)
+   * - slack
+     - shift hold -2.5 ps at SS on 2 endpoints
+     - shift hold met at SS, -0.8 ps at FF on 1 endpoint
+   * - ir, worst point
+     - 12.71% at the tag array
+     - 1.82% at the lanes
+   * - ir, tag array and ORT
+     - 80.1 mV
+     - 6.6 mV (VSS), 8.7 mV beside the ORT (VDD)
+
+- Electrical. With its case lifted in the repairs after the tree and in the
+  ECO, ``scan_en``'s tree meets every slew limit. The pending row named the
+  old fault, and the check fails on it; the row is removed.
+- IR. The band's register files now drop at most 6.6 mV (VSS) and the
+  cells beside the ORT 8.7 mV (VDD). The worst points are the lanes. The
+  check's current file shows each lane's current fed in at the middle of
+  every one of its M6 supply pins: on lane 5's pin at y = 179.976 um, 8.0 mA
+  reaches x = 203.04 um through the 0.85 um of pin from the M7 strap at
+  x = 202.192 um, and nothing leaves the pin elsewhere. That stretch of M6 is
+  about 9 mV of the 11.5. The lanes' middles lie on track 52 of a period,
+  midway between the VDD and VSS straps on tracks 39 and 65. The next
+  layout puts the straps on tracks 47 and 57, 0.32 um from it, and the
+  band's third strap on track 70.
+- Slack. Shift-mode hold at SS passes with the 12 ps asked in the flow's
+  shift session. At FF one APB input misses by 0.8 ps where the flow's
+  session met it by 12.1 ps: sign-off reads the input delay from a register
+  at the mean (``u_rsp_path.check_high[41]``), whose early arrival differs
+  from that of the register the flow's session picks. The next layout asks
+  20 ps (+20.0 ps at FF in the flow's session on this layout's route).
+- sdc and goals are unchanged.
+
+Flat timing and the clock report on this layout (own scripts,
+``make clock-report``):
+
+=========================  ==============  ==============
+item                       thirteenth      fourteenth
+=========================  ==============  ==============
+func SS, clk setup         +7.4 ps         +5.6 ps
+func SS, clk_q setup       -41.4 ps        +41.9 ps
+func FF, hold              met             +6.8 ps
+shift SS, hold             -25.7 ps        -17.1 ps
+shift FF, hold             -6.1 ps         -9.8 ps
+clk skew at SS             99.4 ps         127.0 ps (limit 120)
+clk_q mean at SS           757.7 ps        786.3 ps (765 +- 25)
+=========================  ==============  ==============
+
+The lanes' clk to clk_q paths pass now that the lane is closed against the
+top's pin arrivals and the tree's derate (``runs/lane-signoff.rst``). The
+clk skew runs from ``u_req_arb.release_tag[6]`` at 612.7 ps, a top register,
+to the lanes' ``u_frag_fifo.transfer_data`` registers at up to 739.8 ps. The
+new lane clocks those crossing registers 60 to 90 ps after its plain ones
+(nominal, lane alone), where the last lane gave 55 to 70 ps. Both lanes'
+tree stages put them 62 ps late, so the spread came in the later stages;
+which repair moved them was not isolated. The shift-mode misses are
+all input ports (``cxl_snp_addr``, ``cxl_data``, ``dma_ready``, ``apb_*``),
+whose input delays flat timing counts from a register at the mean over both
+levels' registers.
+
+Seventh whole run
+=================
+
+The seventh run (``build/signoff/sgw-run7``) judged the fifteenth layout,
+with the M7 straps on tracks 47 and 57, the band's third strap on track 70
+and 20 ps of hold asked in the shift-mode ECO sessions
+(``runs/excerpts/sgw-signoff-7.txt``). It ended with 24 checks passing.
+
+- IR. VSS passed (7.8 mV at the lanes at most), and VDD missed at
+  1.5289% (9.63 mV at ``u_lane_1``), still along the lanes' pins: 12.5 mA
+  reaches the middle of lane 5's pin at y = 179.976 um through the 0.34 um
+  from the VDD strap. VDD was the worse of the two at about the same
+  distance, so the next layout moved the straps to tracks 48 and 58.
+- Slack. Every item passed, shift-mode hold at FF included; the pending
+  row named the old miss, and the check fails on it.
+- Electrical. Four pins of ``u_lane_5/scan_out[3]``'s net read 0.3226 ns
+  against 0.32 ns, where the flow's session met the limit. The ECO of the
+  next layout keeps 3% of every slew limit in hand.
+- Flat timing passed in every mode and corner; the clock report missed the
+  clk mean (677.5 ps, target 645 +- 25) and the clk_q mean (800.8 ps, 765 +-
+  25). The tree stage's aims came down to 15, 15 and 20 ps above the targets.
+
+Eighth whole run
+================
+
+The eighth run (``build/signoff/sgw-run8``) judged the sixteenth layout,
+the flow of the seventh with the straps on tracks 48 and 58, the tree's new
+aims and the ECO's slew margin (``runs/excerpts/sgw-signoff-8.txt``).
+It ended with 24 checks passing; slack and electrical failed only on their
+pending rows, which named the older misses. With the two rows removed,
+``--only slack,electrical`` on the same layout passed both (setup +9.2 ps,
+hold +2.2 ps).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 1.5573 % (at most 1.5), 9.81 mV at u_lane_5 (203.04, 223.56)
+   OPEN  sdc          21 of 22 items passed
+           fail input_delay/func: div_sync: [-0.6663, -0.3538] ns against the mean clock arrival at SS
+   OPEN  goals        0 of 1 items passed
+
+=====================  ==========  ==========  ==========  ==========
+figure                 run 5       run 6       run 7       run 8
+=====================  ==========  ==========  ==========  ==========
+layout                 13th        14th        15th        16th
+setup slack (ps)       +4.9        +8.0        +29.1       +9.2
+hold slack (ps)        -2.5        -0.8        +9.4        +2.2
+IR, VDD                12.71%      1.82%       1.53%       1.27%
+IR, VSS                11.89%      1.81%       1.24%       1.56%
+worst scan_en slew     0.534 ns    passes      passes      passes
+power at SS            539 mW      543 mW      544 mW      543 mW
+=====================  ==========  ==========  ==========  ==========
+
+- IR. VDD passes (1.27%, 7.99 mV at a clock buffer beside the tag array).
+  VSS misses by 0.36 mV at the lanes: the VSS strap on track 58 stands
+  0.37 um from the middle of the lanes' pins, against 0.30 um on track 57,
+  and the VSS landing of each M8 pair lies 1.2 um above the pair's centre.
+  A lane whose M6 supply pins are 0.544 um wide, against 0.288, would halve
+  the pin's share. That lane was tried on this flow: its detailed route
+  left 550 violations before its ECO, which cleared them, and ended with
+  setup -18.5 ps and hold -22.3 ps at SS, so it is not in this commit.
+- Slack and electrical pass: the shift sessions ask 20 ps of hold, and the
+  ECO keeps 3% of every slew limit in hand (the lanes' ``scan_out`` nets now
+  0.3139 ns at SS).
+- sdc and goals are unchanged: the ``div_sync`` window is the chip's to
+  give, and the fragment rate is the workload's (``runs/sgw-line-rate.rst``).
