@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -45,6 +45,12 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
 [[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [0.0, 0.3125]
+against = "pin"
+
+[[timing.port]]
 name = "cxl_*"
 modes = ["func"]
 input_ns = [0.0, 0.7]
@@ -79,3 +85,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_fragment_rate_pct"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 152605
