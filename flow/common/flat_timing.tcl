@@ -89,6 +89,46 @@ set ::clock_tree_built [expr {!$placed}]
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# PORT BUDGETS
+# The SDC counts each port budget from a register at the mean latency, and
+# flat timing would take that mean over both levels' registers. Replace every
+# port delay by the one that the top's layout resolves at this corner, as the
+# hand-off SDC and the top's sign-off give it, so that both judge the same
+# constraint.
+set port_lines 0
+if {!$placed} {
+  set port_sdc $::env(PORT_SDC)
+  if {![file exists $port_sdc]} {
+    lappend reasons "missing $port_sdc"
+    verdict
+    exit 0
+  }
+  set file [open $port_sdc]
+  set text [string map {"\\\n" " "} [read $file]]
+  close $file
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {[catch {eval $line} message]} {
+      lappend reasons "port delay not applied: $message"
+      break
+    }
+    incr port_lines
+  }
+  if {$port_lines == 0} {
+    lappend reasons "no port delay in $port_sdc"
+  }
+  if {[llength $reasons]} {
+    verdict
+    exit 0
+  }
+}
+
 # ANNOTATION
 # Drivers whose net joins nothing else are left out, since extraction writes
 # no parasitics for them. The fanout walk can't tell, because it also
@@ -171,6 +211,9 @@ if {$placed} {
   }
 }
 puts $report "constraints    $::env(SDC_FILE), clocks propagated"
+if {!$placed} {
+  puts $report "port delays    $port_lines from $port_sdc"
+}
 puts $report "leaf cells     $leaf_cells, of which [join [lmap lane $lanes {set lane_cells($lane)}] { }] in the lanes\n"
 
 puts $report [format "%-9s %10s %12s %8s   %10s %12s %8s" clock "setup WNS" "setup TNS" failing \
