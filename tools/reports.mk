@@ -35,12 +35,25 @@ flat_env = FLOW_DIR=$(ROOT)/flow THREADS=$(HANDOFF_THREADS) \
 flat_session = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) flow/common/flat_timing.tcl \
   > $(1)/flat.log 2>&1 || echo "flat timing session $(notdir $(1)) stopped, see $(1)/flat.log"
 
-$(REPORTS_OUT)/flat/%/verdict.txt: FORCE
+# Port delays as the top's layout resolves them at each corner, with the
+# lanes' views of that corner, for flat timing to read in place of its own.
+flat_lane_lib_SS = $(SGW_LANE_LIB)
+flat_lane_lib_FF = $(SGW_LANE_LIB_FF)
+.SECONDARY: $(foreach run,$(FLAT_RUNS),$(REPORTS_OUT)/ports/$(run).sdc)
+
+$(REPORTS_OUT)/ports/%.sdc: $(SGW_SPEF) flow/common/handoff_sdc.tcl constraints/sgw/func.sdc constraints/sgw/shift.sdc
+	@mkdir -p $(@D)
+	@echo laypnr port delays $*
+	@$(sgw_env) BLOCK_LIBS=$(flat_lane_lib_$(call flat_corner,$*)) LIB_FILES="$(LIBS_$(call flat_corner,$*))" \
+	  MODE_SDC_FILE=constraints/sgw/$(call flat_mode,$*).sdc HANDOFF_SDC=$@ \
+	  $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(@D)/$*.log flow/common/handoff_sdc.tcl > /dev/null
+
+$(REPORTS_OUT)/flat/%/verdict.txt: $(REPORTS_OUT)/ports/%.sdc FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt
 	@echo laypnr flat timing $*
 	@$(call flat_env,$*) REPORT_DIR=$(@D) SGW_NETLIST=$(SGW_NETLIST_FINAL) LANE_NETLIST=$(LANE_NETLIST_FINAL) \
-	  SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" $(call flat_session,$(@D))
+	  SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" PORT_SDC=$(REPORTS_OUT)/ports/$*.sdc $(call flat_session,$(@D))
 
 # Placed netlists without parasitics or a tree, to try the scripts before
 # routing. Its figures are no result, and no real target reads them.
@@ -102,25 +115,33 @@ utilization:
 CASES_DIR := $(REPORTS_OUT)/cases
 
 # u_lane_5 gets a SPEF that has lost its nets.
-flat-timing-fails:
+flat-timing-fails: $(REPORTS_OUT)/ports/func_SS.sdc
 	@mkdir -p $(CASES_DIR)/lane_spef
 	tclsh tests/cases/spef_drop_nets.tcl $(LANE_SPEF) $(CASES_DIR)/lane_spef/lane_no_nets.spef
 	@$(call flat_env,func_SS) REPORT_DIR=$(CASES_DIR)/lane_spef SGW_NETLIST=$(SGW_NETLIST_FINAL) \
 	  LANE_NETLIST=$(LANE_NETLIST_FINAL) SGW_SPEF=$(SGW_SPEF) \
 	  LANE_SPEFS="$(wordlist 1,5,$(LANE_SPEFS)) $(CASES_DIR)/lane_spef/lane_no_nets.spef $(wordlist 7,8,$(LANE_SPEFS))" \
-	  $(call flat_session,$(CASES_DIR)/lane_spef)
+	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc $(call flat_session,$(CASES_DIR)/lane_spef)
 	@cat $(CASES_DIR)/lane_spef/verdict.txt
 	@grep -q ": FAIL .*unannotated" $(CASES_DIR)/lane_spef/verdict.txt
 	@grep -Eq "by level: .*u_lane_5 [1-9]" $(CASES_DIR)/lane_spef/timing.rpt
 	@grep -Eq "by level: .*u_lane_4 0," $(CASES_DIR)/lane_spef/timing.rpt
 	@echo "flat timing refused a lane without parasitics"
+	@mkdir -p $(CASES_DIR)/port_sdc
+	grep -Ev '^set_(input|output)_delay' $(REPORTS_OUT)/ports/func_SS.sdc > $(CASES_DIR)/port_sdc/no_port_delays.sdc
+	@$(call flat_env,func_SS) REPORT_DIR=$(CASES_DIR)/port_sdc SGW_NETLIST=$(SGW_NETLIST_FINAL) \
+	  LANE_NETLIST=$(LANE_NETLIST_FINAL) SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" \
+	  PORT_SDC=$(CASES_DIR)/port_sdc/no_port_delays.sdc $(call flat_session,$(CASES_DIR)/port_sdc)
+	@cat $(CASES_DIR)/port_sdc/verdict.txt
+	@grep -q ": FAIL .*no port delay" $(CASES_DIR)/port_sdc/verdict.txt
+	@echo "flat timing refused port delays that were not resolved"
 
 # Insertion and skew held to 1 ps, which no tree meets.
-clock-report-fails:
+clock-report-fails: $(REPORTS_OUT)/ports/func_SS.sdc
 	@mkdir -p $(CASES_DIR)/clock_tight
 	@$(call flat_env,func_SS) REPORT_DIR=$(CASES_DIR)/clock_tight SGW_NETLIST=$(SGW_NETLIST_FINAL) \
 	  LANE_NETLIST=$(LANE_NETLIST_FINAL) SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" \
-	  CLOCK_MEAN_TOLERANCE=1 CLOCK_SKEW_LIMIT=1 $(call flat_session,$(CASES_DIR)/clock_tight)
+	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc CLOCK_MEAN_TOLERANCE=1 CLOCK_SKEW_LIMIT=1 $(call flat_session,$(CASES_DIR)/clock_tight)
 	@cat $(CASES_DIR)/clock_tight/clock_verdict.txt
 	@grep -q ': FAIL .*insertion clk.*skew clk' $(CASES_DIR)/clock_tight/clock_verdict.txt
 	@echo "clock report refused the tightened targets"
