@@ -63,7 +63,7 @@ ci: function sim synth lane sgw early check flow-gate flow-gate-fails equiv-fina
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # level, and the project's own checks. Every part runs, and the target fails
 # at the end if any part failed. It runs outside CI.
-SIGNOFF_PARTS := signoff-lane signoff-sgw xcheck scan flat-timing clock-report slvt-share utilization \
+SIGNOFF_PARTS := signoff-lane signoff-sgw xcheck scan flat-timing clock-report lane-pins slvt-share utilization \
   flow-gate
 
 signoff:

@@ -62,23 +62,22 @@ set_load 5 [all_outputs]
 
 # TOP INTERFACE IN CLK
 source /opt/signoff/sdc.tcl
+source constraints/lane/budgets.tcl
 
-# The top's registers get 40% of the cycle on their side of a pin, and the
-# lane keeps the rest.
-set clk_outside [expr {0.4 * 781.25}]
+# Every port's window counts from the register at the lane's mean latency.
+# The scan ports are idle in functional mode and keep the top's 40% of the
+# cycle, which their paths of one register meet without an exception.
 set clk_edge [at_mean_arrival clk]
-
-# The scan ports are idle in functional mode and get the same budget, which
-# their paths of one register meet without an exception.
-set clk_inputs [get_ports {rst_n scan_in wd_valid wd_walk lr_credit rel_ack_valid rel_ack_slot rel_ack_squashed
-  rsp_valid rsp_slot rsp_data sq_valid sq_set sq_ways cfg_prefetch}]
-set_input_delay {*}$clk_edge -max $clk_outside $clk_inputs
-set_input_delay {*}$clk_edge -min 0 $clk_inputs
-
-set clk_outputs [get_ports {scan_out wd_credit lr_valid lr_addr lr_way rel_valid rel_slot sq_ack
-  st_busy st_walk_done st_squash}]
-set_output_delay {*}$clk_edge -max $clk_outside $clk_outputs
-set_output_delay {*}$clk_edge -min 0 $clk_outputs
+dict for {port entry} $lane_budgets {
+  lassign $entry way setup hold
+  if {$way eq "input"} {
+    set_input_delay {*}$clk_edge -max $setup [get_ports $port]
+    set_input_delay {*}$clk_edge -min $hold [get_ports $port]
+  } else {
+    set_output_delay {*}$clk_edge -max $setup [get_ports $port]
+    set_output_delay {*}$clk_edge -min [expr {-$hold}] [get_ports $port]
+  }
+}
 
 # FRAGMENT STREAM IN CLK_Q
 set clk_q_edge [at_mean_arrival clk_q]

@@ -281,6 +281,11 @@ report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_cl
 
 verdict
 
+# LANE PINS
+if {$mode eq "func" && !$placed} {
+  source [file join [file dirname [info script]] lane_pins.tcl]
+}
+
 # CLOCKS
 set ::env(CLOCK_REPORT_DIR) $out_dir
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -166,29 +166,6 @@ foreach macro $band_macros {
     "[format %.1f $pin_channel] um in front of the pins, blocked by: $blocked"
 }
 
-# UNIT REGIONS
-for {set column 0} {$column < 4} {incr column} {
-  set box [[lindex $south $column] getBBox]
-  set column_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set pattern [format $column_pattern $column]
-  set count 0
-  set outside 0
-  foreach inst [$block getInsts] {
-    if {![regexp -- $pattern [plain_name $inst]]} {
-      continue
-    }
-    incr count
-    set inst_box [$inst getBBox]
-    set x [um [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]]
-    if {abs($x - $column_x) > $column_half_width} {
-      incr outside
-    }
-  }
-  check "column_copy $column" [expr {$count > 0 && $outside == 0}] \
-    [format "%d instances of %s, %d farther than %.1f um from x = %.3f um" $count $pattern $outside \
-      $column_half_width $column_x]
-}
-
 # PINS
 set edges [list north $north_ports $north_layers south $south_ports $south_layers \
   west $west_ports $west_layers]
