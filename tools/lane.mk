@@ -30,7 +30,7 @@ lane_env = FLOW_DIR=$(ROOT)/flow LEVEL=lane THREADS=$(LANE_THREADS) \
 lane_pnr = $(lane_env) $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS)
 lane_dirs = mkdir -p $(LANE_LOGS) $(LANE_REPORTS) $(LANE_VIEWS)
 
-.PHONY: lane lane-floorplan lane-scan lane-place lane-views lane-picture \
+.PHONY: lane-pin-slack lane-budgets lane lane-floorplan lane-scan lane-place lane-views lane-picture \
   lane-check lane-check-fails lane-early
 
 lane: lane-views lane-picture lane-check
@@ -134,3 +134,18 @@ lane-check-fails:
 
 lane-early:
 	$(SIGNOFF) run signoff/lane.toml --early $(LANE_DIR)/3_place.def
+
+# PIN BUDGETS
+# The lane's slack at each clk pin under its current budgets, at SS, and the
+# budgets derived from it and from the top's flat timing in func mode at SS
+# and FF (make flat-timing first). Run by hand; the result is committed.
+LANE_PIN_SLACK := $(LANE_REPORTS)/pin_slack_SS.tsv
+
+lane-pin-slack:
+	@$(lane_dirs)
+	$(lane_env) LIB_FILES="$(LIBS_SS)" CORNER=SS PIN_SLACK=$(LANE_PIN_SLACK) $(LAYPNR) -exit -no_splash \
+	  -threads $(LANE_THREADS) -log $(LANE_LOGS)/pin_slack.log flow/lane/pin_slack.tcl
+
+lane-budgets: lane-pin-slack
+	python3 flow/lane/derive_budgets.py constraints/lane/budgets.tcl $(REPORTS_OUT)/flat/func_SS/lane_pins.tsv \
+	  $(REPORTS_OUT)/flat/func_FF/lane_pins.tsv $(LANE_PIN_SLACK) constraints/lane/budgets.tcl

@@ -19,11 +19,11 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: reports flat-timing clock-report slvt-share utilization flat-timing-dev \
+.PHONY: reports flat-timing clock-report slvt-share utilization flat-timing-dev lane-pins lane-pins-run lane-pins-fails \
   flat-timing-fails clock-report-fails slvt-share-fails utilization-fails reports-fails FORCE
 
 reports: flat-timing clock-report slvt-share utilization
-reports-fails: flat-timing-fails clock-report-fails slvt-share-fails utilization-fails
+reports-fails: flat-timing-fails clock-report-fails slvt-share-fails utilization-fails lane-pins-fails
 
 # FLAT SESSIONS
 # A session writes its verdicts and exits 0 once it has run, so every run's
@@ -39,7 +39,7 @@ flat_session = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) flow/commo
 # lanes' views of that corner, for flat timing to read in place of its own.
 flat_lane_lib_SS = $(SGW_LANE_LIB)
 flat_lane_lib_FF = $(SGW_LANE_LIB_FF)
-.SECONDARY: $(foreach run,$(FLAT_RUNS),$(REPORTS_OUT)/ports/$(run).sdc)
+.SECONDARY: $(foreach run,$(FLAT_RUNS),$(REPORTS_OUT)/ports/$(run).sdc $(REPORTS_OUT)/ports/lane_$(run).sdc)
 
 $(REPORTS_OUT)/ports/%.sdc: $(SGW_SPEF) flow/common/handoff_sdc.tcl constraints/sgw/func.sdc constraints/sgw/shift.sdc
 	@mkdir -p $(@D)
@@ -48,12 +48,23 @@ $(REPORTS_OUT)/ports/%.sdc: $(SGW_SPEF) flow/common/handoff_sdc.tcl constraints/
 	  MODE_SDC_FILE=constraints/sgw/$(call flat_mode,$*).sdc HANDOFF_SDC=$@ \
 	  $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(@D)/$*.log flow/common/handoff_sdc.tcl > /dev/null
 
-$(REPORTS_OUT)/flat/%/verdict.txt: $(REPORTS_OUT)/ports/%.sdc FORCE
+# The lane's own port delays at each corner, whose reference register the
+# lane pin check takes as the lane's clock edge.
+$(REPORTS_OUT)/ports/lane_%.sdc: $(LANE_SPEF) flow/common/handoff_sdc.tcl constraints/lane/func.sdc \
+  constraints/lane/budgets.tcl
+	@mkdir -p $(@D)
+	@echo laypnr lane port delays $*
+	@$(lane_env) LIB_FILES="$(LIBS_$(call flat_corner,$*))" CORNER=$(call flat_corner,$*) \
+	  MODE_SDC_FILE=constraints/lane/$(call flat_mode,$*).sdc HANDOFF_SDC=$@ \
+	  $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(@D)/lane_$*.log flow/common/handoff_sdc.tcl > /dev/null
+
+$(REPORTS_OUT)/flat/%/verdict.txt: $(REPORTS_OUT)/ports/%.sdc $(REPORTS_OUT)/ports/lane_%.sdc FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt
 	@echo laypnr flat timing $*
 	@$(call flat_env,$*) REPORT_DIR=$(@D) SGW_NETLIST=$(SGW_NETLIST_FINAL) LANE_NETLIST=$(LANE_NETLIST_FINAL) \
-	  SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" PORT_SDC=$(REPORTS_OUT)/ports/$*.sdc $(call flat_session,$(@D))
+	  SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" PORT_SDC=$(REPORTS_OUT)/ports/$*.sdc \
+	  LANE_PORT_SDC=$(REPORTS_OUT)/ports/lane_$*.sdc $(call flat_session,$(@D))
 
 # Placed netlists without parasitics or a tree, to try the scripts before
 # routing. Its figures are no result, and no real target reads them.
@@ -83,6 +94,18 @@ clock-report: $(foreach run,$(FLAT_RUNS),$(REPORTS_OUT)/flat/$(run)/verdict.txt)
 flat-timing-dev: $(foreach run,$(FLAT_RUNS),$(REPORTS_OUT)/flat-dev/$(run)/verdict.txt)
 	@$(call judge_runs,$(REPORTS_OUT)/flat-dev,verdict.txt,PASS|FAIL)
 	@$(call judge_runs,$(REPORTS_OUT)/flat-dev,clock_verdict.txt,PASS|FAIL|LISTED)
+
+# LANE PINS
+# Flat timing in func mode checks every lane clk pin against its budget,
+# setup at SS and hold at FF. A miss passes only where signoff/pending lists
+# it (lane_pins_check:PORT CHECK).
+lane-pins:
+	@status=0; for run in func_SS func_FF; do \
+	  python3 tests/listed_fails.py lane_pins $(REPORTS_OUT)/flat/$$run/lane_pins.log signoff/pending || status=1; \
+	done; exit $$status
+
+lane-pins-run: $(REPORTS_OUT)/flat/func_SS/verdict.txt $(REPORTS_OUT)/flat/func_FF/verdict.txt
+	@$(MAKE) --no-print-directory lane-pins
 
 # SLVT SHARE
 slvt-share:
@@ -115,13 +138,14 @@ utilization:
 CASES_DIR := $(REPORTS_OUT)/cases
 
 # u_lane_5 gets a SPEF that has lost its nets.
-flat-timing-fails: $(REPORTS_OUT)/ports/func_SS.sdc
+flat-timing-fails: $(REPORTS_OUT)/ports/func_SS.sdc $(REPORTS_OUT)/ports/lane_func_SS.sdc
 	@mkdir -p $(CASES_DIR)/lane_spef
 	tclsh tests/cases/spef_drop_nets.tcl $(LANE_SPEF) $(CASES_DIR)/lane_spef/lane_no_nets.spef
 	@$(call flat_env,func_SS) REPORT_DIR=$(CASES_DIR)/lane_spef SGW_NETLIST=$(SGW_NETLIST_FINAL) \
 	  LANE_NETLIST=$(LANE_NETLIST_FINAL) SGW_SPEF=$(SGW_SPEF) \
 	  LANE_SPEFS="$(wordlist 1,5,$(LANE_SPEFS)) $(CASES_DIR)/lane_spef/lane_no_nets.spef $(wordlist 7,8,$(LANE_SPEFS))" \
-	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc $(call flat_session,$(CASES_DIR)/lane_spef)
+	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc LANE_PORT_SDC=$(REPORTS_OUT)/ports/lane_func_SS.sdc \
+	  $(call flat_session,$(CASES_DIR)/lane_spef)
 	@cat $(CASES_DIR)/lane_spef/verdict.txt
 	@grep -q ": FAIL .*unannotated" $(CASES_DIR)/lane_spef/verdict.txt
 	@grep -Eq "by level: .*u_lane_5 [1-9]" $(CASES_DIR)/lane_spef/timing.rpt
@@ -136,12 +160,24 @@ flat-timing-fails: $(REPORTS_OUT)/ports/func_SS.sdc
 	@grep -q ": FAIL .*no port delay" $(CASES_DIR)/port_sdc/verdict.txt
 	@echo "flat timing refused port delays that were not resolved"
 
+# Without the lane's own port delays there is no reference register.
+lane-pins-fails: $(REPORTS_OUT)/ports/func_SS.sdc
+	@mkdir -p $(CASES_DIR)/lane_reference
+	@$(call flat_env,func_SS) REPORT_DIR=$(CASES_DIR)/lane_reference SGW_NETLIST=$(SGW_NETLIST_FINAL) \
+	  LANE_NETLIST=$(LANE_NETLIST_FINAL) SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" \
+	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc LANE_PORT_SDC=$(CASES_DIR)/lane_reference/none.sdc \
+	  $(call flat_session,$(CASES_DIR)/lane_reference)
+	@cat $(CASES_DIR)/lane_reference/lane_pins_verdict.txt
+	@! python3 tests/listed_fails.py lane_pins $(CASES_DIR)/lane_reference/lane_pins.log signoff/pending
+	@grep -q "^FAIL reference setup" $(CASES_DIR)/lane_reference/lane_pins.log
+	@echo "lane pin check refused a run without the lane's reference register"
+
 # Insertion and skew held to 1 ps, which no tree meets.
-clock-report-fails: $(REPORTS_OUT)/ports/func_SS.sdc
+clock-report-fails: $(REPORTS_OUT)/ports/func_SS.sdc $(REPORTS_OUT)/ports/lane_func_SS.sdc
 	@mkdir -p $(CASES_DIR)/clock_tight
 	@$(call flat_env,func_SS) REPORT_DIR=$(CASES_DIR)/clock_tight SGW_NETLIST=$(SGW_NETLIST_FINAL) \
 	  LANE_NETLIST=$(LANE_NETLIST_FINAL) SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" \
-	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc CLOCK_MEAN_TOLERANCE=1 CLOCK_SKEW_LIMIT=1 $(call flat_session,$(CASES_DIR)/clock_tight)
+	  PORT_SDC=$(REPORTS_OUT)/ports/func_SS.sdc LANE_PORT_SDC=$(REPORTS_OUT)/ports/lane_func_SS.sdc CLOCK_MEAN_TOLERANCE=1 CLOCK_SKEW_LIMIT=1 $(call flat_session,$(CASES_DIR)/clock_tight)
 	@cat $(CASES_DIR)/clock_tight/clock_verdict.txt
 	@grep -q ': FAIL .*insertion clk.*skew clk' $(CASES_DIR)/clock_tight/clock_verdict.txt
 	@echo "clock report refused the tightened targets"
