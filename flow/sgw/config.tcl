@@ -37,7 +37,7 @@ set north_ports {cxl_*}
 set south_ports {qm_* dma_*}
 set west_ports {clk div_sync pclk scan_clk por_n rst_n presetn scan_mode scan_en scan_in* scan_out* apb_*}
 set frag_width 104             ;# dma_frag bits of one lane
-set qm_span 50.0               ;# um of the south edge for the queue manager pins
+set pin_spare 0.1              ;# spare share of the sites in a pin window
 set north_layers {M7}
 set south_layers {M7}
 set west_layers {M4}

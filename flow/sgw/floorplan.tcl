@@ -289,12 +289,10 @@ foreach x_dbu [$m7_grid getGridX] {
   }
 }
 
-# Places the pins, in name order so that buses keep their bit order, evenly
-# over the free tracks between x0 and x1 on the north or south edge.
-proc spread_pins {names x0 x1 side} {
-  global free_x m7_width m7_pitch pin_length die_height used_x
-  # Pins stand at least two tracks apart, from each other and from the pins
-  # of the other calls on the same edge.
+# Free M7 tracks between x0 and x1 on one edge, two tracks apart from each
+# other and from the pins already placed on that edge.
+proc free_tracks {x0 x1 side} {
+  global free_x m7_pitch used_x
   set tracks {}
   set last -1e9
   foreach x [lsort -real -unique $free_x] {
@@ -313,9 +311,16 @@ proc spread_pins {names x0 x1 side} {
       set last $x
     }
   }
+  return $tracks
+}
+
+# Places the pins, in name order so that buses keep their bit order, evenly
+# over the given tracks of the north or south edge.
+proc spread_pins {names tracks side label} {
+  global m7_width pin_length die_height used_x
   set names [lsort -dictionary $names]
   if {[llength $names] > [llength $tracks]} {
-    error "[llength $tracks] free M7 tracks between $x0 and $x1 um for [llength $names] pins"
+    error "$label: [llength $tracks] free M7 tracks for [llength $names] pins"
   }
   set y [expr {$side eq "north" ? $die_height - $pin_length / 2 : $pin_length / 2}]
   set step [expr {double([llength $tracks]) / [llength $names]}]
@@ -327,39 +332,67 @@ proc spread_pins {names x0 x1 side} {
     dict lappend used_x $side $x
     incr index
   }
-  puts [format "%s pins: %d from %.1f to %.1f um, on every %.1fth of %d free M7 tracks" \
-    $side [llength $names] $x0 $x1 $step [llength $tracks]]
+  puts [format "%s pins: %d from %.1f to %.1f um, on %d free M7 tracks (%.0f%% spare)" $label [llength $names] \
+    [lindex $tracks 0] [lindex $tracks end] [llength $tracks] [expr {100.0 * ([llength $tracks] - [llength $names]) / [llength $names]}]]
+}
+
+# Widens a window about its middle, a track at a time on each side, until it
+# holds its pins with the spare share of the plan.
+proc sized_window {count x0 x1 side limit0 limit1} {
+  global m7_pitch pin_spare
+  set needed [expr {int(ceil($count * (1.0 + $pin_spare)))}]
+  while {[llength [set tracks [free_tracks $x0 $x1 $side]]] < $needed} {
+    if {$x0 <= $limit0 && $x1 >= $limit1} {
+      break
+    }
+    set x0 [expr {max($limit0, $x0 - $m7_pitch)}]
+    set x1 [expr {min($limit1, $x1 + $m7_pitch)}]
+  }
+  return $tracks
 }
 
 set used_x [dict create north {} south {}]
 
 # CXL.CACHE PINS
-# Spread over the two middle columns, above the clock center's logic. Left
-# to the pin placer, they gathered over a short stretch of the edge and
-# global routing overflowed there six times over; spread over the whole
-# edge, the data of the outer pins crossed the band's busiest section twice.
-spread_pins $north_pins [expr {$lane_x0 + $lane_pitch}] [expr {$lane_x0 + 2 * $lane_pitch + $lane_width}] north
+# Spread over the two middle columns, above the clock center's logic, and
+# wider only when those run short of spare sites. Left to the pin placer,
+# they gathered over a short stretch of the edge and global routing
+# overflowed there six times over; spread over the whole edge, the data of
+# the outer pins crossed the band's busiest section twice.
+set tracks [sized_window [llength $north_pins] [expr {$lane_x0 + $lane_pitch}] \
+  [expr {$lane_x0 + 2 * $lane_pitch + $lane_width}] north 0 $die_width]
+spread_pins $north_pins $tracks north "CXL.cache"
 
 # QUEUE MANAGER AND DMA PINS
-# A lane's DMA port lies under its column, the south lane's in the west half
-# and the north lane's in the east half, so that its fragment bus runs
-# straight down. The queue manager's pins go first, around the channel
-# between the two middle columns, and the DMA pins beside them keep clear.
+# The queue manager's pins go first, around the channel between the two
+# middle columns, in a window sized from their count. A lane's DMA port lies
+# under its column, the south lane's west of the north lane's, so that its
+# fragment bus runs straight down. The two lanes of a column share the
+# column's free tracks in proportion to their pins, so that a column beside
+# the queue manager moves its boundary into the half that has sites to spare.
 set qm_pins [lsearch -all -inline -glob $south_pins qm_*]
-spread_pins $qm_pins [expr {$center_x - $qm_span / 2.0}] [expr {$center_x + $qm_span / 2.0}] south
-for {set lane 0} {$lane < 8} {incr lane} {
-  set column [expr {$lane % 4}]
-  set half [expr {$lane / 4}]
-  set x0 [expr {$lane_x0 + $column * $lane_pitch + $half * $lane_width / 2.0}]
-  set names {}
-  foreach name $south_pins {
-    if {[regexp {^dma_frag\[(\d+)\]$} $name -> bit] && $bit / $frag_width == $lane} {
-      lappend names $name
-    } elseif {$name in [list "dma_valid\[$lane\]" "dma_ready\[$lane\]"]} {
-      lappend names $name
+set tracks [sized_window [llength $qm_pins] $center_x $center_x south 0 $die_width]
+spread_pins $qm_pins $tracks south "queue manager"
+for {set column 0} {$column < 4} {incr column} {
+  set x0 [expr {$lane_x0 + $column * $lane_pitch}]
+  set lanes_pins {}
+  foreach lane [list $column [expr {$column + 4}]] {
+    set names {}
+    foreach name $south_pins {
+      if {[regexp {^dma_frag\[(\d+)\]$} $name -> bit] && $bit / $frag_width == $lane} {
+        lappend names $name
+      } elseif {$name in [list "dma_valid\[$lane\]" "dma_ready\[$lane\]"]} {
+        lappend names $name
+      }
     }
+    lappend lanes_pins $lane $names
   }
-  spread_pins $names [expr {$x0 + 1}] [expr {$x0 + $lane_width / 2.0 - 1}] south
+  set tracks [free_tracks [expr {$x0 + 1}] [expr {$x0 + $lane_width - 1}] south]
+  lassign $lanes_pins south_lane south_names north_lane north_names
+  set split [expr {int(round(double([llength $tracks]) * [llength $south_names] \
+    / ([llength $south_names] + [llength $north_names])))}]
+  spread_pins $south_names [lrange $tracks 0 [expr {$split - 1}]] south "lane $south_lane DMA"
+  spread_pins $north_names [lrange $tracks $split end] south "lane $north_lane DMA"
 }
 set placed 0
 foreach name $south_pins {

@@ -34,9 +34,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # The register files draw most of the top's current, since sign-off adds the
 # requirement's figure to their Liberty power (design review, row 20). Their
 # grid takes M5 as densely as its width table allows and M6 every 1.08 um,
-# both joined down to the files' M4 stripes and up to the M7 straps.
+# both joined down to the files' M4 stripes and up to the M7 straps. Its
+# halo spares the core straps above and below each file, so that the rows
+# beside the file keep their vias up (design review, row 19).
 define_pdn_grid -name band_macros -voltage_domains CORE -macro -cells [list $tag_macro $ort_macro] \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_stripe -grid band_macros -layer M5 -width 0.312 -spacing 0.072 -pitch 0.768 -offset 0.2
 add_pdn_stripe -grid band_macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid band_macros -layers {M4 M5}
