@@ -1,5 +1,5 @@
 set out_dir $::env(CLOCK_REPORT_DIR)
-file delete -force $out_dir/clock.rpt $out_dir/clock_verdict.txt
+file delete -force $out_dir/clock.rpt $out_dir/clock_verdict.txt $out_dir/crossing.rpt
 
 # TARGETS
 set insertion_target {clk 645.0 clk_h 765.0 clk_q 765.0}   ;# ps from the block's clk pin
@@ -171,6 +171,7 @@ foreach clock $domains {
     }
     set earliest($clock) $low
     set latest($clock) $high
+    set domain_stats($clock) [list [llength $entries] $mean [lindex $low 1] [lindex $high 1] $skew]
     if {$clock in $family} {
       set target [dict get $insertion_target $clock]
       # The plan judges every target at SS, the insertion delay too: at
@@ -304,6 +305,89 @@ if {[llength $family_present] > 1 && ![llength $crossings]} {
   puts $report "  none"
 }
 
+# CROSSINGS BY BOUNDARY
+# Each flop pair is placed by where its two registers stand: in the top, or
+# in a lane (u_lane_N/). Every direction gets a row for every place, so an
+# empty row shows that no such pair exists.
+proc boundary_of {start end} {
+  set from [expr {[regexp {^(u_lane_[0-9]+)/} $start -> lane_from] ? $lane_from : ""}]
+  set to [expr {[regexp {^(u_lane_[0-9]+)/} $end -> lane_to] ? $lane_to : ""}]
+  if {$from eq "" && $to eq ""} {
+    return "inside top"
+  } elseif {$from eq ""} {
+    return "top to lane"
+  } elseif {$to eq ""} {
+    return "lane to top"
+  } elseif {$from eq $to} {
+    return "inside lane"
+  }
+  return "lane to lane"
+}
+
+set places {"top to lane" "lane to top" "inside lane" "inside top" "lane to lane"}
+foreach crossing $crossings {
+  lassign $crossing size start end early late skew label
+  lappend by_place($label,[boundary_of $start $end]) [list $early $late $skew]
+}
+
+set table [open $out_dir/crossing.rpt w]
+puts $table "mode $mode, corner $corner, flat across both levels"
+puts $table "top netlist $::env(SGW_NETLIST), lane netlist $::env(LANE_NETLIST)"
+puts $table ""
+puts $table [format "%-7s %6s %7s %7s %7s  %-7s  %6s %6s  %-7s" domain flops mean target diff insertion \
+  skew limit skew]
+foreach clock $family {
+  if {![info exists domain_stats($clock)]} {
+    puts $table [format "%-7s %6s" $clock -]
+    continue
+  }
+  lassign $domain_stats($clock) count mean low high skew
+  set target [dict get $insertion_target $clock]
+  set difference [expr {$mean - $target}]
+  set mean_word [expr {$corner ne "SS" ? "SS only" : (abs($difference) <= $mean_tolerance ? "PASS" : "FAIL")}]
+  set skew_word [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+  puts $table [format "%-7s %6d %7.1f %7.0f %+7.1f  %-9s  %6.1f %6.0f  %-7s" $clock $count $mean $target \
+    $difference $mean_word $skew $skew_limit $skew_word]
+}
+puts $table "(ps; mean and skew over the flops of each domain, target +- $mean_tolerance ps, judged at SS)"
+puts $table ""
+puts $table [format "%-14s %-12s %6s %9s %15s %9s %15s %17s %6s" crossing place pairs "launch" "launch range" \
+  "capture" "capture range" "skew range" "worst"]
+foreach launch $family {
+  foreach capture $family {
+    if {$launch eq $capture} {
+      continue
+    }
+    set label "$launch > $capture"
+    foreach place $places {
+      if {![info exists by_place($label,$place)]} {
+        if {$place ne "lane to lane"} {
+          puts $table [format "%-14s %-12s %6d %9s %15s %9s %15s %17s %6s" $label $place 0 - - - - - -]
+        }
+        continue
+      }
+      set entries $by_place($label,$place)
+      set count [llength $entries]
+      set launches [lmap entry $entries {lindex $entry 0}]
+      set captures [lmap entry $entries {lindex $entry 1}]
+      set skews [lmap entry $entries {lindex $entry 2}]
+      set worst [lindex [lsort -real -decreasing [lmap value $skews {expr {abs($value)}}]] 0]
+      set word [expr {$worst <= $skew_limit ? "PASS" : "FAIL"}]
+      puts $table [format "%-14s %-12s %6d %9.1f %7.1f..%-6.1f %9.1f %7.1f..%-6.1f %+8.1f..%+-7.1f %6.1f %s" \
+        $label $place $count [expr {[tcl::mathop::+ {*}$launches] / $count}] \
+        [tcl::mathfunc::min {*}$launches] [tcl::mathfunc::max {*}$launches] \
+        [expr {[tcl::mathop::+ {*}$captures] / $count}] \
+        [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] \
+        [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $worst $word]
+    }
+  }
+}
+puts $table "(ps; launch and capture are the flops' latencies from the clk pin, skew is capture less launch,"
+puts $table " worst is the largest skew either way against $skew_limit ps)"
+foreach line $others {
+  puts $table $line
+}
+
 # VERDICT
 puts $report ""
 foreach item $items {
@@ -321,6 +405,9 @@ if {$placed} {
 }
 puts $report $line
 close $report
+puts $table ""
+puts $table $line
+close $table
 set file [open $out_dir/clock_verdict.txt w]
 puts $file $line
 close $file
