@@ -5,7 +5,7 @@
 # against the tree.
 HANDOFF_DIR := $(BUILD)/handoff
 
-.PHONY: handoff
+.PHONY: handoff handoff-crossings
 
 handoff_sdc = mkdir -p $(HANDOFF_DIR)/$(1); \
   $(2) LIB_FILES="$(LIBS_SS)" MODE_SDC_FILE=constraints/$(1)/$(3).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(4)_$(3).sdc \
@@ -28,3 +28,26 @@ handoff: lane-views sgw-views $(LANE_DIR)/6_final.odb $(SGW_DIR)/6_final.odb
 	$(call handoff_sdc,sgw,$(sgw_env) BLOCK_LIBS=$(SGW_LANE_LIB),func,sgw)
 	$(call handoff_sdc,sgw,$(sgw_env) BLOCK_LIBS=$(SGW_LANE_LIB),shift,sgw)
 	ls -l $(HANDOFF_DIR)/lane $(HANDOFF_DIR)/sgw
+	$(MAKE) handoff-crossings
+
+# CROSSING REPORT
+# The clock report's table of the crossings by boundary, from flat timing of
+# both levels in the functional mode at SS and at FF (tools/reports.mk), one
+# file with both corners. It fails when a session left no table.
+CROSSING_RUNS := func_SS func_FF
+CROSSING_REPORT := $(HANDOFF_DIR)/sgw_crossings.rpt
+
+handoff-crossings: $(foreach run,$(CROSSING_RUNS),$(REPORTS_OUT)/flat/$(run)/verdict.txt)
+	@mkdir -p $(HANDOFF_DIR)
+	@{ echo "Clock latency and skew at the crossings between clk and clk_h or clk_q"; \
+	  echo "layout $(SGW_DIR)/6_final.v with $(LANE_DIR)/6_final.v, commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  } > $(CROSSING_REPORT).tmp
+	@for run in $(CROSSING_RUNS); do \
+	  table=$(REPORTS_OUT)/flat/$$run/crossing.rpt; \
+	  if [ ! -s $$table ]; then echo "handoff-crossings: no table from $$run, see $(REPORTS_OUT)/flat/$$run/flat.log"; \
+	    rm -f $(CROSSING_REPORT).tmp; exit 1; fi; \
+	  { echo; echo; cat $$table; } >> $(CROSSING_REPORT).tmp; done
+	@mv $(CROSSING_REPORT).tmp $(CROSSING_REPORT)
+	@grep '^CLOCKS ' $(CROSSING_REPORT)
+	@echo "crossing report: $(CROSSING_REPORT)"
+

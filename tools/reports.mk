@@ -37,7 +37,7 @@ flat_session = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) flow/commo
 
 $(REPORTS_OUT)/flat/%/verdict.txt: FORCE
 	@mkdir -p $(@D)
-	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt
+	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt $(@D)/crossing.rpt
 	@echo laypnr flat timing $*
 	@$(call flat_env,$*) REPORT_DIR=$(@D) SGW_NETLIST=$(SGW_NETLIST_FINAL) LANE_NETLIST=$(LANE_NETLIST_FINAL) \
 	  SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" $(call flat_session,$(@D))
@@ -46,7 +46,7 @@ $(REPORTS_OUT)/flat/%/verdict.txt: FORCE
 # routing. Its figures are no result, and no real target reads them.
 $(REPORTS_OUT)/flat-dev/%/verdict.txt: FORCE
 	@mkdir -p $(@D)
-	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt
+	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt $(@D)/crossing.rpt
 	@echo laypnr flat timing $* on the placed netlists
 	@$(call flat_env,$*) REPORT_DIR=$(@D) SGW_NETLIST=$(SGW_DIR)/3_place.v LANE_NETLIST=$(LANE_DIR)/3_place.v \
 	  FLAT_PLACED=1 $(call flat_session,$(@D))
