@@ -1,0 +1,74 @@
+set design $::env(DESIGN)
+set view $::env(VIEW_FILE)
+set corner $::env(CORNER)
+set out_dir $::env(CHECK_DIR)
+set result [open $out_dir/${design}_lib_$corner.txt w]
+set_thread_count $::env(THREADS)
+
+proc finish {result line} {
+  puts $result $line
+  puts $line
+  close $result
+  exit 0
+}
+
+# NETLIST
+# The netlist is linked first with the cells of the view's corner, and the
+# blocks by their own views, so that the view's cell cannot stand in for the
+# netlist's module.
+foreach lib [concat $::env(LIB_FILES) $::env(BLOCK_LIBS)] {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $design
+set ports {}
+foreach port [get_ports *] {
+  dict set ports [get_full_name $port] [get_property $port direction]
+}
+set file [open $out_dir/${design}_ports_$corner.txt w]
+puts $file [join [lsort [dict keys $ports]] "\n"]
+close $file
+
+# VIEW
+if {[catch {read_liberty $view} message]} {
+  finish $result "VIEW lib $view: FAIL (read: [string trim $message])"
+}
+set cell [get_lib_cells -quiet ${design}_$corner/$design]
+if {$cell eq ""} {
+  finish $result "VIEW lib $view: FAIL (no cell $design in library ${design}_$corner)"
+}
+set pins {}
+foreach pin [get_lib_pins -of_objects $cell] {
+  dict set pins [get_name $pin] [get_property $pin direction]
+}
+
+# PINS AGAINST PORTS
+set missing [lsort [lmap name [dict keys $ports] {expr {[dict exists $pins $name] ? [continue] : $name}}]]
+set extra [lsort [lmap name [dict keys $pins] {expr {[dict exists $ports $name] ? [continue] : $name}}]]
+set turned [lsort [lmap name [dict keys $ports] {
+  expr {[dict exists $pins $name] && [dict get $pins $name] ne [dict get $ports $name] ? $name : [continue]}
+}]]
+
+# ARCS
+# An arc set is named "CELL FROM -> TO". A pin on no arc is not timed at all
+# by whoever reads the view.
+set arcs 0
+set timed {}
+foreach edge [get_timing_edges -of_objects $cell] {
+  if {[regexp {^\S+ (\S+) -> (\S+)$} [get_name $edge] -> from to]} {
+    incr arcs
+    dict set timed $from 1
+    dict set timed $to 1
+  }
+}
+set untimed [lsort [lmap name [dict keys $pins] {expr {[dict exists $timed $name] ? [continue] : $name}}]]
+
+set detail "cell $design, [dict size $pins] pins for [dict size $ports] ports, $arcs arc sets"
+foreach {label names} [list "ports missing" $missing "pins not in the netlist" $extra \
+                          "directions differ" $turned "pins on no arc" $untimed] {
+  if {[llength $names]} {
+    append detail ", [llength $names] $label: [lrange $names 0 5]"
+  }
+}
+set ok [expr {![llength $missing] && ![llength $extra] && ![llength $turned] && $arcs > 0}]
+finish $result "VIEW lib $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"
