@@ -29,6 +29,7 @@ handoff: lane-views sgw-views $(LANE_DIR)/6_final.odb $(SGW_DIR)/6_final.odb
 	$(call handoff_sdc,sgw,$(sgw_env) BLOCK_LIBS=$(SGW_LANE_LIB),shift,sgw)
 	ls -l $(HANDOFF_DIR)/lane $(HANDOFF_DIR)/sgw
 	$(MAKE) handoff-crossings
+	$(MAKE) handoff-check
 
 # CROSSING REPORT
 # The clock report's table of the crossings by boundary, from flat timing of
@@ -51,3 +52,75 @@ handoff-crossings: $(foreach run,$(CROSSING_RUNS),$(REPORTS_OUT)/flat/$(run)/ver
 	@grep '^CLOCKS ' $(CROSSING_REPORT)
 	@echo "crossing report: $(CROSSING_REPORT)"
 
+
+# VIEW CHECK
+# Each view is read once, in a fresh session of the tool that reads it: the
+# LEF by laypnr's read_lef with the kit's technology LEF, the GDS by KLayout,
+# each Liberty by the timer on the netlist it stands for, and each SDC by the
+# timer on the netlist and SPEF at SS. A session writes its verdict and exits
+# 0, so every view is judged; the summary counts each log's warnings and
+# fails on any failed view or session that left no verdict.
+PYTHON_EXE ?= python3
+VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/check
+VIEW_CORNERS := SS TT FF
+
+.PHONY: handoff-check handoff-check-fails handoff-check-damaged
+
+view_session = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(VIEW_CHECK_DIR)/$(1).log $(2) \
+  > /dev/null 2>&1 || true
+
+# $(1) the level's folder, $(2) its design, $(3) the blocks' Liberty with
+# CORNER for the corner, $(4) the blocks' GDS as NAME=FILE.
+view_lef = TECH_LEF=$(TECH_LEF) DESIGN=$(2) VIEW_FILE=$(1)/$(2).lef CHECK_DIR=$(VIEW_CHECK_DIR) \
+  $(call view_session,$(2)_lef,flow/common/view_lef.tcl)
+view_gds = $(PYTHON_EXE) flow/common/view_gds.py $(1)/$(2).gds $(2) $(1)/$(2).lef $(VIEW_CHECK_DIR)/$(2)_gds.txt $(4) \
+  > $(VIEW_CHECK_DIR)/$(2)_gds.log 2>&1 || true
+view_lib = THREADS=$(HANDOFF_THREADS) DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).lib CORNER=$(5) NETLIST=$(1)/$(2).v \
+  LIB_FILES="$(LIBS_$(5))" BLOCK_LIBS="$(subst CORNER,$(5),$(3))" CHECK_DIR=$(VIEW_CHECK_DIR) \
+  $(call view_session,$(2)_lib_$(5),flow/common/view_liberty.tcl)
+view_sdc = THREADS=$(HANDOFF_THREADS) DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).sdc MODE=$(5) NETLIST=$(1)/$(2).v \
+  SPEF_FILE=$(1)/$(2).spef LIB_FILES="$(LIBS_SS)" BLOCK_LIBS="$(subst CORNER,SS,$(3))" CHECK_DIR=$(VIEW_CHECK_DIR) \
+  $(call view_session,$(2)_sdc_$(5),flow/common/view_sdc.tcl)
+
+check_level = $(call view_lef,$(1),$(2)); \
+  $(call view_gds,$(1),$(2),,$(4)); \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(2),$(3),,$(corner));) \
+  $(foreach mode,func shift,$(call view_sdc,$(1),$(2),$(3),,$(mode));)
+level_sessions = $(1)_lef $(1)_gds $(foreach corner,$(VIEW_CORNERS),$(1)_lib_$(corner)) $(1)_sdc_func $(1)_sdc_shift
+
+LANE_HANDOFF := $(HANDOFF_DIR)/lane
+SGW_HANDOFF := $(HANDOFF_DIR)/sgw
+
+handoff-check:
+	@rm -rf $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@echo "view check of $(LANE_HANDOFF)"
+	@$(call check_level,$(LANE_HANDOFF),sgw_lane,,)
+	@echo "view check of $(SGW_HANDOFF)"
+	@$(call check_level,$(SGW_HANDOFF),sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,sgw_lane=$(LANE_HANDOFF)/sgw_lane.gds)
+	@tclsh flow/common/view_summary.tcl $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)/views.rpt \
+	  $(call level_sessions,sgw_lane) $(call level_sessions,sgw)
+
+# The top's LEF, GDS and SS Liberty cut in half, beside its other views,
+# must each fail, and the summary with them.
+DAMAGED_DIR := $(HANDOFF_DIR)/damaged
+
+handoff-check-fails:
+	@rm -rf $(DAMAGED_DIR)
+	@mkdir -p $(DAMAGED_DIR)/sgw $(DAMAGED_DIR)/check
+	@for file in $(SGW_HANDOFF)/*; do ln -s $(abspath $$file) $(DAMAGED_DIR)/sgw/; done
+	@for file in sgw.lef sgw.gds sgw_SS.lib; do rm $(DAMAGED_DIR)/sgw/$$file; \
+	  tests/cases/cut_view.sh $(SGW_HANDOFF)/$$file $(DAMAGED_DIR)/sgw/$$file; done
+	@$(MAKE) -s handoff-check-damaged VIEW_CHECK_DIR=$(DAMAGED_DIR)/check > $(DAMAGED_DIR)/check.out 2>&1 \
+	  && { echo "view check passed the damaged views"; exit 1; } || true
+	@cat $(DAMAGED_DIR)/check.out
+	@grep -q '^VIEW lef .*damaged/sgw/sgw.lef: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW gds .*damaged/sgw/sgw.gds: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lib .*damaged/sgw/sgw_SS.lib: FAIL\|^FAIL sgw_lib_SS' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lib .*damaged/sgw/sgw_TT.lib: PASS' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEWS: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@echo "view check refused the cut views"
+
+handoff-check-damaged:
+	@$(call check_level,$(DAMAGED_DIR)/sgw,sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,sgw_lane=$(LANE_HANDOFF)/sgw_lane.gds)
+	@tclsh flow/common/view_summary.tcl $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)/views.rpt $(call level_sessions,sgw)
