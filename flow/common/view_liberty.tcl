@@ -63,12 +63,21 @@ foreach edge [get_timing_edges -of_objects $cell] {
 }
 set untimed [lsort [lmap name [dict keys $pins] {expr {[dict exists $timed $name] ? [continue] : $name}}]]
 
+# Pins that the view's mode holds or cuts (the scan ports in the functional
+# mode) may stand on no arc. Any other pin on no arc fails, because a block
+# whose lanes were missing from its view would leave their outputs so.
+set allowed [expr {[info exists ::env(UNTIMED_PINS)] ? $::env(UNTIMED_PINS) : {}}]
+set stray [lmap name $untimed {
+  expr {[llength [lmap pattern $allowed {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? [continue] : $name}
+}]
+
 set detail "cell $design, [dict size $pins] pins for [dict size $ports] ports, $arcs arc sets"
 foreach {label names} [list "ports missing" $missing "pins not in the netlist" $extra \
-                          "directions differ" $turned "pins on no arc" $untimed] {
+                          "directions differ" $turned "pins on no arc" $untimed \
+                          "of them not allowed" $stray] {
   if {[llength $names]} {
     append detail ", [llength $names] $label: [lrange $names 0 5]"
   }
 }
-set ok [expr {![llength $missing] && ![llength $extra] && ![llength $turned] && $arcs > 0}]
+set ok [expr {![llength $missing] && ![llength $extra] && ![llength $turned] && ![llength $stray] && $arcs > 0}]
 finish $result "VIEW lib $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"
