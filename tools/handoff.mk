@@ -63,8 +63,11 @@ handoff-crossings: $(foreach run,$(CROSSING_RUNS),$(REPORTS_OUT)/flat/$(run)/ver
 PYTHON_EXE ?= python3
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/check
 VIEW_CORNERS := SS TT FF
+# Ports that the functional views may leave on no arc: scan_mode holds the
+# chains' outputs and scan_en the shift paths.
+VIEW_UNTIMED_PINS := scan_*
 
-.PHONY: handoff-check handoff-check-fails handoff-check-damaged
+.PHONY: handoff-check handoff-check-fails handoff-check-damaged handoff-check-no-lanes
 
 view_session = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(VIEW_CHECK_DIR)/$(1).log $(2) \
   > /dev/null 2>&1 || true
@@ -75,7 +78,7 @@ view_lef = TECH_LEF=$(TECH_LEF) DESIGN=$(2) VIEW_FILE=$(1)/$(2).lef CHECK_DIR=$(
   $(call view_session,$(2)_lef,flow/common/view_lef.tcl)
 view_gds = $(PYTHON_EXE) flow/common/view_gds.py $(1)/$(2).gds $(2) $(1)/$(2).lef $(VIEW_CHECK_DIR)/$(2)_gds.txt $(4) \
   > $(VIEW_CHECK_DIR)/$(2)_gds.log 2>&1 || true
-view_lib = THREADS=$(HANDOFF_THREADS) DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).lib CORNER=$(5) NETLIST=$(1)/$(2).v \
+view_lib = THREADS=$(HANDOFF_THREADS) UNTIMED_PINS="$(VIEW_UNTIMED_PINS)" DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).lib CORNER=$(5) NETLIST=$(1)/$(2).v \
   LIB_FILES="$(LIBS_$(5))" BLOCK_LIBS="$(subst CORNER,$(5),$(3))" CHECK_DIR=$(VIEW_CHECK_DIR) \
   $(call view_session,$(2)_lib_$(5),flow/common/view_liberty.tcl)
 view_sdc = THREADS=$(HANDOFF_THREADS) DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).sdc MODE=$(5) NETLIST=$(1)/$(2).v \
@@ -102,7 +105,8 @@ handoff-check:
 	  $(call level_sessions,sgw_lane) $(call level_sessions,sgw)
 
 # The top's LEF, GDS and SS Liberty cut in half, beside its other views,
-# must each fail, and the summary with them.
+# must each fail, and the summary with them. A top view written without the
+# lanes' views, which the router writes without a word, must fail too.
 DAMAGED_DIR := $(HANDOFF_DIR)/damaged
 
 handoff-check-fails:
@@ -120,7 +124,21 @@ handoff-check-fails:
 	@grep -q '^VIEW lib .*damaged/sgw/sgw_TT.lib: PASS' $(DAMAGED_DIR)/check/views.rpt
 	@grep -q '^VIEWS: FAIL' $(DAMAGED_DIR)/check/views.rpt
 	@echo "view check refused the cut views"
+	@mkdir -p $(DAMAGED_DIR)/no_lanes/check
+	@for file in $(SGW_HANDOFF)/*; do ln -s $(abspath $$file) $(DAMAGED_DIR)/no_lanes/; done
+	@rm $(DAMAGED_DIR)/no_lanes/sgw_SS.lib
+	@$(sgw_env) THREADS=$(HANDOFF_THREADS) BLOCK_LIBS= LIB_FILES="$(LIBS_SS)" CORNER=SS DESIGN=sgw \
+	  VIEW_SDC_FILE=constraints/sgw/view.sdc VIEWS_DIR=$(DAMAGED_DIR)/no_lanes \
+	  $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(DAMAGED_DIR)/no_lanes/view.log \
+	  flow/common/timing_view.tcl > /dev/null 2>&1
+	@$(MAKE) -s handoff-check-no-lanes VIEW_CHECK_DIR=$(DAMAGED_DIR)/no_lanes/check
+	@grep -q "^VIEW lib .*no_lanes/sgw_SS.lib: FAIL .*not allowed: {dma_frag" $(DAMAGED_DIR)/no_lanes/check/sgw_lib_SS.txt
+	@echo "view check refused a top view written without the lanes' views"
 
 handoff-check-damaged:
 	@$(call check_level,$(DAMAGED_DIR)/sgw,sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,sgw_lane=$(LANE_HANDOFF)/sgw_lane.gds)
 	@tclsh flow/common/view_summary.tcl $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)/views.rpt $(call level_sessions,sgw)
+
+handoff-check-no-lanes:
+	@$(call view_lib,$(DAMAGED_DIR)/no_lanes,sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,,SS)
+	@cat $(VIEW_CHECK_DIR)/sgw_lib_SS.txt
