@@ -1,9 +1,11 @@
 set design $::env(DESIGN)
 set view $::env(VIEW_FILE)
 set out_dir $::env(CHECK_DIR)
-set result [open $out_dir/${design}_lef.txt w]
+file delete -force $out_dir/${design}_lef.txt $out_dir/${design}_lef.pins
 
-proc finish {result line} {
+proc finish {line} {
+  global out_dir design
+  set result [open $out_dir/${design}_lef.txt w]
   puts $result $line
   puts $line
   close $result
@@ -13,7 +15,7 @@ proc finish {result line} {
 # READ
 read_lef -tech $::env(TECH_LEF)
 if {[catch {read_lef -library $view} message]} {
-  finish $result "VIEW lef $view: FAIL (read: [string trim $message])"
+  finish "VIEW lef $view: FAIL (read: [string trim $message])"
 }
 
 set master ""
@@ -24,7 +26,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 if {$master eq ""} {
-  finish $result "VIEW lef $view: FAIL (no macro $design)"
+  finish "VIEW lef $view: FAIL (no macro $design)"
 }
 
 # PINS AND BLOCKAGES
@@ -58,25 +60,34 @@ foreach term [$master getMTerms] {
     lappend empty_pins $name
   }
 }
+# A routing layer blocked over part of the outline only is named with its
+# share, such as the top's M7 with the chip's tracks left open.
 set blocked {}
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
   if {$layer ne "NULL"} {
-    dict set blocked [$layer getName] 1
+    set area [expr {double([$box getDX]) * [$box getDY] / $units / $units}]
+    dict set blocked [$layer getName] [expr {[dict exists $blocked [$layer getName]] ? \
+      [dict get $blocked [$layer getName]] + $area : $area}]
   }
 }
+set blocked_text [lmap name [lsort [dict keys $blocked]] {
+  set share [expr {100.0 * [dict get $blocked $name] / ($width * $height)}]
+  expr {$share > 99.99 ? $name : [format "%s (%.1f%%)" $name $share]}
+}]
 
 set file [open $out_dir/${design}_lef.pins w]
 puts $file [join [lsort $signal_pins] "\n"]
 close $file
 
-set line [format "VIEW lef %s: %%s (macro %s, %.3f x %.3f um, %d signal pins on %s, %d supply pins on %s,\
-  blockages on %s" $view $design $width $height [llength $signal_pins] [join [lsort [dict keys $signal_layers]] " "] \
-  [llength $supply_pins] [join [lsort [dict keys $supply_layers]] " "] [join [lsort [dict keys $blocked]] " "]]
+set line [format "(macro %s, %.3f x %.3f um, %d signal pins on %s, %d supply pins on %s, blockages on " \
+  $design $width $height [llength $signal_pins] [join [lsort [dict keys $signal_layers]] " "] \
+  [llength $supply_pins] [join [lsort [dict keys $supply_layers]] " "]]
+append line [join $blocked_text " "]
 if {[llength $empty_pins]} {
   append line ", [llength $empty_pins] pins without a shape: [lrange $empty_pins 0 4]"
 }
 append line ")"
 set ok [expr {$width > 0 && $height > 0 && [llength $signal_pins] && [llength $supply_pins] >= 2
               && ![llength $empty_pins]}]
-finish $result [format $line [expr {$ok ? "PASS" : "FAIL"}]]
+finish "VIEW lef $view: [expr {$ok ? "PASS" : "FAIL"}] $line"

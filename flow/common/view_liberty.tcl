@@ -2,10 +2,12 @@ set design $::env(DESIGN)
 set view $::env(VIEW_FILE)
 set corner $::env(CORNER)
 set out_dir $::env(CHECK_DIR)
-set result [open $out_dir/${design}_lib_$corner.txt w]
+set result_file $out_dir/${design}_lib_$corner.txt
+file delete -force $result_file
 set_thread_count $::env(THREADS)
 
-proc finish {result line} {
+proc finish {line} {
+  set result [open $::result_file w]
   puts $result $line
   puts $line
   close $result
@@ -31,11 +33,11 @@ close $file
 
 # VIEW
 if {[catch {read_liberty $view} message]} {
-  finish $result "VIEW lib $view: FAIL (read: [string trim $message])"
+  finish "VIEW lib $view: FAIL (read: [string trim $message])"
 }
 set cell [get_lib_cells -quiet ${design}_$corner/$design]
 if {$cell eq ""} {
-  finish $result "VIEW lib $view: FAIL (no cell $design in library ${design}_$corner)"
+  finish "VIEW lib $view: FAIL (no cell $design in library ${design}_$corner)"
 }
 set pins {}
 foreach pin [get_lib_pins -of_objects $cell] {
@@ -80,4 +82,4 @@ foreach {label names} [list "ports missing" $missing "pins not in the netlist" $
   }
 }
 set ok [expr {![llength $missing] && ![llength $extra] && ![llength $turned] && ![llength $stray] && $arcs > 0}]
-finish $result "VIEW lib $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"
+finish "VIEW lib $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"

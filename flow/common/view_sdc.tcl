@@ -2,10 +2,12 @@ set design $::env(DESIGN)
 set view $::env(VIEW_FILE)
 set out_dir $::env(CHECK_DIR)
 set mode $::env(MODE)
-set result [open $out_dir/${design}_sdc_$mode.txt w]
+set result_file $out_dir/${design}_sdc_$mode.txt
+file delete -force $result_file
 set_thread_count $::env(THREADS)
 
-proc finish {result line} {
+proc finish {line} {
+  set result [open $::result_file w]
   puts $result $line
   puts $line
   close $result
@@ -19,7 +21,7 @@ foreach lib [concat $::env(LIB_FILES) $::env(BLOCK_LIBS)] {
 read_verilog $::env(NETLIST)
 link_design $design
 if {[catch {read_spef $::env(SPEF_FILE)} message]} {
-  finish $result "VIEW spef $::env(SPEF_FILE): FAIL (read: [string trim $message])"
+  finish "VIEW spef $::env(SPEF_FILE): FAIL (read: [string trim $message])"
 }
 with_output_to_variable annotation {report_parasitic_annotation}
 set unannotated 0
@@ -28,7 +30,7 @@ regexp {Found (\d+) unannotated} $annotation -> unannotated
 # CONSTRAINTS
 # The hand-off SDC must stand alone: no helper, no variable of the flow.
 if {[catch {read_sdc $view} message]} {
-  finish $result "VIEW sdc $view: FAIL (read: [string trim $message])"
+  finish "VIEW sdc $view: FAIL (read: [string trim $message])"
 }
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
@@ -50,4 +52,4 @@ set detail "clocks [join $clocks { }], [llength [get_ports *]] ports, $unannotat
   (unloaded ones included), $complaints check_setup warnings with $unconstrained unconstrained endpoints,\
   worst setup [lindex $slack 0] ps, worst hold [lindex $slack 1] ps"
 set ok [expr {[llength $clocks] && "none" ni $slack}]
-finish $result "VIEW sdc $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"
+finish "VIEW sdc $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"

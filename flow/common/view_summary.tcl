@@ -27,16 +27,22 @@ foreach session $sessions {
     continue
   }
   set file [open $check_dir/$session.txt]
+  set verdicts 0
   foreach line [split [string trim [read $file]] \n] {
     if {![regexp {^VIEW \S+ \S+: (PASS|FAIL)} $line -> word]} {
       continue
     }
+    incr verdicts
     if {$word ne "PASS"} {
       incr failed
     }
     lappend rows "$line\n    warnings $warning_text, errors $errors"
   }
   close $file
+  if {!$verdicts} {
+    lappend rows "FAIL $session: no verdict in its result (see $log); warnings $warning_text, errors $errors"
+    incr failed
+  }
 }
 
 # LEF PINS AGAINST THE NETLIST
