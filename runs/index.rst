@@ -330,3 +330,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0 (319 of 1,595 windows), LVS clean
      - IR VDD 1.27%, VSS 1.56%; clock report passes
      - ``sgw-signoff.rst``, ``sgw-clocks.rst``
+   * - hand-off of the sixteenth routed top, views and view check
+     - both
+     - hand-off
+     - +7.8 (top's SDC on its netlist and SPEF)
+     - n/a
+     - +32.4
+     - n/a
+     - n/a
+     - 540.864 x 282.150 um; top LEF's M7 open over the chip's tracks
+     - ``handoff.rst``
