@@ -42,13 +42,13 @@ own message, and the summary still passed with 15 of 16 items, because the
 session had opened its result file before it stopped. Results are now
 written only with their verdict, and a result without one fails.
 
-=========================================  ==============  ==============
-top LEF                                    before          after
-=========================================  ==============  ==============
-M7 blocked                                 100% of outline 65.8%
-M7 stretches open for the chip             0               109
-signal pins, supply pins                   1,771, 2        1,771, 2
-=========================================  ==============  ==============
+==================================  ===============  ======
+top LEF                             before           after
+==================================  ===============  ======
+M7 blocked, share of the outline    100%             65.8%
+M7 stretches open for the chip      0                109
+signal pins, supply pins            1,771, 2         1,771, 2
+==================================  ===============  ======
 
 The cut views (``make handoff-check-fails``) failed as they must: the LEF
 and the SS Liberty with a read error, the GDS at its end of file, and a top
