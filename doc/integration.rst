@@ -280,6 +280,39 @@ In the shift mode every port is timed against scan_clk with 0 to 4.0 ns
 outside, a BUFx2_ASAP7_75t_R driver and 10 fF. ``scan_mode`` and ``scan_en``
 are held by case analysis in both modes (0 in ``func``, 1 in ``shift``).
 
+The lane's own views carry the budgets that the top gives its pins. They
+matter only to a chip flow that times the lanes apart from the top.
+
+.. list-table:: Lane pins, functional mode
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input delay
+     - output delay
+     - driver
+     - load
+   * - ``frag_*``
+     - clk_q
+     - 0 to 2.3 ns (``frag_ready``)
+     - 0 to 2.781 ns
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+   * - ``rst_q_n``
+     - clk_q
+     - 0 to 1.25 ns
+     -
+     - BUFx2_ASAP7_75t_R
+     -
+   * - every other pin
+     - clk
+     - 0 to 0.3125 ns
+     - 0 to 0.3125 ns
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+
+In the lane's shift mode every pin has 0 to 4.0 ns against scan_clk.
+
 The hand-off SDC files give these budgets as plain numbers, each with a
 ``-reference_pin`` on a register clock pin inside the block, from which the
 budget counts once the tree is built. They need none of the project's
@@ -308,7 +341,7 @@ Resets
      - lanes, dispatcher, arbiter, tag valid bits, configuration
      - outstanding reads (their data is dropped on arrival and the tag freed
        then), owed snoop responses (answered in order)
-     - as for ``por_n``; an APB access to a clk-side register during the
+     - as for ``por_n``, and an APB access to a clk-side register during the
        reset ends with ``apb_pslverr`` and no effect
    * - ``presetn``
      - APB side and its handshake state
@@ -460,12 +493,12 @@ figures.
    * - fragment rate of the slowest lane
      - 94.4% against 100% in the workload run
    * - top IR drop (VSS)
-     - 1.557% at the lanes, judged against the earlier share of 1.5%; the
-       share is now 1.7%, and no sign-off run has judged it since
+     - 1.557% at the lanes, judged against the earlier share of 1.5%. The
+       share is now 1.7%, and no sign-off run has judged it since.
    * - ``div_sync`` budget
-     - sign-off read it as -0.666 to -0.354 ns against the tree's mean; the
+     - Sign-off read it as -0.666 to -0.354 ns against the tree's mean. The
        limits now give the budget against the pin, and no sign-off run has
-       judged it since
+       judged it since.
    * - flat timing, shift mode at SS
      - hold -22.2 ps on 289 endpoints, input port paths counted from the
        mean over both levels' registers
