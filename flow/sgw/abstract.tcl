@@ -41,14 +41,49 @@ if {$start < $die_width} {
   lappend kept [list $start $die_width]
 }
 
+# SUPPLY PINS
+# The abstract also makes pins of the rail and strap ends that touch the
+# die's edge on M1, M2 and M6. The chip joins the block on its M7 straps
+# alone, so only their shapes stay in the supply pins.
 set file [open $lef]
 set lines [split [read $file] "\n"]
 close $file
+set supply_pins {}
+set pin ""
+foreach line $lines {
+  if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+    lappend supply_pins $pin
+  }
+}
+
 set written {}
 set in_obs 0
+set in_supply 0
+set skip_layer 0
+set dropped 0
 set layer ""
 set replaced 0
 foreach line $lines {
+  if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+    set in_supply [expr {$pin in $supply_pins}]
+    set skip_layer 0
+  } elseif {$in_supply && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+    set in_supply 0
+  }
+  if {$in_supply && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> pin_layer]} {
+    set skip_layer [expr {$pin_layer ne "M7"}]
+  } elseif {$in_supply && [regexp {^\s*END\s*$} $line]} {
+    set skip_layer 0
+  }
+  if {$in_supply && $skip_layer} {
+    if {[regexp {^\s*RECT\s} $line]} {
+      incr dropped
+    }
+    continue
+  }
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
   } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
@@ -74,3 +109,4 @@ if {[llength $reserved] && $replaced != 1} {
   error "ABSTRACT expected one M7 blockage in $lef, found $replaced"
 }
 puts "ABSTRACT M7 blocked over [llength $kept] kept stretches, open over [llength $reserved] reserved ones"
+puts "ABSTRACT $dropped supply pin shapes below M7 left out of [join $supply_pins {, }]"
