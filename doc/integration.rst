@@ -409,7 +409,8 @@ keeps no wire, strap or pin on them.
 
 The top's LEF blocks M7 only over the kept tracks (65.8% of the outline),
 ending each blockage one wire spacing short of the reserved stretch. Every
-other layer up to M7 is blocked whole.
+other layer up to M7 is blocked whole, and the LEF's supply pins are the M7
+straps alone.
 
 Supply
 ------
@@ -512,9 +513,6 @@ mended here:
 - In the top's GDS every cell that the lane's GDS also defines (249
   standard and via cells) holds its shapes twice. The copies coincide, and
   sign-off's DRC and LVS passed on this GDS.
-- The top's LEF supply pins carry, besides the M7 straps, short stubs of
-  the M1 and M2 rails and M6 straps at the die's edge. The chip should join
-  only the M7 straps.
 - The Liberty ``area`` of ``sgw`` (87,397 um2) is the area of its cells,
   not of its outline (152,604 um2). The LEF gives the outline.
 - The functional Liberty leaves 43 ports on no arc (``scan_clk``,

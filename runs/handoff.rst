@@ -25,7 +25,7 @@ register (``runs/excerpts/crossing-report-layout16.txt``):
 View check
 ----------
 
-The first view check passed every view, but it showed two faults of the
+The first view check passed every view, but it showed three faults of the
 views themselves.
 
 - The top's abstract blocked M7 over the whole outline, so the chip's router
@@ -33,6 +33,9 @@ views themselves.
   its buses. The abstract script now writes the M7 blockage over the kept
   stretches only, found from the layout's own reservation blockages, each
   ending one wire spacing short of a reserved stretch.
+- The abstract's supply pins held, besides the M7 straps, 4,386 shapes of
+  rail and strap ends on M1, M2 and M6 at the die's edge, where the chip
+  must not join. The abstract script now leaves them out.
 - In the top's GDS, each of the 249 cells that the lane's GDS also defines
   holds its shapes twice. The copies coincide, and sign-off's DRC and LVS
   passed on this GDS. The merge was not changed.
@@ -48,6 +51,7 @@ top LEF                             before           after
 M7 blocked, share of the outline    100%             65.8%
 M7 stretches open for the chip      0                109
 signal pins, supply pins            1,771, 2         1,771, 2
+supply pin layers                   M1 M2 M6 M7      M7
 ==================================  ===============  ======
 
 The cut views (``make handoff-check-fails``) failed as they must: the LEF
