@@ -4,12 +4,13 @@
 # written by laypnr from the finished layout, with the port budgets resolved
 # against the tree.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff-logs
 
 .PHONY: handoff handoff-crossings
 
-handoff_sdc = mkdir -p $(HANDOFF_DIR)/$(1); \
+handoff_sdc = mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_LOGS); \
   $(2) LIB_FILES="$(LIBS_SS)" MODE_SDC_FILE=constraints/$(1)/$(3).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(4)_$(3).sdc \
-    $(LAYPNR) -exit -no_splash -threads 4 -log $(HANDOFF_DIR)/$(1)/$(4)_$(3)_sdc.log flow/common/handoff_sdc.tcl
+    $(LAYPNR) -exit -no_splash -threads 4 -log $(HANDOFF_LOGS)/$(4)_$(3)_sdc.log flow/common/handoff_sdc.tcl
 
 handoff: lane-views sgw-views $(LANE_DIR)/6_final.odb $(SGW_DIR)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)/lane $(HANDOFF_DIR)/sgw
@@ -107,7 +108,7 @@ handoff-check:
 # The top's LEF, GDS and SS Liberty cut in half, beside its other views,
 # must each fail, and the summary with them. A top view written without the
 # lanes' views, which the router writes without a word, must fail too.
-DAMAGED_DIR := $(HANDOFF_DIR)/damaged
+DAMAGED_DIR := $(BUILD)/handoff-cases
 
 handoff-check-fails:
 	@rm -rf $(DAMAGED_DIR)
@@ -118,10 +119,10 @@ handoff-check-fails:
 	@$(MAKE) -s handoff-check-damaged VIEW_CHECK_DIR=$(DAMAGED_DIR)/check > $(DAMAGED_DIR)/check.out 2>&1 \
 	  && { echo "view check passed the damaged views"; exit 1; } || true
 	@cat $(DAMAGED_DIR)/check.out
-	@grep -q '^VIEW lef .*damaged/sgw/sgw.lef: FAIL' $(DAMAGED_DIR)/check/views.rpt
-	@grep -q '^VIEW gds .*damaged/sgw/sgw.gds: FAIL' $(DAMAGED_DIR)/check/views.rpt
-	@grep -q '^VIEW lib .*damaged/sgw/sgw_SS.lib: FAIL\|^FAIL sgw_lib_SS' $(DAMAGED_DIR)/check/views.rpt
-	@grep -q '^VIEW lib .*damaged/sgw/sgw_TT.lib: PASS' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lef .*/sgw/sgw.lef: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW gds .*/sgw/sgw.gds: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lib .*/sgw/sgw_SS.lib: FAIL\|^FAIL sgw_lib_SS' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lib .*/sgw/sgw_TT.lib: PASS' $(DAMAGED_DIR)/check/views.rpt
 	@grep -q '^VIEWS: FAIL' $(DAMAGED_DIR)/check/views.rpt
 	@echo "view check refused the cut views"
 	@mkdir -p $(DAMAGED_DIR)/no_lanes/check
