@@ -4,12 +4,13 @@
 # written by laypnr from the finished layout, with the port budgets resolved
 # against the tree.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff-logs
 
-.PHONY: handoff
+.PHONY: handoff handoff-crossings
 
-handoff_sdc = mkdir -p $(HANDOFF_DIR)/$(1); \
+handoff_sdc = mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_LOGS); \
   $(2) LIB_FILES="$(LIBS_SS)" MODE_SDC_FILE=constraints/$(1)/$(3).sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(4)_$(3).sdc \
-    $(LAYPNR) -exit -no_splash -threads 4 -log $(HANDOFF_DIR)/$(1)/$(4)_$(3)_sdc.log flow/common/handoff_sdc.tcl
+    $(LAYPNR) -exit -no_splash -threads 4 -log $(HANDOFF_LOGS)/$(4)_$(3)_sdc.log flow/common/handoff_sdc.tcl
 
 handoff: lane-views sgw-views $(LANE_DIR)/6_final.odb $(SGW_DIR)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)/lane $(HANDOFF_DIR)/sgw
@@ -28,3 +29,117 @@ handoff: lane-views sgw-views $(LANE_DIR)/6_final.odb $(SGW_DIR)/6_final.odb
 	$(call handoff_sdc,sgw,$(sgw_env) BLOCK_LIBS=$(SGW_LANE_LIB),func,sgw)
 	$(call handoff_sdc,sgw,$(sgw_env) BLOCK_LIBS=$(SGW_LANE_LIB),shift,sgw)
 	ls -l $(HANDOFF_DIR)/lane $(HANDOFF_DIR)/sgw
+	$(MAKE) handoff-crossings
+	$(MAKE) handoff-check
+
+# CROSSING REPORT
+# The clock report's table of the crossings by boundary, from flat timing of
+# both levels in the functional mode at SS and at FF (tools/reports.mk), one
+# file with both corners. It fails when a session left no table.
+CROSSING_RUNS := func_SS func_FF
+CROSSING_REPORT := $(HANDOFF_DIR)/sgw_crossings.rpt
+
+handoff-crossings: $(foreach run,$(CROSSING_RUNS),$(REPORTS_OUT)/flat/$(run)/verdict.txt)
+	@mkdir -p $(HANDOFF_DIR)
+	@{ echo "Clock latency and skew at the crossings between clk and clk_h or clk_q"; \
+	  echo "layout $(SGW_DIR)/6_final.v with $(LANE_DIR)/6_final.v, commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  } > $(CROSSING_REPORT).tmp
+	@for run in $(CROSSING_RUNS); do \
+	  table=$(REPORTS_OUT)/flat/$$run/crossing.rpt; \
+	  if [ ! -s $$table ]; then echo "handoff-crossings: no table from $$run, see $(REPORTS_OUT)/flat/$$run/flat.log"; \
+	    rm -f $(CROSSING_REPORT).tmp; exit 1; fi; \
+	  { echo; echo; cat $$table; } >> $(CROSSING_REPORT).tmp; done
+	@mv $(CROSSING_REPORT).tmp $(CROSSING_REPORT)
+	@grep '^CLOCKS ' $(CROSSING_REPORT)
+	@echo "crossing report: $(CROSSING_REPORT)"
+
+
+# VIEW CHECK
+# Each view is read once, in a fresh session of the tool that reads it: the
+# LEF by laypnr's read_lef with the kit's technology LEF, the GDS by KLayout,
+# each Liberty by the timer on the netlist it stands for, and each SDC by the
+# timer on the netlist and SPEF at SS. A session writes its verdict and exits
+# 0, so every view is judged; the summary counts each log's warnings and
+# fails on any failed view or session that left no verdict.
+PYTHON_EXE ?= python3
+VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/check
+VIEW_CORNERS := SS TT FF
+# Ports that the functional views may leave on no arc: scan_mode holds the
+# chains' outputs and scan_en the shift paths.
+VIEW_UNTIMED_PINS := scan_*
+
+.PHONY: handoff-check handoff-check-fails handoff-check-damaged handoff-check-no-lanes
+
+view_session = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(VIEW_CHECK_DIR)/$(1).log $(2) \
+  > /dev/null 2>&1 || true
+
+# $(1) the level's folder, $(2) its design, $(3) the blocks' Liberty with
+# CORNER for the corner, $(4) the blocks' GDS as NAME=FILE.
+view_lef = TECH_LEF=$(TECH_LEF) DESIGN=$(2) VIEW_FILE=$(1)/$(2).lef CHECK_DIR=$(VIEW_CHECK_DIR) \
+  $(call view_session,$(2)_lef,flow/common/view_lef.tcl)
+view_gds = $(PYTHON_EXE) flow/common/view_gds.py $(1)/$(2).gds $(2) $(1)/$(2).lef $(VIEW_CHECK_DIR)/$(2)_gds.txt $(4) \
+  > $(VIEW_CHECK_DIR)/$(2)_gds.log 2>&1 || true
+view_lib = THREADS=$(HANDOFF_THREADS) UNTIMED_PINS="$(VIEW_UNTIMED_PINS)" DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).lib CORNER=$(5) NETLIST=$(1)/$(2).v \
+  LIB_FILES="$(LIBS_$(5))" BLOCK_LIBS="$(subst CORNER,$(5),$(3))" CHECK_DIR=$(VIEW_CHECK_DIR) \
+  $(call view_session,$(2)_lib_$(5),flow/common/view_liberty.tcl)
+view_sdc = THREADS=$(HANDOFF_THREADS) DESIGN=$(2) VIEW_FILE=$(1)/$(2)_$(5).sdc MODE=$(5) NETLIST=$(1)/$(2).v \
+  SPEF_FILE=$(1)/$(2).spef LIB_FILES="$(LIBS_SS)" BLOCK_LIBS="$(subst CORNER,SS,$(3))" CHECK_DIR=$(VIEW_CHECK_DIR) \
+  $(call view_session,$(2)_sdc_$(5),flow/common/view_sdc.tcl)
+
+check_level = $(call view_lef,$(1),$(2)); \
+  $(call view_gds,$(1),$(2),,$(4)); \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(1),$(2),$(3),,$(corner));) \
+  $(foreach mode,func shift,$(call view_sdc,$(1),$(2),$(3),,$(mode));)
+level_sessions = $(1)_lef $(1)_gds $(foreach corner,$(VIEW_CORNERS),$(1)_lib_$(corner)) $(1)_sdc_func $(1)_sdc_shift
+
+LANE_HANDOFF := $(HANDOFF_DIR)/lane
+SGW_HANDOFF := $(HANDOFF_DIR)/sgw
+
+handoff-check:
+	@rm -rf $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@echo "view check of $(LANE_HANDOFF)"
+	@$(call check_level,$(LANE_HANDOFF),sgw_lane,,)
+	@echo "view check of $(SGW_HANDOFF)"
+	@$(call check_level,$(SGW_HANDOFF),sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,sgw_lane=$(LANE_HANDOFF)/sgw_lane.gds)
+	@tclsh flow/common/view_summary.tcl $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)/views.rpt \
+	  $(call level_sessions,sgw_lane) $(call level_sessions,sgw)
+
+# The top's LEF, GDS and SS Liberty cut in half, beside its other views,
+# must each fail, and the summary with them. A top view written without the
+# lanes' views, which the router writes without a word, must fail too.
+DAMAGED_DIR := $(BUILD)/handoff-cases
+
+handoff-check-fails:
+	@rm -rf $(DAMAGED_DIR)
+	@mkdir -p $(DAMAGED_DIR)/sgw $(DAMAGED_DIR)/check
+	@for file in $(SGW_HANDOFF)/*; do ln -s $(abspath $$file) $(DAMAGED_DIR)/sgw/; done
+	@for file in sgw.lef sgw.gds sgw_SS.lib; do rm $(DAMAGED_DIR)/sgw/$$file; \
+	  tests/cases/cut_view.sh $(SGW_HANDOFF)/$$file $(DAMAGED_DIR)/sgw/$$file; done
+	@$(MAKE) -s handoff-check-damaged VIEW_CHECK_DIR=$(DAMAGED_DIR)/check > $(DAMAGED_DIR)/check.out 2>&1 \
+	  && { echo "view check passed the damaged views"; exit 1; } || true
+	@cat $(DAMAGED_DIR)/check.out
+	@grep -q '^VIEW lef .*/sgw/sgw.lef: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW gds .*/sgw/sgw.gds: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lib .*/sgw/sgw_SS.lib: FAIL\|^FAIL sgw_lib_SS' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEW lib .*/sgw/sgw_TT.lib: PASS' $(DAMAGED_DIR)/check/views.rpt
+	@grep -q '^VIEWS: FAIL' $(DAMAGED_DIR)/check/views.rpt
+	@echo "view check refused the cut views"
+	@mkdir -p $(DAMAGED_DIR)/no_lanes/check
+	@for file in $(SGW_HANDOFF)/*; do ln -s $(abspath $$file) $(DAMAGED_DIR)/no_lanes/; done
+	@rm $(DAMAGED_DIR)/no_lanes/sgw_SS.lib
+	@$(sgw_env) THREADS=$(HANDOFF_THREADS) BLOCK_LIBS= LIB_FILES="$(LIBS_SS)" CORNER=SS DESIGN=sgw \
+	  VIEW_SDC_FILE=constraints/sgw/view.sdc VIEWS_DIR=$(DAMAGED_DIR)/no_lanes \
+	  $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(DAMAGED_DIR)/no_lanes/view.log \
+	  flow/common/timing_view.tcl > /dev/null 2>&1
+	@$(MAKE) -s handoff-check-no-lanes VIEW_CHECK_DIR=$(DAMAGED_DIR)/no_lanes/check
+	@grep -q "^VIEW lib .*no_lanes/sgw_SS.lib: FAIL .*not allowed: {dma_frag" $(DAMAGED_DIR)/no_lanes/check/sgw_lib_SS.txt
+	@echo "view check refused a top view written without the lanes' views"
+
+handoff-check-damaged:
+	@$(call check_level,$(DAMAGED_DIR)/sgw,sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,sgw_lane=$(LANE_HANDOFF)/sgw_lane.gds)
+	@tclsh flow/common/view_summary.tcl $(VIEW_CHECK_DIR) $(VIEW_CHECK_DIR)/views.rpt $(call level_sessions,sgw)
+
+handoff-check-no-lanes:
+	@$(call view_lib,$(DAMAGED_DIR)/no_lanes,sgw,$(LANE_HANDOFF)/sgw_lane_CORNER.lib,,SS)
+	@cat $(VIEW_CHECK_DIR)/sgw_lib_SS.txt

@@ -60,7 +60,7 @@ $(REPORTS_OUT)/ports/lane_%.sdc: $(LANE_SPEF) flow/common/handoff_sdc.tcl constr
 
 $(REPORTS_OUT)/flat/%/verdict.txt: $(REPORTS_OUT)/ports/%.sdc $(REPORTS_OUT)/ports/lane_%.sdc FORCE
 	@mkdir -p $(@D)
-	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt
+	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt $(@D)/crossing.rpt
 	@echo laypnr flat timing $*
 	@$(call flat_env,$*) REPORT_DIR=$(@D) SGW_NETLIST=$(SGW_NETLIST_FINAL) LANE_NETLIST=$(LANE_NETLIST_FINAL) \
 	  SGW_SPEF=$(SGW_SPEF) LANE_SPEFS="$(LANE_SPEFS)" PORT_SDC=$(REPORTS_OUT)/ports/$*.sdc \
@@ -70,7 +70,7 @@ $(REPORTS_OUT)/flat/%/verdict.txt: $(REPORTS_OUT)/ports/%.sdc $(REPORTS_OUT)/por
 # routing. Its figures are no result, and no real target reads them.
 $(REPORTS_OUT)/flat-dev/%/verdict.txt: FORCE
 	@mkdir -p $(@D)
-	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt
+	@rm -f $(@D)/verdict.txt $(@D)/clock_verdict.txt $(@D)/crossing.rpt
 	@echo laypnr flat timing $* on the placed netlists
 	@$(call flat_env,$*) REPORT_DIR=$(@D) SGW_NETLIST=$(SGW_DIR)/3_place.v LANE_NETLIST=$(LANE_DIR)/3_place.v \
 	  FLAT_PLACED=1 $(call flat_session,$(@D))
