@@ -194,8 +194,8 @@ route that ran on it and the first routed layout's sign-off run. Rows 16 to
 the table proposes: each band macro stands so that no M5 track crosses its
 pins (``flow/sgw/floorplan.tcl``), the router reaches them on M4 from the
 channel, and the detailed route of the fifth routed layout closed with no
-violation (``runs/sgw-route.rst``). The rest are listed in
-``signoff/pending`` or in the runs records.
+violation (``runs/sgw-route.rst``). Rows 16, 19 and 22 are fixed, and row 18
+keeps its grid for the reason in its row.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +225,14 @@ violation (``runs/sgw-route.rst``). The rest are listed in
      - Size each pin window from its pin count at 2.6 sites per um with about
        10% spare. Move the boundary between the two DMA windows of columns 1
        and 2 so that lanes 5 and 2 take part of the 51 spare sites of lanes 1
-       and 6. Correct the plan's pin table.
+       and 6. Correct the plan's pin table. Done: the floorplan script sizes
+       each window from its count with 10% spare, and a column's two lanes
+       share its free sites by pin count (lanes 5 and 2 now have 147 and 148
+       sites for 106 pins). The plan's pin table is corrected.
      - floorplan stage with the lane outline one step wider and one step
-       narrower (124.848 and 123.984 um), CI floorplan check
+       narrower (124.848 and 123.984 um): both place every pin, with at least
+       38% spare in every DMA window and 15% on the north edge; CI floorplan
+       check
    * - 17
      - The ORT's R0 register files short their pins to their own supply
        stripes. On the 0.432 um x grid the pin centres of an R0
@@ -266,8 +271,13 @@ violation (``runs/sgw-route.rst``). The rest are listed in
      - Keep the cut count with fewer, wider straps. Two pairs of 0.312 um
        straps per register file give the same 30 V5 cuts and block 28% of M5
        instead of 40%. Judge the grid on the route at the tag row as well as
-       on IR.
-     - detailed route markers over the tag row, IR at the top
+       on IR. Not done: row 20 showed the register files drawing seven times
+       the planned current, and the grid over them became denser still
+       (0.312 um M5 straps at a 0.768 um pitch). The router closed that grid
+       with no violation from the fifth routed layout on, so M5 over the tag
+       row no longer limits the route, and the grid is judged on IR.
+     - detailed route markers over the tag row (none in the sixteenth and
+       later routed layouts), IR at the top
    * - 19
      - The first row above the tag row lost most of its VDD vias. The macro
        grid's 1 um halo makes the grid generator cut the core M5 straps
@@ -282,8 +292,13 @@ violation (``runs/sgw-route.rst``). The rest are listed in
      - minor
      - Give the macro grid no halo on its north and south sides, or start the
        rows one row farther from the macros, so that the core straps reach
-       the rail again.
-     - floorplan log without the rail warning, IR at the top
+       the rail again. Done with the first: the band macros' grid has a halo
+       on its east and west sides only. Rows one row farther cost 3.2% of the
+       top's sites, since the row cut applies around the lanes too. No VDD
+       or VSS shape on M5 or M6 of the new floorplan touches or comes within
+       72 nm of the other net's.
+     - floorplan log without the rail warning (none of the 16 remains), IR at
+       the top, sign-off DRC
    * - 20
      - The plan's IR budget leaves out most of the top's SRAM current. The
        top's IR run charges each tag register file 8.22 mW and each ORT
@@ -343,7 +358,10 @@ violation (``runs/sgw-route.rst``). The rest are listed in
      - minor
      - Rewrite the floorplan section and the budgets that use it from the
        figures that the floorplan script prints. The timing behind the reach
-       rule still holds (see below).
+       rule still holds (see below). Done: the plan's floorplan table, band
+       macros, pin sites and budgets now give the script's figures, and the
+       copies' regions and reach rule are replaced by the lane pin budgets
+       (the plan, Lane pin budgets).
      - CI floorplan check, which reads the flow's settings
 
 Checked and found sound
@@ -391,7 +409,8 @@ Column copies without regions
 The fourth routed top placed the column copies without their 50 um regions
 (``runs/sgw-route.rst``). The same review was made of that change, worked
 through its placement, the lane's views and the plan's budgets, with no tool
-run. Rows 23 and 24 are its faults. Both are open.
+run. Rows 23 and 24 are its faults. Both are closed, row 24 with eleven
+lane ports listed.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +437,11 @@ run. Rows 23 and 24 are its faults. Both are open.
        and replace ``column_copy`` by the reach check of row 24. Until then
        list the four items in the pending list with their figures. State in
        the plan whether top logic may sit in the channels and edge strips.
-     - CI floorplan check
+       Done: the copies stay placed by timing, top logic may stand in the
+       band, channels and edge strips, and ``column_copy`` has left the
+       floorplan check for the lane pin check of row 24 (the plan, Band
+       macros and Lane pin budgets).
+     - CI floorplan check, lane pin check
    * - 24
      - The copies no longer fit the boundary budget. The plan's worst case is
        140 um for a register that feeds both lanes, and 509 of column 0's
@@ -443,7 +466,12 @@ run. Rows 23 and 24 are its faults. Both are open.
        the split at these pins again from the lane's views, or bound each
        copy register's wire at 186 um (``rsp_data``), 248 um (other outputs)
        and 264 um (status), and check that bound in place of
-       ``column_copy``.
+       ``column_copy``. Done with the first: each lane clk port's budget is
+       derived from the top's worst pin in flat timing and the lane's own
+       slack, the lane closes against it, and flat timing checks every lane
+       pin against it at SS and FF. Eleven ports, where both sides' worst
+       pins together take more than the cycle, stay listed with the top's
+       excess.
      - flat timing at SS, with the arrival at each lane pin reported against
        its budget, and the CI floorplan check
 

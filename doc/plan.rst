@@ -261,20 +261,25 @@ a band of top logic (the requirements, Floorplan). CXL.cache is on the north
 edge, the queue manager and DMA on the south edge, and clock, reset, APB and
 scan on the west edge.
 
-===========  =====================  ===============================================
-region       size                   place (origin at the south-west corner)
-===========  =====================  ===============================================
-die          538 x 280 um (1.92:1)
-lane         124 x 104 um           columns at x = 6, 140, 274 and 408, south row
-                                    y = 6 to 110, north row y = 170 to 274
-band         526 x 60 um            x = 6 to 532, y = 110 to 170
-channels     10 um (limit 12 um)    x = 130 to 140, 264 to 274 and 398 to 408
-edge strips  6 um on every side     pins and port buffers
-===========  =====================  ===============================================
+===========  =======================  ===============================================
+region       size                     place (origin at the south-west corner)
+===========  =======================  ===============================================
+die          540.864 x 282.150 um     1.92:1
+lane         124.416 x 104.760 um     columns at x = 6.048, 140.832, 275.616 and
+                                      410.400 um, south row y = 6.210 to 110.970,
+                                      north row y = 171.180 to 275.940 um
+band         528.768 x 60.210 um      x = 6.048 to 534.816, y = 110.970 to 171.180
+channels     10.368 um (limit 12 um)  between the columns
+edge strips  6.048 um (west, east),   pins and port buffers
+             6.210 um (south, north)
+===========  =======================  ===============================================
 
-All figures in this section rest on an estimate of 0.15 um2 per placed cell,
-and none of them comes from synthesis or layout yet. The first synthesis will
-correct the lane outline, and the die follows from it.
+These are the figures that the floorplan script prints for the current flow
+(``flow/sgw/floorplan.tcl``). The derivation below is the first plan's, from
+an estimate of 0.15 um2 per placed cell. Synthesis and the first layouts
+corrected the lane outline and the band height (see Synthesis figures and
+Band routing), and the outline is now frozen at the lane's 13,034 um2 and the
+top's 152,605 um2.
 
 Derivation
 ~~~~~~~~~~
@@ -397,10 +402,14 @@ apart.
 - Areas. 16 x 102.1 + 4 x 280.9 = 2,758 um2, 11.9% of the band.
 
 The snoop and response logic sits between the tag array and the ORT, around
-the clock center at x = 269. The four column copies of the response and
-squash registers sit at x = 68, 202, 336 and 470, each in a region 50 um wide
-across the band (column 3's takes in the ORT's west pair). The copy at x = 202 fills the strips above and below the tag
-row.
+the clock center at x = 270.4 um, 9.0 um east of the tag row. The four
+column copies of the response and squash registers are placed by timing,
+without regions. Regions 50 um wide held the inner copies against their
+outer edges, where the global and detailed routes overflowed
+(``runs/sgw-route.rst``). Top logic may therefore stand anywhere in the
+band, the channels and the edge strips, which all carry the top's rails.
+The placer puts some copy registers in the channels and in the north strip,
+and the lane pin check below bounds what that costs each lane pin.
 
 Pin sites
 ~~~~~~~~~
@@ -471,18 +480,21 @@ lane's edge, which still leaves 40 um along the edge.
      - CXL.cache data 523, RdShared 57, snoop 48, snoop response 3
      - 631
      - M7
-     - 121 um at 5.2 per um, within x = 140 to 398 (258 um)
+     - x = 141.5 to 399.2 um, 728 sites (15% spare), over the two middle
+       columns
    * - south
      - DMA 848 (106 per lane), queue manager 130
      - 978
      - M7
-     - 41 um for each column's two lanes, centred below the column, and
-       25 um for the queue manager below x = 269
+     - queue manager x = 244.5 to 296.4 um, 143 sites (10% spare); each
+       column's two lanes share its free sites, 147 to 173 a lane (38% spare
+       or more)
    * - west
      - clocks, resets, scan mode and enable 9, scan 72, APB 81
      - 162
      - M4 and M6
-     - 44 um of the band's height hold 458 sites on M4 and 343 on M6, 20% used
+     - 58.2 um of the band's height, about 606 sites on M4 and 454 on M6 at
+       every other track, 15% used
    * - east
      - none
      - 0
@@ -490,8 +502,17 @@ lane's edge, which still leaves 40 um along the edge.
      -
 
 North and south pins must be on M7, because their wires cross a lane row,
-where the top has only M7. All edges fit. The densest is the north edge at
-47% of its span, before the straps take their share of the kept tracks.
+where the top has only M7. A pin stands two tracks from the next one, on a
+kept track that is no strap's, so a 78-track period (4.992 um) holds 13 pin
+sites, 2.6 per um, and not the 5.2 per um of the table above. The floorplan
+script sizes each window from its pin count with 10% spare sites and widens
+it about its middle until it has them. The queue manager's window goes
+first, and the two lanes of a column then share the column's remaining free
+sites in proportion to their pins, so that lanes 5 and 2, beside the queue
+manager, take the spare sites of lanes 1 and 6. The figures are from the
+floorplan of the current flow. With the lane one placement step wider
+(124.848 um) or narrower (123.984 um), the same script places every pin with
+at least 38% spare in every DMA window (design review, row 16).
 
 M7 reservation
 ~~~~~~~~~~~~~~
@@ -586,10 +607,10 @@ derate. These are estimates until the first layout gives parasitics.
   lane and the strip to a 10 fF pin load. The arrival is 219 ps from the clock
   edge, clock-to-output included, 233 ps with a 30 um east-west jog, and 5%
   derate adds about 11 ps. DMA pins of lanes n and n + 4 therefore sit below
-  column n mod 4, within 20 um of its centre, so the jog stays under 30 um.
+  column n mod 4, each lane's in its own part of the column.
   South-row lanes are shorter (149 to 213 ps).
-- Top to lane. The column copy register sits in the band middle, 22 um from
-  each lane's inner edge. 70 um of unbuffered M5 gives 60 ps of wire after a
+- Top to lane. The column copy register was planned in the band middle, now
+  30.1 um from each lane's inner edge. 70 um of unbuffered M5 gives 60 ps of wire after a
   72 ps clock-to-output, and the setup time rises to 62 ps with the slower
   slope, so 194 ps of the 658 ps budget are used. The 100 ps in the budget is
   the spread of the clk domain (see Clock tree). A register that feeds both
@@ -597,6 +618,43 @@ derate. These are estimates until the first layout gives parasitics.
 - Response bus. The ORT check register at the clock center drives the bus to
   the farthest column copy, about 300 um of M6 with two buffers, in one clk
   cycle. The arrival is 363 ps and the setup 56 ps, 419 ps of 658.
+
+Lane pin budgets
+~~~~~~~~~~~~~~~~
+
+The plan first gave the top 40% of the clk cycle (312.5 ps after the lane's
+reference register clock) on its side of every lane pin in clk, with the
+copy registers in regions near their lanes. Placed by timing, the copies
+stand up to 160 um from their column, and flat timing of the sixteenth
+routed top gave the top's side up to 504 ps at an input (``rsp_data``) and
+575 ps at an output (``wd_credit``). The whole paths met timing, since each
+lane registers these pins close to its edge, but the lane's own sign-off no
+longer bounded what the top may take.
+
+We derived the budgets again, one for each port, from two measurements
+(``make lane-budgets``, ``flow/lane/derive_budgets.py``):
+
+- the top's side at every pin of all eight lanes in flat timing at SS, taken
+  at the first load inside the lane for an input and as the cycle less the
+  lane's part of the worst path for an output, counted from the clock of the
+  register that the lane's SDC takes as its edge,
+- the lane's own slack at each pin under its current budgets, at SS.
+
+A port gets the top's worst pin plus 10 ps, rounded up to 5 ps, unless the
+lane's worst pin of that port would then keep less than 10 ps, in which case
+it gets what the lane can give. Outputs also get a hold figure, the latest
+time after the edge until which the top needs them held at FF, plus 10 ps.
+Inputs keep a hold figure of 0, since the top's earliest arrival is 85 ps
+after the edge. The lane closes against the result
+(``constraints/lane/budgets.tcl``), and flat timing checks every lane pin
+against it (``make lane-pins``). Fifteen ports get the top's need. For the
+other eleven the lane's worst pin and the top's worst pin of the port
+together take more than the cycle in the two separate analyses, although
+flat timing meets every path: the lane's slowest pin of a port is rarely the
+one that the top reaches last, and flat timing credits the clock path that
+launch and capture share (34 ps on the worst ``lr_addr`` path). These eleven
+stay in the pending list with the top's excess, which a per-pin budget or
+copy registers bounded near their lanes would remove.
 
 Clock tree
 ----------
@@ -680,14 +738,21 @@ chip owns everything above M7.
 - Top. Rails and M5 and M6 straps in the band, channels and edge strips, and
   M7 straps over the whole die on the kept two thirds of the M7 tracks, one
   VDD and one VSS strap in each 78-track period (tracks 48 and 58), joined to
-  the lanes' M6 pins. The top's supply pins are its M7 straps. Sign-off
-  feeds each lane's current in at the middle of its M6 supply pins, on track
-  52 of a period, and the straps pass 0.27 um (VDD) and 0.37 um (VSS) from
-  that point. With them on tracks 39 and 65 (0.85 um away) the fourteenth
-  routed top dropped 11.5 mV at the lanes along that last stretch of pin; on
-  47 and 57 the fifteenth dropped 9.63 mV on VDD and 7.81 mV on VSS, and on
-  48 and 58 the sixteenth 7.99 mV on VDD (beside the tag array) and 9.81 mV
-  on VSS (at the lanes), 0.36 mV over the limit.
+  the lanes' M6 pins. The top's supply pins are its M7 straps.
+- Strap tracks. A lane draws 68.9 mA a rail at SS (43.4 mW in its sixth
+  sign-off run), and about 25 VDD and 25 VSS straps cross it, so each strap
+  carries about 2.8 mA into a lane on top of the band's share. Sign-off feeds
+  that current in at the middle of each lane M6 supply pin, on track 52.25 of
+  a period, so the stretch of 0.288 um pin between a strap and that point
+  carries all of it. A 0.544 um strap covers 8.5 tracks, and the two straps
+  of a period stand as close to the point as their widths and their spacing
+  allow: the VDD strap's edge reaches it (centre on track 48) and the VSS
+  strap starts 1.5 tracks beyond it (centre on track 58). The runs show the
+  pin stretch at work. With the straps on tracks 39 and 65 (0.85 um away)
+  the fourteenth routed top dropped 11.5 mV at the lanes, on 47 and 57 the
+  fifteenth 9.63 mV on VDD and 7.81 mV on VSS, and on 48 and 58 the
+  sixteenth 7.99 mV on VDD (beside the tag array) and 9.81 mV on VSS (at the
+  lanes).
 - Band macros. Over each register file, M5 straps 0.312 um wide at a
   0.768 um pitch (the densest that M5's width table allows) and M6 straps
   every 1.08 um join its M4 stripes to the M7 straps. A third M7 strap takes
@@ -707,14 +772,23 @@ the drop inside a lane adds to the drop at the top, we share it out between
 the levels. Each share is a fraction of the SS supply of 0.63 V, with the
 workload's power at that corner.
 
-=====  =====  ========  ==============================================
-level  share  limit     SRAM power for IR (estimates)
-=====  =====  ========  ==============================================
-lane   1.0%   6.3 mV    2 x 4 + 2 x 2.5 = 13 mW, 20.6 mA
-top    1.5%   9.45 mV   16 x 1.2 + 4 x 2.5 = 29.2 mW, 46.3 mA, plus the
-                        current of eight lanes through their pins
-both   2.5%   15.75 mV  8 x 13 + 29.2 = 133.2 mW
-=====  =====  ========  ==============================================
+=====  =====  =========  ======================  ==============================================
+level  share  limit      measured                SRAM power for IR (estimates)
+=====  =====  =========  ======================  ==============================================
+lane   0.8%   5.04 mV    0.33%, 2.09 mV          2 x 4 + 2 x 2.5 = 13 mW, 20.6 mA
+top    1.7%   10.71 mV   1.56%, 9.81 mV (VSS)    16 x 1.2 + 4 x 2.5 = 29.2 mW, 46.3 mA, plus the
+                                                 current of eight lanes through their pins
+both   2.5%   15.75 mV   1.89%, 11.90 mV         8 x 13 + 29.2 = 133.2 mW
+=====  =====  =========  ======================  ==============================================
+
+The split was first 1.0% and 1.5%, before either level had been measured. The
+lane's sixth sign-off run dropped 0.33% and the top's eighth 1.56% at the
+lanes, fed where the chip's M8 pairs land, so we moved 0.2% from the lane to
+the top. The lane keeps more than twice its measured drop, and the top keeps
+0.9 mV over its worst node. A top grid that met 1.5% would have needed wider
+lane supply pins, and the lane with 0.544 um pins did not close its timing
+(``runs/sgw-signoff.rst``, eighth run). The sum stays at the requirements'
+2.5%.
 
 The SRAM figures are 4 mW per ``fakeram7_64x256``, 2.5 mW per
 ``fakeregfile_128x64`` and 1.2 mW per ``fakeregfile_32x46``. The cell power
