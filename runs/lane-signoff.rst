@@ -187,3 +187,30 @@ netlist. The pin arrivals come from the top's
 thirteenth layout; a top rebuilt against this lane moves them by a few ps,
 which the flat timing of that top shows. The mutant check kept the same six
 survivors as the fifth run.
+
+Seventh run: derived pin budgets
+--------------------------------
+
+The lane's SDC now takes one budget for each clk port from
+``constraints/lane/budgets.tcl``, derived from the top's sixteenth layout and
+the lane's own slack (``runs/lane-pins.rst``), in place of 312.5 ps at every
+pin. The lane was closed against them from synthesis on, and the seventh
+whole run (``build/signoff/lane-run8``, ``runs/excerpts/lane-signoff-7.txt``)
+passed every check.
+
+======================  ========  ========
+figure                  run 6     run 7
+======================  ========  ========
+setup slack (ps)        +26.6     +19.5
+hold slack (ps)         +4.6      +9.1
+IR drop                 n/a       0.33%, 2.09 mV
+power (mW)              43.4      42.9
+cell area (um2)         5,767     5,726
+wire length (um)        262,867   260,350
+synthesized cells       25,429    25,585
+======================  ========  ========
+
+The top built on this lane read 0.380 ns of slew at ``scan_out[2]``
+(``runs/sgw-signoff.rst``, ninth run), which the lane's own run does not
+judge, since its SDC loads the pin with 5 fF. The next lane loads
+``scan_out`` with 15 fF.

@@ -533,3 +533,34 @@ power at SS            539 mW      543 mW      544 mW      543 mW
   0.3139 ns at SS).
 - sdc and goals are unchanged: the ``div_sync`` window is the chip's to
   give, and the fragment rate is the workload's (``runs/sgw-line-rate.rst``).
+
+Ninth whole run
+===============
+
+The ninth run (``build/signoff/sgw-run9``, ``runs/excerpts/sgw-signoff-9.txt``)
+judged the seventeenth routed layout: the flow of commit 522cf64, with the
+lane closed against its derived pin budgets (``runs/lane-pins.rst``), the pin
+windows sized from their counts and the band macros' grid without a halo
+above and below the files. The limits are those of the RTL freeze (IR 1.7%
+at the top, ``div_sync`` timed against the clk pin by the limits), and the
+project's own ``div_sync`` entry and the IR, sdc and flat timing rows have
+left the configuration and the pending list.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 32 pins over; worst wire68935/A 0.3803 ns (at most 0.32), u_lane_1/scan_out[2] 0.3803 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed
+   PASS  sdc          22 of 22 items passed
+   OPEN  goals        1 of 2 items passed
+
+- IR passed at 1.54% (9.71 mV) against 1.7%, and the sdc check passed with
+  the limits' own ``div_sync`` window. Setup was +3.5 ps and hold +6.4 ps.
+- Electrical failed on the lanes' ``scan_out`` pins: 32 pins up to
+  0.380 ns at SS. The new lane's timing view gives ``scan_out[2]`` a
+  transition of 300 ps at its smallest load, because the chain's last
+  register stands far from the pin, and the lane had sized that driver for
+  the 5 fF of its SDC. The top's repair had already put a buffer at each
+  pin. The lane's SDC now loads ``scan_out`` with 15 fF, and the next layout
+  rebuilds both levels with it.

@@ -19,16 +19,16 @@ sgw,bench_cycles,3718
 sgw,bench_fragment_rate_pct,94.4
 sgw,bench_line_rate_pct,97.8
 sgw,bench_snoop_fragment_rate_pct,90.8
-sgw,cell_area_um2,10164.2
+sgw,cell_area_um2,9916.6
 sgw,core_area_um2,152313
 sgw,die_area_um2,152605
 sgw,excepted_endpoints,500
 sgw,exceptions,14
-sgw,hold_slack_ns,0.002171
+sgw,hold_slack_ns,0.006438
 sgw,max_delays_ns,0.78125
 sgw,period_ns,0.78125
-sgw,power_mw,542.97
-sgw,setup_slack_ns,0.009183
+sgw,power_mw,539.827
+sgw,setup_slack_ns,0.003474
 sgw,synth_cells,32236
 sgw,timed_endpoints,59402
-sgw,wire_length_um,1.19354e+06
+sgw,wire_length_um,1.19469e+06
