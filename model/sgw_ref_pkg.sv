@@ -130,6 +130,7 @@ package sgw_ref_pkg;
     frag_template_t expected[$];
     logic [45:0]    visits[$];
     logic [45:0]    reach[$];
+    int             first_lines;   // visits in the unbounded first segment
 
     int      next;
     bit      accepted;
@@ -274,6 +275,7 @@ package sgw_ref_pkg;
     int       strays_taken;
     bit       demand_only;
     bit       single_read;
+    bit       first_on_demand;
 
     logic [63:0] next_region;
 
@@ -401,6 +403,7 @@ package sgw_ref_pkg;
       w.expected.delete();
       w.visits.delete();
       w.reach.delete();
+      w.first_lines = -1;
 
       // dispatcher
       if (!ctrl[0]) begin
@@ -456,6 +459,8 @@ package sgw_ref_pkg;
           return;
         end
         if (kind == DESC_SEGMENT || kind == DESC_LAST_SEGMENT) begin
+          if (!bounded)
+            w.first_lines = w.visits.size();
           if (last_segment || length == 0 || length[3:0] != 0) begin
             add_error(w, ERR_SEGMENT, address, remaining, 1);
             return;
@@ -620,6 +625,8 @@ package sgw_ref_pkg;
         reissue_due[tag] = 0;
       end
       fetch_order(tag, line);
+      if (first_on_demand)
+        first_segment_order(tag, line, clock_edge);
       if (single_read && record.read_lanes[tag[8:6]])
         fail($sformatf("RdShared tag %03h: lane %0d read line %012h again with no snoop", tag, tag[8:6], line));
       record.read_lanes[tag[8:6]] = 1'b1;
@@ -654,6 +661,33 @@ package sgw_ref_pkg;
       if (demand_only)
         fail($sformatf("RdShared tag %03h: lane %0d fetched line %012h ahead of its walks with CTRL.PREFETCH 0", tag,
                        lane, line));
+    endfunction
+
+    // Inside its unbounded first segment a walk reads each line only after it
+    // has parsed the line before, so that line has reached the lane, and it
+    // reads nothing past the segment's last line unless the list goes on there.
+    function void first_segment_order(input logic [8:0] tag, input logic [45:0] line, input longint clock_edge);
+      int lane = int'(tag[8:6]);
+      foreach (walks[i]) begin
+        sgw_walk     u = walks[i];
+        int          lines_in_first;
+        logic [45:0] head;
+        int          offset;
+        if (!u.accepted || u.lane != lane || u.done || u.abandoned || u.visits.size() == 0)
+          continue;
+        lines_in_first = (u.first_lines < 0) ? u.visits.size() : u.first_lines;
+        head = u.visits[0];
+        if (line <= head || line > head + 46'(lines_in_first + 1))
+          continue;
+        offset = int'(line - head);
+        if (offset < lines_in_first && !u.delivered.exists(u.visits[offset - 1]))
+          fail($sformatf("first segment: RdShared tag %03h of line %012h on clk_h edge %0d, lane %0d walk %0d (%s), while line %012h before it in the first segment (lines %012h to %012h) has not reached the lane",
+                         tag, line, clock_edge, lane, u.id, u.label, u.visits[offset - 1], head,
+                         head + 46'(lines_in_first - 1)));
+        else if (offset >= lines_in_first && !u.uses(line))
+          fail($sformatf("first segment: RdShared tag %03h of line %012h on clk_h edge %0d, lane %0d walk %0d (%s), past the first segment (lines %012h to %012h), which the walk leaves elsewhere",
+                         tag, line, clock_edge, lane, u.id, u.label, head, head + 46'(lines_in_first - 1)));
+      end
     endfunction
 
     // Data that the host sends for a tag with no read outstanding carries the

@@ -2180,6 +2180,75 @@ module sgw_tb;
     hint_race();
   endtask
 
+  // FIRST SEGMENT ON DEMAND
+  // A first segment of lines lines from index of the head line, whose last
+  // line holds a Segment or Last Segment descriptor at index last_index
+  // (ending 0 and 1), or ends the walk there by its total length (ending 2).
+  // The next segment lies 64 lines on, so the two lines after the first
+  // segment belong to no walk.
+  function automatic sgw_walk first_segment_walk(input int lane, input int index, input int lines,
+                                                 input int last_index, input int ending, input string label);
+    logic [63:0] base = model.region(8192);
+    logic [63:0] address = base + 64'(16 * index);
+    logic [63:0] target = base + 64'd4096;
+    logic [63:0] last_target = base + 64'd6144;
+    int          blocks = 4 * (lines - 1) + last_index - index;
+    logic [31:0] total = 0;
+    for (int i = 0; i < blocks; i++) begin
+      model.write_descriptor(address, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      address += 64'd16;
+      total += 32'd512;
+    end
+    case (ending)
+      0: begin
+        model.write_descriptor(address, descriptor(DESC_LAST_SEGMENT, target, 32'd128));
+        for (int i = 0; i < 8; i++)
+          model.write_descriptor(target + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        total += 32'd8 * 512;
+      end
+      1: begin
+        model.write_descriptor(address, descriptor(DESC_SEGMENT, target, 32'd80));
+        for (int i = 0; i < 4; i++)
+          model.write_descriptor(target + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        model.write_descriptor(target + 64, descriptor(DESC_LAST_SEGMENT, last_target, 32'd64));
+        for (int i = 0; i < 4; i++)
+          model.write_descriptor(last_target + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        total += 32'd8 * 512;
+      end
+      default: begin
+        model.write_descriptor(address, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        total += 32'd512;
+      end
+    endcase
+    return model.submit_walk(lane, 16'h0001, total, base + 64'(16 * index), label);
+  endfunction
+
+  // Every RdShared of a line in or just past a first segment is checked as
+  // it is accepted. Each lane runs two such walks at a time, of two to four
+  // lines from every head index, next to a walk of a long bounded segment.
+  task automatic run_first_segment();
+    logic [63:0] base;
+    u_host.latency_min = 24;
+    u_host.latency_max = 40;
+    model.first_on_demand = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          int index = (lane + k + round) % 4;
+          int lines = 2 + (lane + 2 * k + round) % 3;
+          int last_index = (lane + 3 * k + 2 * round) % 4;
+          int ending = (lane + k + round) % 3;
+          void'(first_segment_walk(lane, index, lines, last_index, ending,
+                                   $sformatf("first segment %0d %0d %0d %0d", index, lines, last_index, ending)));
+        end
+        base = model.region(2048);
+        void'(segment_walk(lane, base, base + 256, 6, 1, "first segment neighbour"));
+      end
+      wait_until_done(3000, "first segment");
+    end
+    model.first_on_demand = 0;
+  endtask
+
   // One walk refused by the dispatcher and one short walk.
   task automatic run_smoke();
     logic [63:0] base = model.region(256);
@@ -2223,6 +2292,7 @@ module sgw_tb;
       "smoke":        run_smoke();
       "hazards":      run_hazards();
       "collisions":   run_collisions();
+      "first_segment": run_first_segment();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
