@@ -815,7 +815,8 @@ module sgw_tb;
       u_dma.ready_low[0] = 0;
       wait_until_done(2500, "set 16");
 
-      // later walks of the lane in set 16
+      // Later walks of the lane in set 16. The line of set 16 can be the 32nd
+      // of the region, so a head at line 48 keeps clear of a segment there.
       for (int i = 0; i < 4; i++) begin
         logic [45:0] line;
         base = model.region(4096);
@@ -826,7 +827,7 @@ module sgw_tb;
                                    descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
           void'(model.submit_walk(0, 16'h0001, 32'd2048, line_address(line), $sformatf("set 16 later %0d", i)));
         end else
-          void'(segment_walk(0, base + 64'd2048, line_address(line), 2, 1, $sformatf("set 16 later %0d", i)));
+          void'(segment_walk(0, base + 64'd3072, line_address(line), 2, 1, $sformatf("set 16 later %0d", i)));
       end
       wait_until_done(1500, "set 16 later");
     end
@@ -2170,9 +2171,66 @@ module sgw_tb;
     end
   endtask
 
+  // TWO LINES AHEAD OF A STALLED WALK
+  // Each lane runs one walk of a long bounded segment with dma_ready low, so
+  // its fragments fill the FIFO and it stops on a resident line that it
+  // cannot start. Snoops from the segment's first line up find that line:
+  // the lines parsed before it are released and miss, and it hits. The
+  // prefetcher must by then have asked for the two lines after it, and for
+  // no line beyond them.
+  task automatic stalled_ahead();
+    sgw_walk     walks[8];
+    logic [45:0] first[8];
+    logic [45:0] last[8];
+    bit          asked[8][16];
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [63:0] base = model.region(4096);
+      logic [63:0] segment = base + 64'd256 + 64'(16 * (lane % 4));
+      model.write_descriptor(base, descriptor(DESC_LAST_SEGMENT, segment, 32'd44 * 16));
+      for (int i = 0; i < 44; i++)
+        model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      first[lane] = line_of(segment);
+      last[lane] = line_of(segment + 64'd43 * 16);
+      u_dma.ready_low[lane] = 1;
+      walks[lane] = model.submit_walk(lane, 16'h0001, 32'd44 * 512, base, $sformatf("stalled %0d", lane));
+    end
+    settle(300);
+    for (int lane = 0; lane < 8; lane++)
+      for (int k = 0; k < 16; k++)
+        asked[lane][k] = model.lines.exists(first[lane] + 46'(k)) && model.lines[first[lane] + 46'(k)].requested;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      int current = -1;
+      for (int k = 0; first[lane] + 46'(k) <= last[lane] && current < 0; k++) begin
+        sgw_snoop s = u_host.snoop(first[lane] + 46'(k), -1);
+        wait_answered(40);
+        if (s.hit)
+          current = k;
+      end
+      if (current < 0) begin
+        fail($sformatf("stalled %0d: no line of the segment was held when the walk stopped", lane));
+        continue;
+      end
+      note($sformatf("stalled %0d: the walk stopped on line %012h, %0d of its segment", lane,
+                     first[lane] + 46'(current), current));
+      for (int k = current + 1; k <= current + 3; k++)
+        if (first[lane] + 46'(k) <= last[lane] && asked[lane][k] != (k <= current + 2)) begin
+          string verdict = "was requested";
+          if (!asked[lane][k])
+            verdict = "was not requested";
+          fail($sformatf("stalled %0d: the walk stopped on line %012h and line %012h, %0d ahead of it, %s",
+                         lane, first[lane] + 46'(current), first[lane] + 46'(k), k - current, verdict));
+        end
+    end
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_low[lane] = 0;
+    wait_until_done(3000, "stalled");
+  endtask
+
   task automatic run_collisions();
     u_host.latency_min = 12;
     u_host.latency_max = 12;
+    stalled_ahead();
     evict_race();
     stage_race();
     short_pairs();
