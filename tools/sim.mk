@@ -19,3 +19,24 @@ sim:
 	  echo "poppy $$run: $$(tail -n 1 $(SIM_DIR)/$$name.log)"; \
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
+
+# DIRECTED RUNS
+# Runs that the sign-off bench does not list, because they fail on the RTL
+# and the mutant check needs every listed run to pass. A failing run passes
+# only where signoff/pending lists it (bench_check:NAME).
+DIRECTED_RUNS := first_segment
+
+.PHONY: directed
+directed:
+	mkdir -p $(SIM_DIR)/directed
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $(SIM_DIR)/directed/files.f
+	@failed=0; for run in $(DIRECTED_RUNS); do \
+	  log=$(SIM_DIR)/directed/$$run.log; \
+	  $(POPPY) sim -f $(SIM_DIR)/directed/files.f $(SIM_CELLS) --top sgw_tb --seed 1 -nospecify --threads 2 \
+	    +test=$$run +period_ns=0.78125 > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run: BENCH PASS"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m 1 '^BENCH FAIL' $$log || echo no BENCH PASS line)"; fi; \
+	done > $(SIM_DIR)/directed/check.log; \
+	if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED: $$failed items"; fi >> $(SIM_DIR)/directed/check.log
+	@cat $(SIM_DIR)/directed/check.log
+	python3 tests/listed_fails.py bench $(SIM_DIR)/directed/check.log signoff/pending
