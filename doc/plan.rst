@@ -191,13 +191,52 @@ lane emitting one fragment per clk_q cycle over 64 interleaved walks.
   gives at most four descriptor fragments and one SHORT error fragment, so
   at most 2 lines x 5 fragments x 2 engines = 20 fragments wait. The FIFO
   holds 24, which leaves four entries of margin.
-- Lines in flight. The host returns data 96 clk_h = 192 clk cycles after the
-  request, and the request and data paths add about 16 clk cycles (estimate).
-  At one line per 16 clk cycles a lane needs (192 + 16) / 16 = 13 lines in
-  flight. With eight walks per lane and the prefetcher two lines ahead of each
-  walk, up to 16 prefetched lines can be requested, which covers 13. With the
-  two lines being parsed, two being released and a few resident lines that
-  wait for their walk, a lane holds about 20 of its 64 slots.
+- Lines in flight. A lane must keep about 16 lines requested and not yet
+  written, and eight walks with two lines ahead each give exactly 16 (see
+  Request depth). With the two lines being parsed, two being released and a
+  few resident lines that wait for their walk, a lane holds about 24 of its
+  64 slots.
+
+Request depth
+~~~~~~~~~~~~~
+
+The workload asks for one line per clk_h cycle, which is all that the port
+gives. An allocation slot that finds no lane request at the top is lost for
+good, so every lane must keep a request in its queue at the top at all
+times. We count the lines that this takes from the path of one line, in clk
+cycles, on the frozen RTL in the workload run:
+
+=====================================================  ==========
+step                                                   clk cycles
+=====================================================  ==========
+lane allocation decision to the request pin            3
+request pin to the allocation stage                    6
+allocation stage to the RdShared transfer              6 to 7
+host latency of the testbench (96 clk_h)               192
+data transfer to the segment buffer write              6
+total                                                  213
+=====================================================  ==========
+
+- At one line per 16 clk cycles, 213 / 16 = 13.3 lines are on this path
+  with no wait anywhere.
+- The queue at the top holds two entries. A pop returns its credit, and the
+  lane's next entry reaches the queue 6 clk cycles later, while a lane can
+  be granted again 4 clk cycles after a grant. Both entries must therefore
+  be full when the arbiter comes round, which adds two lines.
+- A lane therefore needs 13.3 + 2 = 15.3, so 16 lines requested ahead of the
+  segment buffer, and more when a prefetch is refused at a full set, which
+  happened to about one prefetch in five in the workload window.
+
+The prefetcher may keep two lines ahead of each walk (the interface
+specification, Line slots), which gives 8 x 2 = 16 lines with the workload's
+eight walks per lane, and no line of margin. In the workload window on the
+frozen RTL the lanes held 13.1 to 14.4 lines ahead, the
+current line of 2.6 to 4.8 of the eight walks was still pending, and the
+mean time from the slot table write to the segment buffer write was 229.4
+clk cycles against 212 at the least. Three lines ahead of each walk would
+give 24, which the specification does not allow, and which gained nothing
+when it was tried (the run record Top line rate against the fragment rate
+goal, Attempt 1).
 
 A Segment descriptor costs one engine slot and gives no fragment, so the
 workload uses Last Segment lists of Data Blocks, page-aligned and unaligned.

@@ -53,3 +53,62 @@ close it is a buffer of lines in each lane at the window's start (a deeper
 prefetch), so that a lost port slot does not reach the fragment stream, or
 port slots that are never lost. The full-queue priority, worth about one
 point, was not placed and is not in the RTL.
+
+Attempt 1: lane request depth
+-----------------------------
+
+The lost slots come from the lanes. With the probe in a scratch copy of the
+committed RTL, in the 175 clk cycles of the workload window in which the
+arbiter loaded no grant, 1,089 lane queues at the top were empty, and 864 of
+those lanes had nothing queued inside either, so they had nothing more to
+ask for. The plan (Throughput, Request depth) counts what a lane must keep
+requested: 213 clk cycles from its allocation decision to the segment buffer
+write, 13.3 lines at one line per 16 clk cycles, and two more in the queue
+at the top, about 16 lines. Two lines ahead of each of the workload's eight
+walks give exactly 16, and the lanes held 13.9 on average, because about one
+prefetch in five was refused at a full set.
+
+We gave the prefetcher three lines ahead of each walk in a scratch copy:
+each hint source counts the lines it has handled in two bits instead of a
+flag, and the engines and the release table hint up to three lines when the
+segment holds more than twelve descriptors past the current one. Two more
+variants limited the third line, to a set with both ways free or to a lane
+with fewer than 16 lines pending.
+
+=============================================  ========  ======  ======  ===========
+prefetcher (workload run, scratch copy)        fragment  line    cycles  bench
+=============================================  ========  ======  ======  ===========
+committed RTL, two lines ahead                 94.4      97.8    3718    12 of 12
+three lines ahead                              94.7      100.0   3782    9 of 12
+third line only into an empty set              96.3      100.0   3966    9 of 12
+third line only below 16 lines pending         93.5      100.0   3894    workload
+three lines ahead, arbiter of attempt 2        90.3      100.0   3818    workload
+=============================================  ========  ======  ======  ===========
+
+The port no longer lost a slot, but the fragment rate did not follow, and
+the run took longer. In the same probe window, three lines ahead against the
+committed RTL:
+
+- The extra requests waited in the lane's queue of four and the top's queue
+  of two. A lane's own queue held requests without a credit in 823 to 1,102
+  of 1,432 clk cycles (224 to 776 before), and lines pending per lane rose
+  from 14.0 to 14.7 to 15.1 to 17.6, so a walk's next line came no sooner.
+- The extra lines held their slots longer. Refused prefetches rose from 19
+  to 37 per lane to 33 to 103, and demand requests retried up to 102 times
+  per lane (45 before).
+- The arbiter still shared the port unevenly, 82 to 93 lines per lane, and
+  the lane with 82 set the figure.
+- Walks of one lane drifted apart, so the first walk ended sooner and the
+  window shrank from 358 to between 218 and 308 clk_q cycles.
+
+Three runs fail with a third line ahead, each on the reference model's reach
+of two lines past a line that the walk visits, which is the specification's
+rule (the interface specification, Line slots)::
+
+  BENCH FAIL RdShared tag 015 for line 000000040e06: no walk of lane 0 reaches that line (at 12786.000 ns)
+  BENCH FAIL RdShared tag 00b for line 000000040448: no walk of lane 0 reaches that line (at 2459.000 ns)
+  BENCH FAIL RdShared tag 1d5 for line 00000004556b: no walk of lane 7 reaches that line (at 17048.000 ns)
+
+(snoops, hazards and collisions). The deeper
+prefetcher was not kept, and the RTL is unchanged by this attempt. Mutants
+and coverage were not run on these variants.
