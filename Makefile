@@ -57,7 +57,7 @@ flow-gate-fails: lane
 equiv-final: routed
 	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/6_final.v SGW_EQUIV_NETLIST=$(SGW_DIR)/6_final.v
 
-ci: function sim synth lane sgw early check flow-gate flow-gate-fails equiv-final
+ci: function sim directed synth lane sgw early check flow-gate flow-gate-fails equiv-final
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
