@@ -130,6 +130,16 @@ routing. Each record gives the failing paths, the cause and the fix.
      - n/a
      - fragment rate 94.4%, best variant 97.5%
      - ``sgw-line-rate.rst``
+   * - lane request depth and the arbiter's ready register
+     - sgw
+     - bench (workload)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fragment rate 97.7%, line rate 98.9%
+     - ``sgw-line-rate.rst``
    * - lane to GDS, flow of commit eb61b65
      - lane
      - finish (extracted, SS and FF)

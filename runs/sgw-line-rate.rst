@@ -112,3 +112,75 @@ rule (the interface specification, Line slots)::
 (snoops, hazards and collisions). The deeper
 prefetcher was not kept, and the RTL is unchanged by this attempt. Mutants
 and coverage were not run on these variants.
+
+Attempt 2: arbitration
+----------------------
+
+We traced the arbiter again on the frozen RTL, lane by lane, over the
+probe window of 1,432 clk cycles. Lane 6 had a ready head in 662 cycles,
+more than any other lane, and its queue at the top was full in 648, yet it
+was granted 82 lines against 86 to 88 for the others.
+
+The cause is the ready register. The round robin computes a grant in every
+cycle, but the grant is loaded only when the allocation stage takes, at most
+every second cycle. The ready register dropped the lane that the round robin
+picked in every cycle, loaded or not, so in a cycle without a load it
+dropped the lane next in turn, which then missed its turn at the following
+load. Which lanes lose depends on the pointer's phase against the loads, and
+lane 6 lost most.
+
+The fix masks the lane that holds the grant at the round robin's input,
+from the registered grant, and takes the grant out of the ready register's
+next state. In cell terms no register is added at the top or in the lane:
+eight AND gates of registered inputs go in front of the grant, and the path
+from the grant into the ready register goes away.
+
+Two more changes were tried on top of it in the scratch copy and not placed:
+
+- The busy-bit wait. A seen flag for each queue entry instead of each head
+  lets the second entry of a lane count from the cycle after a pop, and is
+  legal because that entry's busy bit is its own by then. It changed no
+  figure (97.7 and 98.9), because a lane that was just granted is not
+  picked again that soon.
+- Full-queue priority, with a registered flag for lanes whose two entries
+  are both ready. It gave 98.0 and 98.7 in 3690 cycles, but adds an OR of
+  eight and a multiplexer in front of the grant, on a path that we could not
+  time today.
+
+=======================================  ===========  ======================
+figure (workload run unless named)       frozen RTL   attempt 2
+=======================================  ===========  ======================
+fragment rate, slowest lane              94.4 (6)     97.7 (6)
+line rate                                97.8         98.9
+window                                   358 clk_q    350 clk_q
+grants in the probe window, per lane     82 to 88     86 to 89
+lines read, whole run                    1364         1364
+cycles                                   3718         3714
+snoop_rate run (recorded, not judged)    90.8         82.3
+snoop_rate run, seed 3                   97.8         95.7
+=======================================  ===========  ======================
+
+Attempt 2 on top of attempt 1 gave 90.3 (the table of Attempt 1), so it
+stands on the frozen prefetcher. The snoop_rate runs moved down while both
+finished sooner (4026 to 3934 and 3894 to 3774 cycles). Their window ends
+when the first walk ends, and a squash resets a walk to the start of its
+line, so the figure moves with the walks' order.
+
+Sign-off on the changed RTL, with ``--only lock,design,bench,mutants,coverage``:
+
+=======  ==========  ================  =====================  ========================
+level    bench       coverage          mutants, all           mutants, control
+=======  ==========  ================  =====================  ========================
+sgw      17 of 17    lines 100%,       27 of 30 (90%)         19 of 20 (95%)
+                     branches 99.7%
+lane     16 of 16    lines 100%,       27 of 30 (90%)         17 of 20 (85%)
+                     branches 99.5%
+=======  ==========  ================  =====================  ========================
+
+The lock check was N/A, because the working copy had no lock folder beside
+it. With attempt 2, at the 66 grant loads of the probe window that found no
+lane ready, 361 of the 433 lanes with an empty queue at the top had nothing
+queued inside either, so the remaining 1.1% of the port is the request depth
+of Attempt 1. The fragment rate goal stays open at 97.7. The
+top was not synthesized or placed with this change, so its timing is
+unchecked.

@@ -70,6 +70,7 @@ module sgw_req_arb (
   logic [7:0]            head_seen;
   logic [7:0]            head_busy;
   logic [7:0]            ready;
+  logic [7:0]            eligible;
   logic [7:0]            above;
   logic [7:0]            masked;
   logic [7:0]            first_masked;
@@ -244,17 +245,22 @@ module sgw_req_arb (
     if (!rst_n) begin
       ready <= '0;
     end else begin
-      ready <= ready_now & ~grant & ~(grant_lanes & {8{grant_held}});
+      ready <= ready_now & ~(grant_lanes & {8{grant_held}});
     end
   end
 
   // ROUND ROBIN
   // The lanes after the last grant come first. The grant is registered before
-  // it selects a queue head.
+  // it selects a queue head. The lane that holds the grant is masked here and
+  // not in the ready register, because a grant is loaded at most every second
+  // cycle, and a lane dropped from ready in a cycle without a load lost its
+  // turn.
+  assign eligible = ready & ~(grant_lanes & {8{grant_held}});
+
   always_comb begin
-    masked = ready & above;
+    masked = eligible & above;
     first_masked = masked & ~(masked - 8'd1);
-    first_ready = ready & ~(ready - 8'd1);
+    first_ready = eligible & ~(eligible - 8'd1);
     if (masked != 8'd0) begin
       grant = first_masked;
     end else begin
@@ -280,10 +286,10 @@ module sgw_req_arb (
       lr_credit <= '0;
     end else begin
       if (grant_load) begin
-        grant_held <= ready != 8'd0;
+        grant_held <= eligible != 8'd0;
         grant_lanes <= grant;
       end
-      if (grant_load && ready != 8'd0) begin
+      if (grant_load && eligible != 8'd0) begin
         above <= grant_above;
       end
       lr_credit <= pop;
