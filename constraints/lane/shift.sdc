@@ -28,10 +28,9 @@ set_load 5 [all_outputs]
 # A chain's port buffer can stand far from its scan_out pin, and the top
 # reads that pin's slew with its own wire added (0.380 ns against 0.32 ns on
 # the seventeenth routed top, 0.346 ns with 15 fF here on the eighteenth).
-# The tighter limit makes the lane's repair drive the pin hard. At 150 ps
-# the repair left 0.185 ns on the lane's own run.
+# The tighter limit makes the lane's repair drive the pin hard.
 set_load 15 [get_ports scan_out]
-set_max_transition 200 [get_ports scan_out]
+set_max_transition 150 [get_ports scan_out]
 
 # PORTS IN SCAN_CLK
 source /opt/signoff/sdc.tcl
