@@ -350,3 +350,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - n/a
      - 540.864 x 282.150 um; top LEF's M7 open over the chip's tracks
      - ``handoff.rst``
+   * - seventeenth to nineteenth routed tops, derived lane budgets, scan_out drive, arbiter change
+     - both
+     - sign-off
+     - +3.5 (17th), +8.1 flow gate (19th)
+     - 0
+     - +6.4 (17th), +38.7 flow gate (19th)
+     - n/a
+     - 0
+     - IR 1.54% (17th); lane pins 13 ports over; flat timing passes (19th)
+     - ``sgw-signoff.rst``, ``lane-signoff.rst``, ``lane-pins.rst``

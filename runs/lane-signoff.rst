@@ -214,3 +214,16 @@ The top built on this lane read 0.380 ns of slew at ``scan_out[2]``
 (``runs/sgw-signoff.rst``, ninth run), which the lane's own run does not
 judge, since its SDC loads the pin with 5 fF. The next lane loads
 ``scan_out`` with 15 fF.
+
+Eighth run: scan_out drive
+--------------------------
+
+The lane now loads ``scan_out`` with 15 fF and limits its slew to 150 ps, so
+that the top reads every lane pin under 0.32 ns (it read 0.380 ns on the
+seventeenth top). The eighth run (``build/signoff/lane-run9``,
+``runs/excerpts/lane-signoff-8.txt``) failed two checks: electrical, where
+``scan_out[1]`` reached 0.1847 ns against the SDC's own 150 ps, and record,
+since the request arbiter change moved the bench's fragment rates
+(97.7 against 94.4 recorded). Both are in ``signoff/pending``. A lane at
+200 ps passed every check (``build/signoff/lane-run10``), but its top missed
+setup (``runs/sgw-signoff.rst``, tenth run) and it was not kept.

@@ -177,10 +177,17 @@ lane     16 of 16    lines 100%,       27 of 30 (90%)         17 of 20 (85%)
                      branches 99.5%
 =======  ==========  ================  =====================  ========================
 
-The lock check was N/A, because the working copy had no lock folder beside
-it. With attempt 2, at the 66 grant loads of the probe window that found no
+With attempt 2, at the 66 grant loads of the probe window that found no
 lane ready, 361 of the 433 lanes with an empty queue at the top had nothing
 queued inside either, so the remaining 1.1% of the port is the request depth
-of Attempt 1. The fragment rate goal stays open at 97.7. The
-top was not synthesized or placed with this change, so its timing is
-unchecked.
+of Attempt 1. The fragment rate goal stays open at 97.7.
+
+The top was synthesized, placed and routed with this change on the flow of
+the same commit, beside a twin built from the frozen RTL with the same lane
+(the nineteenth routed top). Its flow gate gave setup +8.1 ps and hold
++38.7 ps at SS, +8.2 and +9.0 ps at FF, against +6.3, +23.0, +7.4 and
++5.2 ps for the twin, so the change is kept, and the top's tenth whole
+sign-off run judges it (``runs/sgw-signoff.rst``).
+
+The lock check was N/A above only because the scratch working copy had no
+lock folder beside it; the sign-off runs of the repository ran it.

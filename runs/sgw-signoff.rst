@@ -564,3 +564,23 @@ left the configuration and the pending list.
   the 5 fF of its SDC. The top's repair had already put a buffer at each
   pin. The lane's SDC now loads ``scan_out`` with 15 fF, and the next layout
   rebuilds both levels with it.
+
+Tenth run, nineteenth layout
+============================
+
+The nineteenth routed top carries the request arbiter change
+(``runs/sgw-line-rate.rst``, Attempt 2) and the lane with 15 fF and a
+150 ps slew limit at ``scan_out``. Its flow gate gave setup +8.1 ps and hold
++38.7 ps at SS, +8.2 and +9.0 ps at FF. The tenth run
+(``build/signoff/sgw-run10``, ``runs/excerpts/sgw-signoff-10.txt``) was
+stopped after 22 checks, all passing (electrical, slack, equivalence, bench,
+mutants and gate-level runs among them), so that the lane could be signed
+first; lvs, ir, clocks, sdc and drc were not run on this layout. Flat
+timing in both modes at SS and FF and every clock report item pass on it
+(``runs/excerpts/flat-timing-layout19.txt``; clk 651.1 ps, clk_h 762.5,
+clk_q 764.3, clk skew 104.2, worst crossing 94.0 ps).
+
+A lane at a 200 ps ``scan_out`` limit passed its own sign-off
+(``build/signoff/lane-run10``), but the top built on it missed setup by
+82.6 ps on 198 clk endpoints at both SS and FF. The cause was not found in
+the session, and the 150 ps lane stays the one of record.
