@@ -265,9 +265,15 @@ squash comes meanwhile.
 - When a demand request finds no free way in its set, the lane releases a
   resident prefetched line of that set that no walk can parse before it,
   unparsed, and gives its way to the demand request, ahead of any prefetch.
-- The prefetcher does not fetch ahead inside the unbounded first segment,
-  which often ends in its first line, nor past a current line whose read is
-  still pending.
+- Inside the unbounded first segment the prefetcher works as in a bounded
+  one, with the same two-line lead. The segment's end is known only once its
+  Segment or Last Segment descriptor is parsed, so up to two lines past that
+  end can be read. They are released unparsed once resident, and the host
+  must allow a RdShared of up to two lines (128 bytes) past a first
+  segment's last line.
+- The lead counts from the current line whether or not its read is still
+  pending, so a line ahead can be requested before the current line has
+  arrived.
 - A prefetched line that is no longer needed (its walk ended, or took a
   Segment descriptor elsewhere) is released unparsed once it is resident. If
   its read is still pending, the slot stays allocated until its data has
