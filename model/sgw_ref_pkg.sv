@@ -275,7 +275,8 @@ package sgw_ref_pkg;
     int       strays_taken;
     bit       demand_only;
     bit       single_read;
-    bit       first_on_demand;
+    bit       first_segment_check;
+    int       first_segment_lead = 2;
 
     logic [63:0] next_region;
 
@@ -625,7 +626,7 @@ package sgw_ref_pkg;
         reissue_due[tag] = 0;
       end
       fetch_order(tag, line);
-      if (first_on_demand)
+      if (first_segment_check)
         first_segment_order(tag, line, clock_edge);
       if (single_read && record.read_lanes[tag[8:6]])
         fail($sformatf("RdShared tag %03h: lane %0d read line %012h again with no snoop", tag, tag[8:6], line));
@@ -663,30 +664,41 @@ package sgw_ref_pkg;
                        lane, line));
     endfunction
 
-    // Inside its unbounded first segment a walk reads each line only after it
-    // has parsed the line before, so that line has reached the lane, and it
-    // reads nothing past the segment's last line unless the list goes on there.
+    // Inside and just past its unbounded first segment a walk reads a line
+    // only within first_segment_lead lines of its current line. The current
+    // line can be pending, so the bound counts from the first line of the
+    // segment that has not reached the lane, which the walk cannot have
+    // passed. Past the segment's last line at most first_segment_lead lines
+    // are read, unless the list goes on there.
     function void first_segment_order(input logic [8:0] tag, input logic [45:0] line, input longint clock_edge);
       int lane = int'(tag[8:6]);
       foreach (walks[i]) begin
         sgw_walk     u = walks[i];
         int          lines_in_first;
-        logic [45:0] head;
+        int          missing;
         int          offset;
+        logic [45:0] head;
         if (!u.accepted || u.lane != lane || u.done || u.abandoned || u.visits.size() == 0)
           continue;
         lines_in_first = (u.first_lines < 0) ? u.visits.size() : u.first_lines;
         head = u.visits[0];
-        if (line <= head || line > head + 46'(lines_in_first + 1))
+        if (line <= head || line > head + 46'(lines_in_first + first_segment_lead + 1))
           continue;
         offset = int'(line - head);
-        if (offset < lines_in_first && !u.delivered.exists(u.visits[offset - 1]))
-          fail($sformatf("first segment: RdShared tag %03h of line %012h on clk_h edge %0d, lane %0d walk %0d (%s), while line %012h before it in the first segment (lines %012h to %012h) has not reached the lane",
-                         tag, line, clock_edge, lane, u.id, u.label, u.visits[offset - 1], head,
-                         head + 46'(lines_in_first - 1)));
-        else if (offset >= lines_in_first && !u.uses(line))
-          fail($sformatf("first segment: RdShared tag %03h of line %012h on clk_h edge %0d, lane %0d walk %0d (%s), past the first segment (lines %012h to %012h), which the walk leaves elsewhere",
-                         tag, line, clock_edge, lane, u.id, u.label, head, head + 46'(lines_in_first - 1)));
+        if (offset >= lines_in_first && u.uses(line))
+          continue;
+        missing = lines_in_first;
+        for (int k = lines_in_first - 1; k >= 0; k--)
+          if (!u.delivered.exists(u.visits[k]))
+            missing = k;
+        if (offset >= lines_in_first + first_segment_lead)
+          fail($sformatf("first segment: RdShared tag %03h of line %012h on clk_h edge %0d, lane %0d walk %0d (%s), %0d lines past the first segment (%012h to %012h, lead %0d), which the walk leaves elsewhere",
+                         tag, line, clock_edge, lane, u.id, u.label, offset - lines_in_first + 1, head,
+                         head + 46'(lines_in_first - 1), first_segment_lead));
+        else if (offset > missing + first_segment_lead)
+          fail($sformatf("first segment: RdShared tag %03h of line %012h on clk_h edge %0d, lane %0d walk %0d (%s), %0d lines ahead of line %012h, which has not reached the lane (first segment %012h to %012h, lead %0d)",
+                         tag, line, clock_edge, lane, u.id, u.label, offset - missing, u.visits[missing], head,
+                         head + 46'(lines_in_first - 1), first_segment_lead));
       end
     endfunction
 

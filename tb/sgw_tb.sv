@@ -13,6 +13,7 @@ module sgw_tb;
   string test = "workload";
   int    seed = 1;
   int    watchdog_us = 40;
+  int    first_segment_lead = 2;
   logic [15:0] walk_function = 16'h0001;
   sgw_random rng;
 
@@ -76,6 +77,7 @@ module sgw_tb;
     trace = $test$plusargs("trace");
     void'($value$plusargs("max_failures=%d", max_failures));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("first_segment_lead=%d", first_segment_lead));
     drive_ns = period_ns / 8.0;
     sample_ns = period_ns * 3.0 / 8.0;
   end
@@ -1122,6 +1124,9 @@ module sgw_tb;
     end
     u_host.release_line(line_of(busy.request[63:0]));
     wait_until_done(600, "busy");
+
+    // first segments of every length and ending
+    run_first_segment();
   endtask
 
   task automatic run_apb();
@@ -2281,6 +2286,23 @@ module sgw_tb;
     return model.submit_walk(lane, 16'h0001, total, base + 64'(16 * index), label);
   endfunction
 
+  // Once a walk has ended and the reads have settled, every line that its
+  // lane read in or just past its first segment has been released, the
+  // lines past the end unparsed, so a SnpInv of each one misses.
+  task automatic first_segment_released(input sgw_walk walks[$]);
+    foreach (walks[i]) begin
+      sgw_walk w = walks[i];
+      int      lines_in_first = (w.first_lines < 0) ? w.visits.size() : w.first_lines;
+      for (int k = 0; k < lines_in_first + first_segment_lead; k++) begin
+        logic [45:0] line = w.visits[0] + 46'(k);
+        if (model.lines.exists(line) && model.lines[line].read_lanes[w.lane]) begin
+          void'(u_host.snoop(line, 0));
+          wait_answered(40);
+        end
+      end
+    end
+  endtask
+
   // Every RdShared of a line in or just past a first segment is checked as
   // it is accepted. Each lane runs two such walks at a time, of two to four
   // lines from every head index, next to a walk of a long bounded segment.
@@ -2288,23 +2310,28 @@ module sgw_tb;
     logic [63:0] base;
     u_host.latency_min = 24;
     u_host.latency_max = 40;
-    model.first_on_demand = 1;
+    model.first_segment_lead = first_segment_lead;
+    model.first_segment_check = 1;
     for (int round = 0; round < 3; round++) begin
+      sgw_walk walks[$];
       for (int lane = 0; lane < 8; lane++) begin
         for (int k = 0; k < 2; k++) begin
           int index = (lane + k + round) % 4;
           int lines = 2 + (lane + 2 * k + round) % 3;
           int last_index = (lane + 3 * k + 2 * round) % 4;
           int ending = (lane + k + round) % 3;
-          void'(first_segment_walk(lane, index, lines, last_index, ending,
-                                   $sformatf("first segment %0d %0d %0d %0d", index, lines, last_index, ending)));
+          walks.push_back(first_segment_walk(lane, index, lines, last_index, ending,
+                                             $sformatf("first segment %0d %0d %0d %0d", index, lines, last_index,
+                                                       ending)));
         end
         base = model.region(2048);
-        void'(segment_walk(lane, base, base + 256, 6, 1, "first segment neighbour"));
+        walks.push_back(segment_walk(lane, base, base + 256, 6, 1, "first segment neighbour"));
       end
       wait_until_done(3000, "first segment");
+      settle(40);
+      first_segment_released(walks);
     end
-    model.first_on_demand = 0;
+    model.first_segment_check = 0;
   endtask
 
   // One walk refused by the dispatcher and one short walk.
