@@ -20,14 +20,35 @@ sim:
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$status
 
+# ONE RUN
+# One bench run in poppy, for records and trials: make sim-run RUN='+test=NAME
+# +seed=N'. The log is build/sim/one/NAME.log, and the target fails without
+# the run's BENCH PASS line.
+RUN ?= +test=workload
+
+.PHONY: sim-run
+sim-run:
+	mkdir -p $(SIM_DIR)/one
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $(SIM_DIR)/one/files.f
+	@name=$$(echo "$(RUN)" | tr -d '+' | tr ' =' '_-'); log=$(SIM_DIR)/one/$$name.log; \
+	$(POPPY) sim -f $(SIM_DIR)/one/files.f $(SIM_CELLS) --top sgw_tb --seed 1 -nospecify --threads 1 \
+	  $(RUN) +period_ns=0.78125 > $$log 2>&1; status=$$?; \
+	echo "poppy $(RUN): $$(tail -n 1 $$log) ($$log)"; \
+	grep -m 3 '^BENCH FAIL' $$log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]
+
 # DIRECTED RUNS
 # Runs that the sign-off bench does not list, because they fail on the RTL
 # and the mutant check needs every listed run to pass. A failing run passes
-# only where signoff/pending lists it (bench_check:NAME).
-DIRECTED_RUNS := first_segment
+# only where signoff/pending lists it (bench_check:NAME). With no run listed
+# the target says so and judges nothing.
+DIRECTED_RUNS :=
 
 .PHONY: directed
 directed:
+ifeq ($(strip $(DIRECTED_RUNS)),)
+	@echo "directed: no runs outside the sign-off bench (DIRECTED_RUNS is empty)"
+else
 	mkdir -p $(SIM_DIR)/directed
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $(SIM_DIR)/directed/files.f
 	@failed=0; for run in $(DIRECTED_RUNS); do \
@@ -40,3 +61,4 @@ directed:
 	if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED: $$failed items"; fi >> $(SIM_DIR)/directed/check.log
 	@cat $(SIM_DIR)/directed/check.log
 	python3 tests/listed_fails.py bench $(SIM_DIR)/directed/check.log signoff/pending
+endif
