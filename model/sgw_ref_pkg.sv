@@ -988,6 +988,18 @@ package sgw_ref_pkg;
       busy.delete();
     endfunction
 
+    // COLD RESET
+    // por_n also clears the CXL.cache transaction state, so no read stays
+    // owed and no snoop response is owed.
+    function void cold_reset_start();
+      warm_reset_start();
+      for (int tag = 0; tag < TAGS; tag++) begin
+        outstanding[tag] = null;
+        reissue_due[tag] = 0;
+      end
+      unanswered.delete();
+    endfunction
+
     function string status();
       string open_walks = "";
       int listed = 0;

@@ -1364,6 +1364,71 @@ module sgw_tb;
         fail($sformatf("warm reset: tag %03h still has a read outstanding at the end", tag));
     void'(data_walk(3, 4, 0, 0, 0, "after"));
     wait_until_done(800, "after warm reset");
+
+    for (int fall_cycle = 0; fall_cycle < 2; fall_cycle++)
+      cold_reset(fall_cycle);
+  endtask
+
+  // COLD RESET
+  // por_n falls during traffic, with a head line of every lane held at the
+  // host, three snoop responses held back and CTRL changed. The CXL.cache
+  // transaction state goes with it, so no response of those snoops and no
+  // data of those reads follows. Walks on the same head lines need the
+  // same slots again and must end. The pclk side stays up throughout. The
+  // reset falls in the first or second clk cycle after a clk_q edge.
+  task automatic cold_reset(input int fall_cycle);
+    sgw_walk held_walks[$];
+
+    u_host.latency_min = 10;
+    u_host.latency_max = 40;
+    apb_write(12'h004, 32'h0000_0011, 0);
+    apb_write(12'h014, 32'h0040_0020, 0);
+    clk_cycles(16);
+    for (int lane = 0; lane < 8; lane++) begin
+      sgw_walk w = data_walk(lane, 6, 1, 0, 0, $sformatf("cold held %0d", lane));
+      u_host.hold_line(line_of(w.request[63:0]));
+      held_walks.push_back(w);
+      void'(data_walk(lane, 12, lane % 2 == 0, 10, 0, $sformatf("cold running %0d", lane)));
+    end
+    foreach (held_walks[i])
+      wait_requested(line_of(held_walks[i].request[63:0]), 400, "cold reset");
+    u_host.rsp_ready_hold_low = 1;
+    for (int i = 0; i < 3; i++)
+      void'(u_host.snoop(far_line(), -1));
+    while (model.unanswered.size() < 3)
+      h_cycles(1);
+    h_cycles(16);
+
+    @(posedge clk_q_bench);
+    repeat (fall_cycle) @(posedge clk);
+    #(drive_ns * 1.5);
+    por_n = 0;
+    q_cycles(2);
+    model.cold_reset_start();
+    u_host.cold_reset();
+    apb_expect(12'h000, 32'h5347_0100, 0);
+    apb_expect(12'h004, 32'h0, 1, 0);
+    fork
+      check_ready_rise();
+    join_none
+    q_cycles(4);
+    por_n = 1;
+    model.warm_reset_end();
+    q_cycles(4);
+    u_host.rsp_ready_hold_low = 0;
+
+    repeat (4) @(posedge pclk);
+    apb_expect(12'h004, 32'h0000_0013, 0);
+    apb_expect(12'h014, 32'h0, 0);
+    apb_expect(12'h020, 32'h0, 0);
+    apb_expect(12'h024, 32'h0, 0);
+    apb_expect(12'h028, 32'h0, 0);
+    apb_expect(12'h02C, 32'h0, 0);
+    foreach (held_walks[i])
+      void'(model.submit_walk(held_walks[i].lane, walk_function, held_walks[i].request[95:64],
+                              held_walks[i].request[63:0], $sformatf("cold again %0d", i)));
+    wait_until_done(3000, "cold reset");
+    wait_answered(200);
   endtask
 
   // presetn alone: after an odd number of writes, during a write, and with a

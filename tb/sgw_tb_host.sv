@@ -112,6 +112,15 @@ module sgw_tb_host
     strays.delete();
   endfunction
 
+  // A cold reset of the block ends every read and snoop of the link.
+  function automatic void cold_reset();
+    waiting.delete();
+    current = null;
+    snoop_current = null;
+    snoop_queue.delete();
+    held.delete();
+  endfunction
+
   function automatic bit quiet();
     return snoop_queue.size() == 0 && snoop_current == null && model.unanswered.size() == 0;
   endfunction
