@@ -2297,6 +2297,78 @@ module sgw_tb;
     wait_until_done(3000, "stalled");
   endtask
 
+  // DEMANDS BEHIND A FULL SET
+  // Two blockers in every lane hold both ways of set 9 with reads that the
+  // host keeps back, so the demands of the walks whose head lines fall in
+  // set 9 fail and are raised again for as long as the hold lasts. A walk
+  // waits only for a way of its own set, so a walk whose head line lies in
+  // a free set must have it requested meanwhile. In every group of 16 walk
+  // entries the first three are blocked and the fourth is free. Prefetch is
+  // off, so only demands ask.
+  task automatic demand_turns();
+    logic [63:0] base = model.region(262144);
+    logic [45:0] line = line_of(base);
+    logic [45:0] held[$];
+    logic [45:0] free_lines[$];
+    int          free_entries[$];
+    sgw_walk     walks[$];
+    int          waited = 0;
+    bit          open = 1;
+
+    apb_write(12'h004, 32'h0000_0011, 0);
+    clk_cycles(16);
+    for (int lane = 0; lane < 8; lane++)
+      for (int k = 0; k < 2; k++) begin
+        line = line_in_set(line + 46'd1, 5'd9);
+        for (int d = 0; d < 4; d++)
+          model.write_descriptor(line_address(line) + 64'(16 * d), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        u_host.hold_line(line);
+        held.push_back(line);
+        walks.push_back(model.submit(walk_request({6'd0, 3'(lane), 7'(16 * k + 12)}, 16'h0001, 32'd2048,
+                                                  line_address(line)), "turns blocker"));
+      end
+    foreach (held[i])
+      wait_requested(held[i], 300, "turns blocker");
+
+    // blocked walks first, then the free ones
+    for (int k = 0; k < 4; k++)
+      for (int group = 0; group < 8; group++)
+        for (int lane = 0; lane < 8; lane++) begin
+          line = line_in_set(line + 46'd1, k < 3 ? 5'd9 : 5'(10 + group));
+          for (int d = 0; d < 4; d++)
+            model.write_descriptor(line_address(line) + 64'(16 * d),
+                                   descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+          walks.push_back(model.submit(walk_request({6'd0, 3'(lane), 7'(16 * group + k)}, 16'h0001, 32'd2048,
+                                                    line_address(line)), k < 3 ? "turns blocked" : "turns free"));
+          if (k == 3) begin
+            free_lines.push_back(line);
+            free_entries.push_back(16 * group + k);
+          end
+        end
+
+    // every free walk asks within 200 clk_h cycles once all are accepted
+    while (!walks[$].accepted)
+      h_cycles(1);
+    while (open && waited < 200) begin
+      h_cycles(1);
+      waited++;
+      open = 0;
+      foreach (free_lines[i])
+        if (!model.lines.exists(free_lines[i]) || !model.lines[free_lines[i]].requested)
+          open = 1;
+    end
+    note($sformatf("turns: the last free walk asked %0d clk_h cycles after the last admission", waited));
+    foreach (free_lines[i])
+      if (!model.lines.exists(free_lines[i]) || !model.lines[free_lines[i]].requested)
+        fail($sformatf("turns: lane %0d walk entry %0d, whose set is free, waited %0d clk_h cycles for its line behind walks on a full set",
+                       i % 8, free_entries[i], waited));
+    foreach (held[i])
+      u_host.release_line(held[i]);
+    wait_walks(walks, 3000, "turns");
+    apb_write(12'h004, 32'h0000_0013, 0);
+    clk_cycles(16);
+  endtask
+
   task automatic run_collisions();
     u_host.latency_min = 12;
     u_host.latency_max = 12;
@@ -2306,6 +2378,7 @@ module sgw_tb;
     short_pairs();
     abandoned_detour();
     hint_race();
+    demand_turns();
   endtask
 
   // FIRST SEGMENT ON DEMAND
