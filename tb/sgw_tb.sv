@@ -985,6 +985,57 @@ module sgw_tb;
     end
     u_dma.ready_low[3] = 0;
     wait_until_done(800, "presented");
+
+    acks_behind_held();
+  endtask
+
+  // ACKNOWLEDGEMENTS BEHIND HELD RESPONSES
+  // Every lane stops a walk on resident lines behind dma_ready low. With
+  // cxl_rsp_ready low, three snoops that miss go first, one of them into the
+  // port register, then two of the highest two lines that reached one lane,
+  // back to back in a first round and apart in a second, so that the lane's
+  // acknowledgements meet responses that wait behind two others.
+  // cxl_rsp_ready rises 6 to 9 clk_h cycles after the first of the two is
+  // accepted. Responses must keep their order and hit bits, and the walk
+  // must refetch what was squashed.
+  task automatic acks_behind_held();
+    sgw_walk walks[8];
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [63:0] base = model.region(4096);
+      walks[lane] = segment_walk(lane, base, base + 256, 24, 1, $sformatf("acks %0d", lane));
+      u_dma.ready_low[lane] = 1;
+    end
+    settle(300);
+    for (int trial = 0; trial < 16; trial++) begin
+      int       lane = trial % 8;
+      sgw_walk  w = walks[lane];
+      int       top = w.last_received();
+      sgw_snoop hit_snoops[2];
+      if (top < 1) begin
+        fail($sformatf("acks %0d: the walk holds fewer than two lines", lane));
+        continue;
+      end
+      u_host.rsp_ready_hold_low = 1;
+      for (int k = 0; k < 3; k++)
+        void'(u_host.snoop(far_line(), 0));
+      hit_snoops[0] = u_host.snoop(w.visits[top], -1);
+      if (trial < 8)
+        hit_snoops[1] = u_host.snoop(w.visits[top - 1], -1);
+      while (!hit_snoops[0].accepted)
+        h_cycles(1);
+      if (trial >= 8)
+        hit_snoops[1] = u_host.snoop(w.visits[top - 1], -1);
+      h_cycles(6 + trial % 4);
+      u_host.rsp_ready_hold_low = 0;
+      wait_answered(60);
+      foreach (hit_snoops[k])
+        hit_snoops[k].refetch.push_back(w);
+      if (lane == 7)
+        settle(60);
+    end
+    for (int lane = 0; lane < 8; lane++)
+      u_dma.ready_low[lane] = 0;
+    wait_until_done(3000, "acks");
   endtask
 
   task automatic run_backpressure();
