@@ -2354,14 +2354,18 @@ module sgw_tb;
   // set 9 fail and are raised again for as long as the hold lasts. A walk
   // waits only for a way of its own set, so a walk whose head line lies in
   // a free set must have it requested meanwhile. In every group of 16 walk
-  // entries the first three are blocked and the fourth is free. Prefetch is
-  // off, so only demands ask.
+  // entries, entries 0 to 2 and 4 to 9 are blocked and entries 3 and 10 are
+  // free, so that a free walk follows blocked ones directly and after a gap.
+  // Prefetch is off, so only demands ask.
   task automatic demand_turns();
-    logic [63:0] base = model.region(262144);
+    int          blocked_members[9] = '{0, 1, 2, 4, 5, 6, 7, 8, 9};
+    int          free_members[2] = '{3, 10};
+    logic [63:0] base = model.region(2 * 1024 * 1024);
     logic [45:0] line = line_of(base);
     logic [45:0] held[$];
     logic [45:0] free_lines[$];
     int          free_entries[$];
+    int          free_lanes[$];
     sgw_walk     walks[$];
     int          waited = 0;
     bit          open = 1;
@@ -2382,25 +2386,28 @@ module sgw_tb;
       wait_requested(held[i], 300, "turns blocker");
 
     // blocked walks first, then the free ones
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 11; k++)
       for (int group = 0; group < 8; group++)
         for (int lane = 0; lane < 8; lane++) begin
-          line = line_in_set(line + 46'd1, k < 3 ? 5'd9 : 5'(10 + group));
+          bit blocked = k < 9;
+          int entry = 16 * group + (blocked ? blocked_members[k] : free_members[k - 9]);
+          line = line_in_set(line + 46'd1, blocked ? 5'd9 : 5'(10 + 2 * group + k - 9));
           for (int d = 0; d < 4; d++)
             model.write_descriptor(line_address(line) + 64'(16 * d),
                                    descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
-          walks.push_back(model.submit(walk_request({6'd0, 3'(lane), 7'(16 * group + k)}, 16'h0001, 32'd2048,
-                                                    line_address(line)), k < 3 ? "turns blocked" : "turns free"));
-          if (k == 3) begin
+          walks.push_back(model.submit(walk_request({6'd0, 3'(lane), 7'(entry)}, 16'h0001, 32'd2048,
+                                                    line_address(line)), blocked ? "turns blocked" : "turns free"));
+          if (!blocked) begin
             free_lines.push_back(line);
-            free_entries.push_back(16 * group + k);
+            free_entries.push_back(entry);
+            free_lanes.push_back(lane);
           end
         end
 
-    // every free walk asks within 200 clk_h cycles once all are accepted
+    // every free walk asks within 400 clk_h cycles once all are accepted
     while (!walks[$].accepted)
       h_cycles(1);
-    while (open && waited < 200) begin
+    while (open && waited < 400) begin
       h_cycles(1);
       waited++;
       open = 0;
@@ -2412,10 +2419,10 @@ module sgw_tb;
     foreach (free_lines[i])
       if (!model.lines.exists(free_lines[i]) || !model.lines[free_lines[i]].requested)
         fail($sformatf("turns: lane %0d walk entry %0d, whose set is free, waited %0d clk_h cycles for its line behind walks on a full set",
-                       i % 8, free_entries[i], waited));
+                       free_lanes[i], free_entries[i], waited));
     foreach (held[i])
       u_host.release_line(held[i]);
-    wait_walks(walks, 3000, "turns");
+    wait_walks(walks, 6000, "turns");
     apb_write(12'h004, 32'h0000_0013, 0);
     clk_cycles(16);
   endtask
