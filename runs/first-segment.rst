@@ -83,6 +83,10 @@ The bench may have twelve runs and already has twelve, so the case closes the
 ``descriptors`` run instead of taking a run of its own (BENCH PASS in the
 simulator, 106 walks). ``+test=first_segment`` still runs it alone. The
 directed list in ``tools/sim.mk`` is empty and the pending row is gone.
+Bench, mutants and coverage pass at both levels with the case in
+(``signoff run ... --only lock,design,bench,mutants,coverage`` into
+``build/signoff/sgw.function.final`` and ``lane.function.final``, commit
+18c7bce; ``runs/mutants.rst``).
 
 Not covered
 -----------

@@ -360,3 +360,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - IR 1.54% (17th); lane pins 13 ports over; flat timing passes (19th)
      - ``sgw-signoff.rst``, ``lane-signoff.rst``, ``lane-pins.rst``
+   * - first segment case under the corrected rule, cold reset, demand and acknowledgement cases; bench, mutants, coverage; every bench run in the four-state simulator
+     - both
+     - sign-off ``--only``, ``make sim``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 28 of 30 and 17 of 20 caught, top 28 and 19; 12 of 12 runs pass in the four-state simulator
+     - ``mutants.rst``, ``first-segment.rst``

@@ -1,15 +1,54 @@
 Surviving mutants
 =================
 
-The fifth whole sign-off runs of both levels passed the mutant bars with
-eight survivors each (``runs/excerpts/lane-signoff-5.txt``,
-``sgw-signoff-5.txt``). We answered them with a twelfth bench run,
-``+test=collisions``, and a short-reset case in the ``apb`` run, and reran
-bench, mutants and coverage with ``--only`` on each level after the change:
-the lane caught 27 of 30 and 17 of 20 in control logic, the top 27 of 30 and
-19 of 20, and both coverage checks passed. The twelve runs take about 21 s
-together in Verilator. The mutant numbers below are those of the fifth runs'
-draw.
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level, and the bench must catch 26 and 14 of them. The draw
+comes from the text of each expression, so the request arbiter change of
+commit 0bd328e left its numbers as they were in the fifth whole sign-off
+runs (``runs/excerpts/lane-signoff-5.txt``, ``sgw-signoff-5.txt``). The
+numbers below are those of the draw of signoff 1.6d with its default seed.
+
+We first reran bench, mutants and coverage with ``--only`` on the RTL and
+bench of commit 16c1968, and then again after the bench changes of this
+pass. Coverage passed in all four runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - survivors
+   * - lane, bench of 16c1968 (``build/signoff/lane.function``)
+     - 27 of 30 (15 proved equivalent)
+     - 17 of 20 (95 proved equivalent)
+     - 9, 20, 28; 91, 98, 106
+   * - top, bench of 16c1968 (``build/signoff/sgw.function``)
+     - 27 of 30
+     - 19 of 20
+     - 7, 16, 29; 108
+   * - top, bench of b4871fc, first ``demand_turns`` layout
+       (``build/signoff/sgw.function.new``)
+     - 27 of 30
+     - 19 of 20
+     - 7, 16, 29; 108
+   * - lane, bench of b4871fc
+     - stopped during the mutants, once the top showed 7 surviving
+     -
+     -
+   * - lane, bench of 18c7bce (``build/signoff/lane.function.final``)
+     - 28 of 30 (15 proved equivalent)
+     - 17 of 20 (95 proved equivalent)
+     - 20, 28; 91, 98, 106
+   * - top, bench of 18c7bce (``build/signoff/sgw.function.final``)
+     - 28 of 30
+     - 19 of 20
+     - 16, 29; 108
+
+The twelve runs took 23.6 s together in Verilator at the top level in the
+last run, against 17.7 s before, on a machine shared with another sign-off
+run. The survivors that the fifth runs' answers caught (lane 22 and 110,
+top 24, 91, 109 and 93) are still caught, by ``collisions`` and ``apb``.
 
 Lane
 ----
@@ -18,45 +57,41 @@ Lane
    :header-rows: 1
 
    * - survivor
+     - change
      - verdict
-     - case
-   * - 22, ``u_prefetch.slot_abandoned``
+     - case or argument
+   * - 9
+     - ``u_sched.u_demand_pick.group_equal[3]`` stuck at 1
      - caught
-     - ``evict_race``: a demand for set 13 of lane 2 swept against the
-       release answer that makes a prefetched line current; the mutant
-       leaves the walk without its line and it hangs
-   * - 110, ``u_prefetch.take_stage``
-     - caught
-     - ``stage_race``: a walk admitted against the prefetch hinted by
-       another walk's jump, whose target the host holds; the hinted line
-       must be requested while the target is held
-   * - 28, ``u_prefetch.slot_ready``
+     - ``demand_turns`` (below)
+   * - 20
+     - ``u_frag_fifo.last_grant[1]`` stuck at 0
+     - outside the specification
+     - the order of fragments of different walks (below)
+   * - 28
+     - ``u_prefetch.slot_ready``, deposit term stuck at 1
      - equivalent
      - a slot is never ready in a cycle in which a deposit names it, so the
        deposit term never changes ``slot_ready``
-   * - 91, ``u_engine`` (engine 0)
+   * - 91
+     - engine 0, ``step == WAIT && desc_valid`` stuck at 1 (``length_zero``)
      - equivalent
      - the register is read only in UPDATE cycles, which follow its load
        cycle, and an UPDATE never lasts more than one cycle (the FIFO grants
        within three cycles, the next descriptor returns after three)
-   * - 98, ``u_engine`` (engine 1)
+   * - 98
+     - engine 1, ``step == WAIT && desc_valid`` inverted (``next_line``)
      - equivalent
      - with the condition inverted, an UPDATE reads state from two cycles
        back, which equals the state one cycle back, since neither an UPDATE
        nor a LOAD can stand two cycles before an UPDATE
-   * - 106, ``u_prefetch`` line write into a pending slot
+   * - 106
+     - ``slot_state[i] == PENDING`` stuck at 1 in the line write of
+       ``u_prefetch``
      - not reachable through the top
      - the top sends line data only for a read that the lane asked for, and
        the slot stays pending until it arrives; the lane has no bench of its
        own
-   * - 9, ``u_sched.u_demand_pick``
-     - surviving
-     - changes only which walk's demand goes first, which the specification
-       leaves free
-   * - 20, ``u_frag_fifo.last_grant``
-     - surviving
-     - changes only the winner of a one-cycle three-way tie for the FIFO
-       port, which the specification leaves free
 
 Top
 ---
@@ -65,53 +100,188 @@ Top
    :header-rows: 1
 
    * - survivor
+     - change
      - verdict
-     - case
-   * - 24, ``u_clocks.u_core_state_sync``
+     - case or argument
+   * - 7
+     - ``u_lane_4.u_sched.u_demand_pick.group_equal[5]`` stuck at 0 in the
+       term of ``above[90]``
      - caught
-     - ``apb``: a 1.5 ns ``rst_n`` pulse, then writes on the first three
-       pclk edges; the first two must end with ``apb_pslverr``
-   * - 91, lane engine ``fragment_last``
-     - caught
-     - ``short_pairs``: four runout walks at a time in every lane, so that
-       engine 1 also ends a line with SHORT
-   * - 109, lane prefetch ``walk_match``
-     - caught
-     - ``abandoned_detour``: a walk abandons a pending line for a detour
-       whose second line cannot be prefetched
-   * - 93, lane release ``hint_count``
-     - caught
-     - ``hint_race``: an engine hint swept across a release hint, which
-       must keep its count; no line past the last segment may be fetched
-   * - 108, lane engine ``segment_less``
+     - ``demand_turns`` (below)
+   * - 16
+     - ``u_snoop.entry_wait[17]`` stuck at 0 in the ``ack_older`` chain
+     - equivalent at the ports
+     - ``acks_behind_held`` reaches it; argument below
+   * - 29
+     - ``!phase[0]`` stuck at 1 in the ``por_release`` clear
+     - outside the specification
+     - cold reset cases of ``warm_reset``; argument below
+   * - 108
+     - engine 0 of lane 5, ``step == WAIT && desc_valid`` inverted
+       (``segment_less``)
      - equivalent
      - the argument of lane survivor 98
-   * - 7, lane ``u_demand_pick``
-     - surviving
-     - demand pick order, as lane survivor 9
-   * - 16, ``u_snoop.wait_acked``
-     - surviving
-     - one squash acknowledgement may clear two waiting responses, so a
-       snoop response may leave a cycle early; hit and order stay, and no
-       rule bounds the response time from below
-   * - 29, ``u_clocks.por_release``
-     - surviving
-     - the cold reset reaches ``por_release`` one cycle earlier only when
-       ``por_n`` falls during traffic, which the specification leaves
-       undefined, and the bench has no cold-reset model
+
+Demand pick (lane 9, top 7)
+---------------------------
+
+Both mutants change the mask of the walk demand round robin, which passes
+over the walks at or below the last pick. Top 7 clears one term of it, that
+of walk entry 90 of lane 4, so after a pick among entries 80 to 89 entry 90
+no longer counts as above and the next pick goes past it. With lane 9's
+``group_equal[3]`` stuck at 1, entries 48 to 63 whose low index bits lie
+above the last pick's count as above it from any group, so the pick keeps
+returning to them. Either way a walk can be passed over for as long as
+other walks keep raising demands.
+
+The specification leaves the order of demands free, but a walk's demand
+waits only for a way of its own set (Line slots). A failed demand is raised
+again at once, so walks behind a full set keep demanding while the host
+holds that set. The collisions case ``demand_turns`` builds that in every
+lane. Two held reads fill set 9, and in every group of 16 walk entries,
+entries 0 to 2 and 4 to 9 demand lines of set 9 while entries 3 and 10
+demand lines of free sets, with the prefetcher off. Every free walk must
+have its line requested within 400 clk_h cycles of the last admission. The
+bound is the bench's, since the specification gives none. A first layout,
+with entries 0 to 2 blocked and entry 3 free, caught a scratch copy that
+clears the term for all of group 5. Top 7 survived it in the mutant check,
+because it clears the term of entry 90 alone (its mutated netlist gives the
+AND with ``member_above[10]``), and that layout left entry 90 empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (simulator, ``+test=collisions``, seed 1)
+     - result
+   * - RTL
+     - BENCH PASS, the last free walk asked 94 clk_h cycles after the last
+       admission
+   * - scratch copy of ``sgw_lane_round_robin.sv``, the term of entry 90
+       cleared in lane 4
+     - fails at lane 4 entry 90
+   * - scratch copy, ``group_equal[3]`` stuck at 1 in the 128-wide instance
+       of every lane
+     - fails in every lane at entry 3, and in lanes 0 and 1 at entry 19
+
+::
+
+  BENCH FAIL turns: lane 4 walk entry 90, whose set is free, waited 400 clk_h cycles for its line behind walks on a full set (at 27406.000 ns)
+
+Fragment FIFO port (lane 20)
+----------------------------
+
+The FIFO's write arbiter serves engine 0, engine 1 and the admission port
+in turn, from the one after the last grant. With bit 1 of ``last_grant``
+stuck at 0, a grant to engine 1 is kept as no grant, so the next tie is
+settled from engine 0 upward and the admission port, which would have gone
+first, goes after engine 0. No other grant changes, and no fragment is lost
+or duplicated. The admission port waits only while the two engines write
+in turn without a gap. An engine writes one fragment per descriptor and
+takes a new line after at most five, so that wait is short, although we did
+not work it to a number.
+
+At the DMA port this moves an admission error fragment among the fragments
+of other walks of the lane. The specification leaves that order free
+(Descriptors: fragments of different walks in one lane interleave in a free
+order) and gives the admission port no latency. With the mutant in a
+scratch copy of ``sgw_lane_frag_fifo.sv``, the ``hazards`` run passes and
+four pairs of lane 1 fragments change places, for example the ZERO error of
+entry 112 and the SHORT error of entry 97 at 33967 ns. The ``descriptors``
+run is unchanged. We found nothing at the ports that the specification
+fixes and that the mutant changes, so no case was added.
+
+Snoop acknowledgements (top 16)
+-------------------------------
+
+A lane acknowledges its squashes in order, and the top gives each
+acknowledgement to the oldest response that waits for that lane. The
+mutant leaves entry 2's wait on lane 1 out of that chain. When the oldest
+response waiting on lane 1 is at place 2 of the queue and the one at place
+3 waits on lane 1 too, one acknowledgement clears both.
+
+The response at place 3 still leaves no earlier than in the RTL:
+
+- Its squash left S4 at most 4 clk cycles after the first one, because its
+  wait had to be written before the first acknowledgement was captured, 5
+  clk cycles after that squash left S4 (column register, the lane's three
+  cycles, capture register). Both take the same 5 clk cycles, so its own
+  acknowledgement is captured at most 4 clk cycles after the first.
+- Places 0 to 2 must leave first, one per clk_h cycle from the cycle of the
+  first acknowledgement on, so place 3 is loaded into the port register no
+  earlier than 5 clk cycles after it. Its own acknowledgement has been
+  captured by then.
+- The allocation hold of lane 1 (``squash_open``) can end up to 4 clk
+  cycles early. A request for the squashed slot cannot reach the arbiter
+  before the lane has applied the squash and the top has captured the
+  acknowledgement, and the specification allows the hold of the lane's
+  other slots but does not ask for it (Line slots, Top side).
+
+No bench run reached this state before. The snoops case
+``acks_behind_held`` queues, in every lane, two snoops of resident lines
+behind three misses with ``cxl_rsp_ready`` low, back to back and apart. A
+scratch copy of ``sgw_snoop.sv`` with the mutant and a probe showed the
+state at 24209 ns (two entries waiting on lane 1 at places 2 and 3 when its
+acknowledgement arrived), and the log of every port transfer of the snoops
+run, with times, was the same as on the RTL. The argument was worked through
+the RTL and was not proved by a tool; signoff's own proof did not finish on
+the top ("the design is too large").
+
+Cold reset (top 29)
+-------------------
+
+``por_release`` normally falls at the first clk edge after ``por_n`` falls
+that leaves an even phase, an edge without a clk_h edge. The mutant clears
+it at the first clk edge. When ``por_n`` falls in phase 1 or 3, that edge is
+also a clk_h edge, so the clk side enters the cold reset one clk cycle
+earlier, and in simulation ``por_h_n`` takes the new value at the same edge,
+which puts the CXL.cache port into reset one clk_h cycle earlier. The
+release is unchanged, so every reset still ends on one clk_q edge.
+
+The specification bounds how late a port goes quiet after a reset starts,
+not how early, and a cold reset clears the CXL.cache transaction state, so
+no transfer that the port took stays owed. The mutant is therefore outside
+what the specification fixes. In hardware, the clk_h register would take
+the old value at the shared edge, and the port would not move at all.
+
+The bench had no cold reset model. The ``warm_reset`` run now ends with two
+cold resets, ``por_n`` falling in the first and in the second clk cycle
+after a clk_q edge, during traffic, with a head line of every lane held at
+the host, three snoop responses held back and CTRL changed. No response of
+those snoops and no data of those reads may follow, the clk side registers
+read their reset values, ID reads during the reset, and walks on the same
+head lines, which take the same tags, must end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (simulator, ``+test=warm_reset``, seed 1)
+     - result
+   * - RTL
+     - BENCH PASS
+   * - scratch copy of ``sgw_clocks.sv`` with the mutant
+     - BENCH PASS
+   * - scratch copy of the bench that pulses ``rst_n`` in place of
+       ``por_n``
+     - fails on the owed responses, the SNOOPS count and the walks that
+       wait for owed tags
+
+::
+
+  BENCH FAIL snoop response (hit 0) with no snoop outstanding (at 1223.000 ns)
+  BENCH FAIL APB read 024: 00000002, expected 00000000 (at 1536.000 ns)
+  BENCH FAIL cold reset: walks or snoops still open after 3000 clk_q cycles (at 11054.000 ns)
 
 Open
 ----
 
-- Five survivors remain (lane 9 and 20, top 7, 16 and 29). Each changes a
-  choice that the specification leaves free, so a test that caught it would
-  have to assume one order. They stay listed here, without a test.
-- The equivalence arguments above were worked through the RTL, not proved by
-  a tool, and no run showed the conditions they exclude.
-- ``make sim`` runs every bench run in the four-state simulator, and all
-  of them passed after the change, ``collisions`` included. The gate-level
-  runs are in the runs table.
-- ``doc/interface.rst`` says that the prefetcher does not fetch past a
-  current line whose read is still pending, while the release table does so
-  and ``stage_race`` relies on it. The specification and the RTL disagree
-  here, and the RTL is frozen.
+- Lane 20 and top 16 and 29 survive, and so do the equivalent lane 28, 91
+  and 98 and top 108, and lane 106, which the top cannot reach. Their
+  arguments were worked through the RTL and were not proved by a tool. The scratch copies in ``build/`` change one
+  RTL file and run in the simulator, not in the mutant check.
+- The 400 clk_h cycle bound of ``demand_turns`` is the bench's. The
+  specification fixes the order of no two demands and gives no bound.
+- The cold reset cases do not catch top 29, and no case reaches a port
+  difference for lane 20 that the specification rules out.
+- The gate-level runs (``--only gatesim``) were not repeated on this bench.
+  ``make sim`` ran every bench run in the four-state simulator at the end of
+  this pass (runs table).
