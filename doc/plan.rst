@@ -484,7 +484,11 @@ only M5 above the corner macros, whose obstructions cover M3.
 - That is about 2,000 sites for 837 pins, 42%.
 
 The clocks and resets sit at the middle, and the response bus is split, low
-half west and high half east, toward the capture registers of its macro. For
+half west and high half east, toward the capture registers of its macro.
+The fragment stream and the four ``scan_out`` pins stay off the macros. Each
+``scan_out`` has a buffer at its pin, because a driver across the east
+segment buffer left the pin 0.185 ns of slew at SS against its 150 ps limit
+(``runs/lane-signoff.rst``). For
 the check against the 70 um budget below, the pins that a column copy drives
 or receives (``rsp_``, ``sq_``, ``sq_ack``, ``rel_ack_``) must lie within
 70 - 22 = 48 um of the lane's centre line. Packed outward from the middle on

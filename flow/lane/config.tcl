@@ -37,12 +37,15 @@ set pin_length 0.216
 # and over that one. clk and clk_q take the two slots at the centre line,
 # with the response bus on either side in front of the capture registers.
 # The fragment stream has only 250 ps from its output register to the pin,
-# so it stays off the macros, where no register can sit near its pin.
+# so it stays off the macros, where no register can sit near its pin. The
+# scan outputs stay off them too, so that each pin's buffer stands beside
+# it: driven across the east segment buffer, the pin read 0.185 ns of slew
+# at SS against its 150 ps limit.
 set pin_spans {
   west_outer {sq_* rel_*}
   west_inner {frag_* rsp_data rsp_valid rsp_slot rst_n clk}
-  east_inner {clk_q rst_q_n rsp_data}
-  east_outer {lr_* wd_* cfg_* st_* scan_*}
+  east_inner {clk_q rst_q_n rsp_data scan_out}
+  east_outer {lr_* wd_* cfg_* st_* scan_en scan_in scan_mode}
 }
 set pin_split_bus rsp_data     ;# low half west, high half east
 
@@ -79,6 +82,7 @@ set scan_clock_order {clk clk_q}
 set scan_first_bit 0
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_out_buffer_cell BUFx4_ASAP7_75t_R
 # Input port buffers (flow/lane/place.tcl), strong enough to head a reset
 # tree.
 set port_buffer_cell BUFx4_ASAP7_75t_R

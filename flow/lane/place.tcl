@@ -19,6 +19,35 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_first_bit $scan_register_pattern $scan_clock_order \
   $scan_sync_first $scan_lockup_cell $scan_out_gate $::env(RESULTS_DIR)/scan_chains.txt
 connect_clock_gates $scan_gate_pattern
+
+# SCAN OUTPUT BUFFERS
+# Each scan_out pin gets a buffer placed at the pin and kept from repair,
+# so that the port's wire stays a few microns long.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer_cell]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver [scan_driver $port_net]
+  if {$driver eq "NULL"} {
+    error "SCAN [$bterm getName] has no driver"
+  }
+  set inner [odb::dbNet_create $block scan_out_inner_$bit]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$bit]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $port_net
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells scan_out_buffer_$bit]
+}
 # The lockup latches and chain-end buffers are new instances: join their
 # supply pins to the grid's nets.
 global_connect
