@@ -65,3 +65,17 @@ in the top's placement and repair sessions only), or bounding the copy
 registers near their lanes again with regions that route. The misses stay
 in ``signoff/pending`` as ``lane_pins_check`` rows with the figures of the
 layout that was signed.
+
+Twentieth layout
+----------------
+
+The twentieth routed top differs from the nineteenth only by the lane's
+``scan_out`` pins and buffers (``runs/lane-signoff.rst``, tenth run), yet
+setup at SS missed on 22 of the 26 ports (``make lane-pins`` in a second
+checkout, ``runs/excerpts/lane-pins-layout20.txt``), up to 139.4 ps over
+(``st_squash`` at lane 7, 579.4 against 440 ps). ``rel_ack_squashed`` moved
+from 320.6 to 430.6 ps and ``lr_credit`` from 376.6 to 500.9 ps between the
+two layouts. Hold at FF passed for every port, and flat timing met every
+path in both modes at SS and FF. The pending rows now carry this layout's
+figures. The two ways of bounding the top's side named above remain the
+next step.
