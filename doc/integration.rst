@@ -6,7 +6,7 @@ placed eight times inside it. The chip places ``sgw`` as a macro, joins its
 supply at the M7 straps, routes its own buses over it on the M7 tracks that
 the block keeps free, and times it from the block's Liberty or flat from the
 netlists. These notes give what the chip needs for that. Figures come from
-the sixteenth routed top with the lane of its sixth sign-off run, as written
+the twentieth routed top and its lane, the layout of release 1.0, as written
 by ``make handoff`` and ``make clock-report`` on that layout, unless a row
 names another run. The block is not signed off (see Open items).
 
@@ -139,18 +139,18 @@ Clocks
    * - ``clk``
      - 1.28 GHz
      - 645 ps (clk), 765 ps (clk_h and clk_q), each mean within 25 ps
-     - clk 632.1 ps, clk_h 770.4 ps, clk_q 777.6 ps
-     - 386.6, 430.4 and 438.7 ps
+     - clk 634.2 ps, clk_h 767.8 ps, clk_q 768.7 ps
+     - 381.3, 425.7 and 427.0 ps
    * - ``pclk``
      - 100 MHz, asynchronous
      - none
-     - 614.2 ps
-     -
+     - 643.6 ps
+     - 391.3 ps
    * - ``scan_clk``
      - 100 MHz, shift mode only
      - none
-     - 882.1 ps
-     - 492.8 ps
+     - 925.5 ps
+     - 505.9 ps
 
 clk_h and clk_q are made inside the block, at the clock center, from
 ``clk``. The chip therefore sees one clock pin for the whole family. Its tree
@@ -174,32 +174,32 @@ every lane port is registered in the clock of its pin.
      - FF
      - limit
    * - skew clk, clk_h, clk_q
-     - 99.5, 14.9, 88.3 ps
-     - 71.7, 10.9, 48.4 ps
+     - 85.1, 15.2, 60.3 ps
+     - 56.1, 10.0, 28.6 ps
      - 120 ps
    * - clk to clk_h, inside the top (119 pairs)
-     - +74.6 to +91.4 ps
-     - +2.7 to +18.7 ps
+     - +65.1 to +84.4 ps
+     - +4.9 to +19.6 ps
      - 120 ps
    * - clk to clk_q, inside the lanes (2,512 pairs)
-     - +56.3 to +113.7 ps
-     - -0.1 to +33.9 ps
+     - +64.4 to +102.3 ps
+     - +3.4 to +30.4 ps
      - 120 ps
    * - clk to clk_q, inside the top (11 pairs)
-     - +23.2 to +30.6 ps
-     - -24.6 to -11.7 ps
+     - +26.3 to +34.6 ps
+     - -9.5 to -4.6 ps
      - 120 ps
    * - clk_h to clk, inside the top (2,692 pairs)
-     - -98.0 to -56.7 ps
-     - -22.3 to +11.6 ps
+     - -87.8 to -65.7 ps
+     - -21.8 to -1.5 ps
      - 120 ps
    * - clk_q to clk, inside the lanes (16 pairs)
-     - -93.1 to -80.9 ps
-     - -19.9 to -11.0 ps
+     - -92.4 to -69.3 ps
+     - -27.0 to -7.2 ps
      - 120 ps
    * - clk_q to clk, inside the top (268 pairs)
-     - -38.6 to -11.2 ps
-     - +6.0 to +24.6 ps
+     - -49.2 to -26.5 ps
+     - -0.0 to +10.9 ps
      - 120 ps
 
 Skew is the capture flop's latency less the launch flop's. The insertion
@@ -215,7 +215,7 @@ phase with the link controller and the queue manager. ``rst_n`` never moves
 the phase, and the dividers have no reset, so the chip must pulse
 ``div_sync`` before ``por_n`` ends.
 
-The divider registers take clk at the trunk, 154.6 ps behind the pin at SS,
+The divider registers take clk at the trunk, 148.7 ps behind the pin at SS,
 ahead of the tree, so that the divided clocks reach their registers at their
 targets. ``div_sync`` is therefore timed from the clock's edge at the pin, not
 from the tree's mean. Its budget, in the specification's limits, is an input
@@ -306,12 +306,24 @@ matter only to a chip flow that times the lanes apart from the top.
      -
    * - every other pin
      - clk
-     - 0 to 0.3125 ns
-     - 0 to 0.3125 ns
+     - the port's own budget, 330 to 475 ps
+     - the port's own budget, 430 to 550 ps
      - BUFx2_ASAP7_75t_R
      - 5 fF
+   * - ``scan_in*``, ``scan_out*``
+     - clk
+     - 312.5 ps
+     - 312.5 ps, 150 ps slew at most
+     - BUFx2_ASAP7_75t_R
+     - 15 fF
 
-In the lane's shift mode every pin has 0 to 4.0 ns against scan_clk.
+The clk budgets count from the clock of the lane's reference register and
+are listed port by port in ``constraints/lane/budgets.tcl``, derived as
+``doc/plan.rst`` (Lane pin budgets) gives. On the release layout the top
+takes more than the budget at 22 of the 26 ports, up to 139.4 ps
+(``runs/lane-pins.rst``), while flat timing meets every path, so a chip flow
+that times the lanes apart from the top must use the flat figures. In the
+lane's shift mode every pin has 0 to 4.0 ns against scan_clk.
 
 The hand-off SDC files give these budgets as plain numbers, each with a
 ``-reference_pin`` on a register clock pin inside the block, from which the

@@ -370,3 +370,23 @@ routing. Each record gives the failing paths, the cause and the fix.
      - n/a
      - lane 28 of 30 and 17 of 20 caught, top 28 and 19; 12 of 12 runs pass in the four-state simulator
      - ``mutants.rst``, ``first-segment.rst``
+   * - nineteenth routed top rebuilt on a new machine, ``make signoff`` of commit 60b862b; lane ninth and top eleventh sign-off runs
+     - both
+     - sign-off
+     - +19.6 (lane), +19.5 (top)
+     - 0
+     - +5.5 (lane), +8.0 (top)
+     - n/a
+     - 0
+     - lane open on its ``scan_out`` slew (0.1847 ns); top fails only record; every own part passes
+     - ``lane-signoff.rst``, ``sgw-signoff.rst``
+   * - twentieth routed top, lane ``scan_out`` pins beside the east segment buffer; lane tenth run and top twelfth run, both with ``--record``
+     - both
+     - sign-off
+     - +21.0 (lane), +10.7 (top)
+     - 0
+     - +4.8 (lane), +16.9 (top)
+     - n/a
+     - 0
+     - lane passes every check; flat timing and clock report pass; lane pins 22 ports over their budgets
+     - ``lane-signoff.rst``, ``sgw-signoff.rst``, ``lane-pins.rst``

@@ -584,3 +584,44 @@ A lane at a 200 ps ``scan_out`` limit passed its own sign-off
 (``build/signoff/lane-run10``), but the top built on it missed setup by
 82.6 ps on 198 clk endpoints at both SS and FF. The cause was not found in
 the session, and the 150 ps lane stays the one of record.
+
+Eleventh run, nineteenth layout rebuilt
+=======================================
+
+The machine was replaced, so ``make signoff`` rebuilt both levels from a
+clean checkout of commit 60b862b; the flow gate gave the same slacks as
+before. The eleventh run (``build/signoff/sgw``,
+``runs/excerpts/sgw-signoff-11.txt``) is the first whole run on the
+nineteenth layout. Every check that the tenth run had not reached passed:
+lvs, ir, exceptions, clocks, constrained, sdc and drc (319 of 1,595
+windows). It failed only record, whose figures dated from the sixteenth
+layout and the frozen RTL, and stayed open on the listed fragment rate goal
+and on the lane's open run. The own parts of the same ``make signoff``
+passed: the reset X check, the shift through every chain, flat timing in
+both modes at SS and FF, the clock report, the lane pin check (13 listed
+ports), the SLVT share (6.8%) and utilization. Its flow gate part was
+stopped, because a checkout of two unchanged flow files had renewed their
+dates and make began to rebuild the lane.
+
+Twelfth run, twentieth layout
+=============================
+
+The twentieth routed top is built on the lane whose ``scan_out`` pins stand
+beside the east segment buffer (``runs/lane-signoff.rst``, tenth run). Its
+flow gate gave setup +6.4 ps and hold +46.0 ps at SS, +6.5 and +19.9 ps at
+FF. The twelfth run (``build/signoff/sgw-rec`` in a second checkout) took
+only the checks that give the recorded figures, with ``--record``: size,
+structure, placement, design, bench, electrical, parasitics, slack, power,
+routing, exceptions, constrained and sdc all passed, and
+``runs/signoff.csv`` holds its figures.
+
+======================  ==========  ==========
+figure                  run 11      run 12
+======================  ==========  ==========
+setup slack (ps)        +19.5       +10.7
+hold slack (ps)         +8.0        +16.9
+cell area (um2)         10,227      10,665
+wire length (um)        1,188,900   1,175,690
+power (mW)              539.7       539.3
+synthesized cells       31,790      31,790
+======================  ==========  ==========
