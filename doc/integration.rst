@@ -455,17 +455,18 @@ top at three points on every landing of the pairs above.
      - run
    * - lane
      - 0.8%
-     - 0.314% (1.98 mV)
-     - 0.332% (2.09 mV)
-     - lane sign-off 6, judged then against 1.0%
+     - 0.342% (2.16 mV)
+     - 0.373% (2.35 mV)
+     - lane sign-off of release 1.0
    * - top
      - 1.7%
-     - 1.268% (7.99 mV, beside the tag array)
-     - 1.557% (9.81 mV, at ``u_lane_5``)
-     - top sign-off 8, judged then against 1.5%
+     - 1.217% (7.67 mV, at ``u_lane_1``)
+     - 1.540% (9.70 mV, at ``u_lane_5``)
+     - top sign-off of release 1.0
 
-The drops add to at most 0.33 + 1.56 = 1.89% for VSS. Power at SS with the
-workload's activity is 43.4 mW a lane and 543 mW for the block.
+The drops add to at most 0.37 + 1.54 = 1.91% for VSS, against 2.5%. Power
+at SS with the workload's activity is 42.9 mW a lane and 539.3 mW for the
+block.
 
 SRAM power for IR is an estimate, added by sign-off to each SRAM's own
 Liberty power.
@@ -495,8 +496,8 @@ cells are empty abstracts, so the block's GDS has no SRAM layout in them.
 Open items
 ----------
 
-The block is not signed off. These stand in the pending list with their
-figures.
+The lane is signed off. The block is not: its sign-off is open on one
+goal, and one of the project's own checks passes only on listed misses.
 
 .. list-table::
    :header-rows: 1
@@ -504,28 +505,19 @@ figures.
    * - item
      - figure
    * - fragment rate of the slowest lane
-     - 94.4% against 100% in the workload run
-   * - top IR drop (VSS)
-     - 1.557% at the lanes, judged against the earlier share of 1.5%. The
-       share is now 1.7%, and no sign-off run has judged it since.
-   * - ``div_sync`` budget
-     - Sign-off read it as -0.666 to -0.354 ns against the tree's mean. The
-       limits now give the budget against the pin, and no sign-off run has
-       judged it since.
-   * - flat timing, shift mode at SS
-     - hold -22.2 ps on 289 endpoints, input port paths counted from the
-       mean over both levels' registers
-   * - column copies of the response bus
-     - placed without regions, up to 648 of a column's 656 registers more
-       than 25 um from its centre
+     - 97.7% against 100% in the workload run (line rate 98.9%)
+   * - lane pins against their budgets
+     - the top takes more than the lane's budget at 22 of its 26 clk ports,
+       up to 139.4 ps (``st_squash``), while flat timing across both levels
+       meets every path in both modes at SS and FF
 
 The hand-off itself has these weaknesses, seen by the view check and not
 mended here:
 
-- In the top's GDS every cell that the lane's GDS also defines (249
-  standard and via cells) holds its shapes twice. The copies coincide, and
-  sign-off's DRC and LVS passed on this GDS.
-- The Liberty ``area`` of ``sgw`` (87,397 um2) is the area of its cells,
+- In the top's GDS the cells that the lane's GDS also defines (221 on the
+  release layout, standard and via cells) hold their shapes twice. The
+  copies coincide, and sign-off's DRC and LVS passed on this GDS.
+- The Liberty ``area`` of ``sgw`` (87,828 um2) is the area of its cells,
   not of its outline (152,604 um2). The LEF gives the outline.
 - The functional Liberty leaves 43 ports on no arc (``scan_clk``,
   ``scan_en``, ``scan_mode``, ``scan_in*`` and the top's ``scan_out[35:32]``),
