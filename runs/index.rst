@@ -390,3 +390,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - lane passes every check; flat timing and clock report pass; lane pins 22 ports over their budgets
      - ``lane-signoff.rst``, ``sgw-signoff.rst``, ``lane-pins.rst``
+   * - release 1.0 at commit d7d37e0: ``make signoff`` from a clean checkout, ``--release`` on each level, ``make handoff``
+     - both
+     - sign-off, release
+     - +21.0 (lane), +10.7 (top), +7.8 flat
+     - 0
+     - +4.8 (lane), +16.9 (top)
+     - n/a
+     - 0
+     - lane SIGNOFF PASS (and ``--release``); top SIGNOFF OPEN on the fragment rate goal (97.7%), ``--release`` FAIL on it; every own part passes, lane pins on 22 listed ports; IR 1.54%; 16 views load
+     - ``release.rst``
