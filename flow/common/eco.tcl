@@ -42,6 +42,14 @@ if {[string match shift* $tag]} {
   set policy all
 }
 
+# A level with lane pin budgets bounds its functional repairs by them
+# (flow/sgw/lane_budgets.tcl), hold only where the fast corner is loaded.
+# They are budgets of the functional mode, so the shift sessions go without.
+if {![string match shift* $tag] && [info exists lane_budget_bound] && $lane_budget_bound} {
+  source $::env(FLOW_DIR)/sgw/lane_budgets.tcl
+  apply_lane_budgets [expr {$corner eq "SS_FF"}]
+}
+
 # The flow's shift sessions read port budgets from a mean that sign-off
 # takes over another set of registers, so a level may ask more hold there
 # (routed_shift_hold_margin).

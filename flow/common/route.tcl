@@ -18,6 +18,12 @@ set reports $::env(REPORTS_DIR)
 # router, which usually takes it; the congestion report lists it.
 global_route -allow_congestion -congestion_report_file $reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
+# A level with lane pin budgets bounds its repairs by them
+# (flow/sgw/lane_budgets.tcl); the summary below then includes the bounds.
+if {[info exists lane_budget_bound] && $lane_budget_bound} {
+  source $::env(FLOW_DIR)/sgw/lane_budgets.tcl
+  apply_lane_budgets 1
+}
 clock_summary $reports/5_global_route_timing.rpt "Setup and hold at SS after global routing, before repair"
 
 # ROUTE_STOP=global ends the stage here, to judge a floorplan or placement

@@ -65,6 +65,14 @@ set m7_vss_track 58
 set m7_band_track 70           ;# third strap over the band's register files
 set v6_cut_pitch {0.078 0.078}
 
+# LANE PIN BUDGETS
+# The placement and repair sessions bound the top's side of every lane clk
+# pin by the lane's budget for it (flow/sgw/lane_budgets.tcl).
+set lane_budget_bound 1
+set lane_budget_margin 5.0             ;# ps, setup
+set lane_budget_hold_margin 10.0       ;# ps
+set lane_budget_step 2.0               ;# ps
+
 # PLACEMENT
 set place_density 0.60
 set place_seed 1

@@ -83,6 +83,9 @@ repair_design
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The lane pins' budgets bound the repairs (flow/sgw/lane_budgets.tcl).
+source $::env(FLOW_DIR)/sgw/lane_budgets.tcl
+apply_lane_budgets 1
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

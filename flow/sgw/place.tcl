@@ -12,6 +12,10 @@ if {[file exists $::env(LANE_LIB)]} {
 read_db $::env(RESULTS_DIR)/2_scan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+# The lane pins' budgets bound the timing-driven placement and the repairs
+# below (flow/sgw/lane_budgets.tcl).
+source $::env(FLOW_DIR)/sgw/lane_budgets.tcl
+apply_lane_budgets
 # Scan flops are in the netlist by now, so repair may size them.
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -108,6 +112,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
 repair_design {*}$repair_design_args
 read_sdc $::env(SDC_FILE)
+apply_lane_budgets
 report_scan_enable
 detailed_placement
 
