@@ -92,7 +92,19 @@ $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_eco.odb flow/common/finish.tcl flow/commo
 # VIEWS
 $(LANE_VIEWS)/sgw_lane_latency.tcl: $(LANE_DIR)/6_final.odb
 # Each corner's timing view is written in a session with that corner alone.
-lane-views: $(LANE_VIEWS)/sgw_lane.lef $(LANE_VIEWS)/sgw_lane_latency.tcl $(foreach corner,SS TT FF,$(LANE_VIEWS)/sgw_lane_$(corner).lib)
+lane-views: $(LANE_VIEWS)/sgw_lane.lef $(LANE_VIEWS)/sgw_lane_latency.tcl \
+  $(foreach corner,SS FF,$(LANE_VIEWS)/sgw_lane_pin_wires_$(corner).tcl) \
+  $(foreach corner,SS TT FF,$(LANE_VIEWS)/sgw_lane_$(corner).lib)
+
+# The lane's wire at each clk pin and its reference register's clock, which
+# the top's flow adds to its bounds on the lane pin budgets
+# (flow/sgw/lane_budgets.tcl), one corner a session.
+$(LANE_VIEWS)/sgw_lane_pin_wires_%.tcl: $(LANE_DIR)/6_final.odb flow/lane/pin_wires.tcl constraints/lane/budgets.tcl \
+  constraints/lane/view.sdc $(LANE_SDC) $(LANE_SETTINGS)
+	@$(lane_dirs)
+	@echo laypnr $(notdir $@)
+	@$(lane_env) LIB_FILES="$(LIBS_$*)" CORNER=$* PIN_WIRES=$@.tmp $(LAYPNR) -exit -no_splash -threads $(LANE_THREADS) \
+	  -log $(LANE_LOGS)/pin_wires_$*.log flow/lane/pin_wires.tcl && mv $@.tmp $@
 
 $(LANE_VIEWS)/sgw_lane.lef: $(LANE_DIR)/6_final.odb flow/lane/abstract.tcl $(LANE_SETTINGS)
 	@echo laypnr $(notdir $@)

@@ -19,6 +19,10 @@ SGW_LANE_LIB ?= $(BUILD)/lane/views/sgw_lane_SS.lib
 SGW_LANE_LIB_FF ?= $(BUILD)/lane/views/sgw_lane_FF.lib
 SGW_LANE_GDS ?= $(BUILD)/lane/final.gds
 SGW_LANE_LATENCY ?= $(BUILD)/lane/views/sgw_lane_latency.tcl
+SGW_LANE_PIN_WIRES ?= $(BUILD)/lane/views/sgw_lane_pin_wires_SS.tcl
+SGW_LANE_PIN_WIRES_FF ?= $(BUILD)/lane/views/sgw_lane_pin_wires_FF.tcl
+# The lane pin budgets that bound the placement and repair stages.
+SGW_BUDGETS := flow/sgw/lane_budgets.tcl constraints/lane/budgets.tcl $(SGW_LANE_PIN_WIRES) $(SGW_LANE_PIN_WIRES_FF)
 SGW_SDC_FILE ?= constraints/sgw/func.sdc
 # Global placement seed; empty takes the one in flow/sgw/config.tcl.
 SGW_SEED ?=
@@ -30,7 +34,8 @@ sgw_env = FLOW_DIR=$(ROOT)/flow LEVEL=sgw THREADS=$(SGW_THREADS) \
   SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
   LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
-  LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) LANE_LIB_FF=$(SGW_LANE_LIB_FF) LANE_LATENCY=$(SGW_LANE_LATENCY) \
+  LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) LANE_LIB_FF=$(SGW_LANE_LIB_FF) LANE_LATENCY=$(SGW_LANE_LATENCY) LANE_PIN_WIRES=$(SGW_LANE_PIN_WIRES) \
+  LANE_PIN_WIRES_FF=$(SGW_LANE_PIN_WIRES_FF) \
   BLOCK_LIBS=$(SGW_LANE_LIB) BLOCK_LIBS_FF=$(SGW_LANE_LIB_FF) BLOCK_GDS=$(SGW_LANE_GDS) \
   KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   CELL_GDS="$(CELL_GDS)" LANE_GDS=$(SGW_LANE_GDS) \
@@ -75,21 +80,22 @@ $(SGW_DIR)/2_scan.odb: $(SGW_DIR)/2_floorplan.odb flow/sgw/scan.tcl flow/common/
 	$(sgw_pnr) -log $(SGW_LOGS)/2_scan.log flow/sgw/scan.tcl || (rm -f $@; false)
 
 $(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb flow/sgw/place.tcl flow/common/stitch.tcl \
-  tools/sgw_place_repair.tcl $(SGW_SETTINGS) $(SGW_SDC)
+  tools/sgw_place_repair.tcl $(SGW_SETTINGS) $(SGW_SDC) $(SGW_BUDGETS)
 	$(sgw_pnr) -log $(SGW_LOGS)/3_place.log flow/sgw/place.tcl || (rm -f $@; false)
 
 $(SGW_DIR)/4_cts.odb: $(SGW_DIR)/3_place.odb flow/sgw/cts.tcl flow/sgw/latency.tcl flow/common/crossing.tcl flow/common/summary.tcl \
-  $(SGW_SETTINGS) $(SGW_SDC)
+  $(SGW_SETTINGS) $(SGW_SDC) $(SGW_BUDGETS)
 	$(sgw_pnr) -log $(SGW_LOGS)/4_cts.log flow/sgw/cts.tcl || (rm -f $@; false)
 
-$(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
+$(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
+  $(SGW_BUDGETS)
 	$(sgw_pnr) -log $(SGW_LOGS)/5_route.log flow/common/route.tcl || (rm -f $@; false)
 
 # The last repairs run on extracted parasitics: shift mode at SS and at FF
 # first, a corner a session, then the functional mode at SS, and at FF in a
 # session that holds SS too, so that hold buffers at FF keep setup at SS.
 $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
-  constraints/sgw/shift.sdc
+  constraints/sgw/shift.sdc $(SGW_BUDGETS)
 	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS $(sgw_env) \
 	  SDC_FILE=constraints/sgw/shift.sdc $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
 	  -log $(SGW_LOGS)/5_eco_shift_SS.log flow/common/eco.tcl || (rm -f $@; false)
