@@ -469,9 +469,9 @@ lane ports listed.
        ``column_copy``. Done with the first: each lane clk port's budget is
        derived from the top's worst pin in flat timing and the lane's own
        slack, the lane closes against it, and flat timing checks every lane
-       pin against it at SS and FF. Eleven ports, where both sides' worst
-       pins together take more than the cycle, stay listed with the top's
-       excess.
+       pin against it at SS and FF. Since the twenty-first layout the top's
+       placement and repairs are bounded by the same budgets, and every port
+       meets its budget (``runs/lane-pins.rst``).
      - flat timing at SS, with the arrival at each lane pin reported against
        its budget, and the CI floorplan check
 

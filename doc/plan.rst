@@ -695,9 +695,21 @@ other eleven the lane's worst pin and the top's worst pin of the port
 together take more than the cycle in the two separate analyses, although
 flat timing meets every path: the lane's slowest pin of a port is rarely the
 one that the top reaches last, and flat timing credits the clock path that
-launch and capture share (34 ps on the worst ``lr_addr`` path). These eleven
-stay in the pending list with the top's excess, which a per-pin budget or
-copy registers bounded near their lanes would remove.
+launch and capture share (34 ps on the worst ``lr_addr`` path).
+
+The budgets bind the top too. Placed by timing against the lanes' views
+alone, the copy registers moved by up to 140 ps at a pin from one layout to
+the next and took more than the budget at up to 22 ports. The top's
+placement and repair sessions therefore bound each lane pin by its budget
+with a path delay per pin and edge (``flow/sgw/lane_budgets.tcl``), setup
+with a 5 ps margin and hold at FF with 10 ps. The bounds count from the top's
+clock at the lane pin plus the lane's own arrival at its reference register,
+and charge the lane's wire at each pin to the top as the check does, both
+read from the lane's layout (``flow/lane/pin_wires.tcl``). On the
+twenty-first layout every port meets its budget, the outputs with 13 to
+30 ps to spare (``runs/lane-pins.rst``). The copies still stand where timing
+places them, and top logic may stand in the band, the channels and the edge
+strips.
 
 Clock tree
 ----------
