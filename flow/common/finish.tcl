@@ -21,13 +21,12 @@ check_placement -verbose
 
 # LAYOUT
 # The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
+# router's patches. The GDS is streamed from the DEF by KLayout
+# (merge_gds.py), with the cells' and the lanes' GDS merged in.
 write_db $results/6_final.odb
 write_def $results/final.def
 set physical_cells [list $tap_cell {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $results/6_final.v
-tool_write_gds $::env(KLAYOUT_TECH) [concat $::env(CELL_GDS) [block_libraries BLOCK_GDS]] \
-  $results/final.gds
 
 # ROUTING
 # Signal nets with two or more pins and no wire are unrouted.
