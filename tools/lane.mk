@@ -22,8 +22,7 @@ lane_env = FLOW_DIR=$(ROOT)/flow LEVEL=lane THREADS=$(LANE_THREADS) \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
   LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" NETLIST=$(LANE_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
   SDC_FILE=constraints/lane/func.sdc VIEW_SDC_FILE=constraints/lane/view.sdc \
-  KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  CELL_GDS="$(CELL_GDS)" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_REPORTS) VIEWS_DIR=$(LANE_VIEWS) \
   PLACE_REPAIR_TCL=$(ROOT)/tools/lane_place_repair.tcl
 
@@ -41,7 +40,7 @@ lane-scan: $(LANE_DIR)/2_scan.odb
 lane-place: $(LANE_DIR)/3_place.odb
 lane-cts: $(LANE_DIR)/4_cts.odb
 lane-route: $(LANE_DIR)/5_route.odb
-lane-final: $(LANE_DIR)/6_final.odb
+lane-final: $(LANE_DIR)/6_final.odb $(LANE_DIR)/final.gds
 
 $(LANE_DIR)/2_floorplan.odb: $(LANE_PNR_NETLIST) $(LANE_SETTINGS) flow/lane/floorplan.tcl \
   flow/lane/pdn.tcl flow/lane/pins.tcl flow/lane/abstract.tcl
@@ -88,6 +87,10 @@ $(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_route.odb flow/common/eco.tcl flow/common/s
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_eco.odb flow/common/finish.tcl flow/common/crossing.tcl flow/common/summary.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	@echo laypnr $(notdir $@)
 	@$(lane_pnr) -log $(LANE_LOGS)/6_final.log flow/common/finish.tcl
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/6_final.odb flow/common/merge_gds.py
+	@echo klayout $(notdir $@)
+	@$(call merge_gds,$(LANE_DIR)/final.def,$@,,,$(LANE_LOGS)/merge_gds.log)
 
 # VIEWS
 $(LANE_VIEWS)/sgw_lane_latency.tcl: $(LANE_DIR)/6_final.odb

@@ -29,12 +29,6 @@ proc tool_check_wiring {} {
   check_wiring
 }
 
-# GDS of the layout with the cells' and blocks' GDS merged in; the SRAM
-# abstracts have no layout.
-proc tool_write_gds {tech cells out} {
-  write_gds -tech $tech -cells $cells -allow_empty {^fake} $out
-}
-
 # Repair of setup and hold on extracted parasitics, rerouting what changes.
 # POLICY all repairs everything. hold_only leaves out repair_design
 # (-skip_design): in a shift-mode session, whose setup has nanoseconds to

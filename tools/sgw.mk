@@ -31,9 +31,7 @@ sgw_env = FLOW_DIR=$(ROOT)/flow LEVEL=sgw THREADS=$(SGW_THREADS) \
   TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEFS)" ADDITIONAL_LEFS="$(MACRO_LEFS)" \
   LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" NETLIST=$(SGW_PNR_NETLIST) DONT_USE="$(DONT_USE)" \
   LANE_LEF=$(SGW_LANE_LEF) LANE_LIB=$(SGW_LANE_LIB) LANE_LIB_FF=$(SGW_LANE_LIB_FF) LANE_LATENCY=$(SGW_LANE_LATENCY) \
-  BLOCK_LIBS=$(SGW_LANE_LIB) BLOCK_LIBS_FF=$(SGW_LANE_LIB_FF) BLOCK_GDS=$(SGW_LANE_GDS) \
-  KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  CELL_GDS="$(CELL_GDS)" LANE_GDS=$(SGW_LANE_GDS) \
+  BLOCK_LIBS=$(SGW_LANE_LIB) BLOCK_LIBS_FF=$(SGW_LANE_LIB_FF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   SDC_FILE=$(SGW_SDC_FILE) PLACE_SEED=$(SGW_SEED) \
   PLACE_REPAIR_TCL=$(ROOT)/tools/sgw_place_repair.tcl \
   RESULTS_DIR=$(SGW_DIR) REPORTS_DIR=$(SGW_REPORTS)
@@ -57,7 +55,7 @@ sgw-scan: $(SGW_DIR)/2_scan.odb
 sgw-place: $(SGW_DIR)/3_place.odb
 sgw-cts: $(SGW_DIR)/4_cts.odb
 sgw-route: $(SGW_DIR)/5_route.odb
-sgw-final: $(SGW_DIR)/6_final.odb
+sgw-final: $(SGW_DIR)/6_final.odb $(SGW_DIR)/final.gds
 
 # The lane's views are read where they stand, so make never rebuilds the lane
 # from here. A change of their contents alone starts the top again.
@@ -101,9 +99,11 @@ $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/sum
 	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=SS_FF ECO_TAG=FF $(sgw_env) \
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
 
-$(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
-  $(SGW_LANE_GDS)
+$(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/6_final.log flow/common/finish.tcl || (rm -f $@; false)
+
+$(SGW_DIR)/final.gds: $(SGW_DIR)/6_final.odb $(SGW_LANE_GDS) $(SGW_LANE_LEF) flow/common/merge_gds.py
+	$(call merge_gds,$(SGW_DIR)/final.def,$@,$(SGW_LANE_LEF),sgw_lane=$(SGW_LANE_GDS),$(SGW_LOGS)/merge_gds.log)
 
 # PARASITICS
 # finish.tcl writes 6_final.spef when laypnr's extractor takes the layout. It

@@ -41,6 +41,7 @@ TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Scan has no twin for the Q flops, and scan flops come in after the
 # floorplan. Synthesis infers clock gates of the smallest ICG alone, so the
@@ -49,6 +50,15 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
   *x1p*_ASAP7* *xp*_ASAP7*
+
+# GDS
+# KLayout streams a level's DEF and merges in the cells' GDS and its blocks'
+# GDS: $(1) the DEF, $(2) the GDS, $(3) the blocks' LEF, $(4) the blocks as
+# NAME=GDS, $(5) the log.
+PYTHON_EXE ?= python3
+merge_gds = $(PYTHON_EXE) flow/common/merge_gds.py $(1) $(2) --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(3) --cells $(CELL_GDS) $(foreach block,$(4),--block $(block)) \
+  > $(5) 2>&1 && tail -1 $(5) || { tail -1 $(5); rm -f $(2); false; }
 
 # NETLISTS
 SYNTH_DIR := $(BUILD)/synth
