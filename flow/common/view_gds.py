@@ -59,8 +59,8 @@ for name, block_view in blocks.items():
     if not placements or not block_shapes:
         block_ok = False
 
-    # A leaf cell that the block's own view also defines should hold the
-    # same shapes here. More shapes mean that the merge kept both copies.
+    # A leaf cell that the block's own view also defines must hold the same
+    # shapes here. More shapes mean that the merge kept both copies.
     reference = db.Layout()
     reference.read(block_view)
     grown = []
@@ -73,8 +73,9 @@ for name, block_view in blocks.items():
         if ours != theirs:
             grown.append(f"{cell.name} {ours}/{theirs}")
     if grown:
-        notes.append(f"WARNING {len(grown)} cells shared with {block_view} hold other shapes than there "
+        notes.append(f"{len(grown)} cells shared with {block_view} hold other shapes than there "
                      f"(here/there: {', '.join(grown[:3])})")
+        block_ok = False
 
 detail = (f"top cell {design}, {len(list(layout.each_cell()))} cells, {len(layout.layer_indexes())} layers, "
           f"{shapes} shapes in the top cell itself, box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f} against "
