@@ -2,7 +2,9 @@ set design $::env(DESIGN)
 set view $::env(VIEW_FILE)
 set corner $::env(CORNER)
 set out_dir $::env(CHECK_DIR)
-set result_file $out_dir/${design}_lib_$corner.txt
+# The library is named as its file (sgw_lane_SS, sgw_lane_shift_SS).
+set library [file rootname [file tail $view]]
+set result_file $out_dir/${design}_lib_[string range $library [string length $design]+1 end].txt
 file delete -force $result_file
 set_thread_count $::env(THREADS)
 
@@ -35,10 +37,22 @@ close $file
 if {[catch {read_liberty $view} message]} {
   finish "VIEW lib $view: FAIL (read: [string trim $message])"
 }
-set cell [get_lib_cells -quiet ${design}_$corner/$design]
+set cell [get_lib_cells -quiet $library/$design]
 if {$cell eq ""} {
-  finish "VIEW lib $view: FAIL (no cell $design in library ${design}_$corner)"
+  finish "VIEW lib $view: FAIL (no cell $design in library $library)"
 }
+# AREA
+# A hard block's Liberty area is its outline, the LEF's SIZE.
+set lef [open $::env(LEF_FILE)]
+set lef_text [read $lef]
+close $lef
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef_text -> width height]} {
+  finish "VIEW lib $view: FAIL (no SIZE in $::env(LEF_FILE))"
+}
+set outline [expr {$width * $height}]
+set area [get_property $cell area]
+set area_ok [expr {abs($area - $outline) < 0.01}]
+
 set pins {}
 foreach pin [get_lib_pins -of_objects $cell] {
   dict set pins [get_name $pin] [get_property $pin direction]
@@ -73,7 +87,11 @@ set stray [lmap name $untimed {
   expr {[llength [lmap pattern $allowed {expr {[string match $pattern $name] ? 1 : [continue]}}]] ? [continue] : $name}
 }]
 
-set detail "cell $design, [dict size $pins] pins for [dict size $ports] ports, $arcs arc sets"
+set detail "cell $design, area [format %.3f $area] um2"
+if {!$area_ok} {
+  append detail " against the LEF outline [format %.3f $outline]"
+}
+append detail ", [dict size $pins] pins for [dict size $ports] ports, $arcs arc sets"
 foreach {label names} [list "ports missing" $missing "pins not in the netlist" $extra \
                           "directions differ" $turned "pins on no arc" $untimed \
                           "of them not allowed" $stray] {
@@ -81,5 +99,6 @@ foreach {label names} [list "ports missing" $missing "pins not in the netlist" $
     append detail ", [llength $names] $label: [lrange $names 0 5]"
   }
 }
-set ok [expr {![llength $missing] && ![llength $extra] && ![llength $turned] && ![llength $stray] && $arcs > 0}]
+set ok [expr {$area_ok && ![llength $missing] && ![llength $extra] && ![llength $turned] && ![llength $stray] \
+  && $arcs > 0}]
 finish "VIEW lib $view: [expr {$ok ? "PASS" : "FAIL"}] ($detail)"
