@@ -22,16 +22,21 @@ from the finished layouts, then the crossing report and the view check.
    * - view
      - top (``sgw/``)
      - lane (``lane/``)
-   * - layout
-     - ``sgw.gds``, lanes merged in
+   * - layout, streamed from the DEF with the cells' GDS merged in
+     - ``sgw.gds``, the lane placed as one cell
      - ``sgw_lane.gds``
    * - abstract
      - ``sgw.lef``
      - ``sgw_lane.lef``
-   * - timing, one session a corner, without driving cells
+   * - timing, functional mode, one session a corner, without driving cells
      - ``sgw_SS.lib``, ``sgw_TT.lib``, ``sgw_FF.lib``, written with the
        lane views of the same corner
      - ``sgw_lane_SS.lib``, ``sgw_lane_TT.lib``, ``sgw_lane_FF.lib``
+   * - timing, shift mode, as above
+     - ``sgw_shift_SS.lib``, ``sgw_shift_TT.lib``, ``sgw_shift_FF.lib``,
+       written with the lanes' functional views of the same corner
+     - ``sgw_lane_shift_SS.lib``, ``sgw_lane_shift_TT.lib``,
+       ``sgw_lane_shift_FF.lib``
    * - netlist
      - ``sgw.v``, with ``sgw_lane`` as a cell
      - ``sgw_lane.v``
@@ -45,16 +50,32 @@ from the finished layouts, then the crossing report and the view check.
      - ``sgw_crossings.rpt``, flat across both levels
      -
 
+Each GDS defines every cell exactly once. KLayout streams the level's DEF
+and merges in the standard cells' GDS and, at the top, the lane's GDS, whose
+standard and via cells the top then shares. The Liberty ``area`` of each
+view is the outline that the LEF gives (152,604.778 um2 for the top and
+13,033.820 um2 for the lane), because a chip reads it as the block's
+footprint. The timing model alone would give the area of the cells inside.
+
+The top's shift views are written with the lanes' functional views, which
+keep the chain arcs for that purpose, as the top's flow and sign-off time
+the shift mode. The lane's own shift views relate every arc to ``clk`` and
+leave ``clk_q`` on no arc, because the lane's shift constraints put one
+clock on both pins. A chip flow that times the lanes apart from the top in
+the shift mode must therefore bring scan_clk to both pins at the same time.
+
 ``make handoff-check`` reads each view once, in a fresh session of the tool
 that reads it, and fails when one does not load. The LEF is read with the
 kit's technology LEF and its signal pins are compared with the netlist's
-ports. The GDS is read by KLayout and held to the LEF outline. Each Liberty
-is read by the timer on its netlist, with its pins, directions and arcs
-compared with the netlist's ports. Each SDC is read by the timer on the
-netlist and SPEF. The report (``check/views.rpt``) counts the warnings of
-every session. ``make handoff-check-fails`` shows the check refusing a LEF, a
-GDS and a Liberty cut in half, and a top view written without the lanes'
-views.
+ports. The GDS is read by KLayout and held to the LEF outline, and at the
+top each cell that the lane's GDS also defines must hold the same shapes
+there. Each Liberty is read by the timer on its netlist, with its area held
+to the LEF outline and its pins, directions and arcs compared with the
+netlist's ports. Each SDC is read by the timer on the netlist and SPEF. The
+report (``check/views.rpt``) counts the warnings of every session. ``make
+handoff-check-fails`` shows the check refusing a LEF, a GDS and a Liberty
+cut in half, a shift view with the cells' area, a top view written without
+the lanes' views and a top GDS with one cell's shapes written twice.
 
 Outline and pins
 ----------------
@@ -511,18 +532,37 @@ goal, and one of the project's own checks passes only on listed misses.
        up to 139.4 ps (``st_squash``), while flat timing across both levels
        meets every path in both modes at SS and FF
 
-The hand-off itself has these weaknesses, seen by the view check and not
-mended here:
+Three weaknesses of the hand-off that the view check showed at release 1.0
+are mended on the release layout (``runs/handoff-views.rst``):
 
-- In the top's GDS the cells that the lane's GDS also defines (221 on the
-  release layout, standard and via cells) hold their shapes twice. The
-  copies coincide, and sign-off's DRC and LVS passed on this GDS.
-- The Liberty ``area`` of ``sgw`` (87,828 um2) is the area of its cells,
-  not of its outline (152,604 um2). The LEF gives the outline.
-- The functional Liberty leaves 43 ports on no arc (``scan_clk``,
-  ``scan_en``, ``scan_mode``, ``scan_in*`` and the top's ``scan_out[35:32]``),
-  and no shift-mode Liberty is written. Shift timing at the chip needs the
-  netlists and the shift SDC.
+- The top's GDS held the shapes of the 221 cells that the lane's GDS also
+  defines twice. KLayout now streams each level's DEF and merges in the
+  cells' GDS and the lane's, so that every cell is defined once. The view
+  check fails on a shared cell with other shapes than the lane's, and it
+  failed on the release GDS and passes on the new one. A flat XOR of every
+  layer against the release GDS is empty. Sign-off's DRC and LVS pass on
+  the new GDS, the lane's in ``signoff run signoff/lane.toml --only drc,lvs
+  --out build/signoff/lane-handoff`` and the top's in ``--only
+  drc,lvs,levels --out build/signoff/sgw-handoff``, with the same stock
+  marker counts as at release (``runs/excerpts/lane-handoff-drc-lvs.txt``,
+  ``runs/excerpts/sgw-handoff-drc-lvs.txt``). The top's levels check needs a
+  whole lane run on the new GDS. It failed on the lane's partial run, and
+  passed (``--only levels --out build/signoff/sgw-handoff-levels``) after a
+  whole lane run gave SIGNOFF PASS (``--out
+  build/signoff/lane-handoff-full``, ``runs/excerpts/lane-handoff-full.txt``).
+- The Liberty ``area`` was that of the cells (87,828 um2 for the top). Every
+  view now states the outline, and the view check holds it to the LEF.
+- No shift-mode Liberty was written, and the functional views leave 43 top
+  ports on no arc (``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in*``
+  and the top's ``scan_out[35:32]``). The shift views of both levels at SS,
+  TT and FF leave only ``scan_en`` and ``scan_mode`` on no arc, with
+  ``clk`` and ``pclk`` at the top, which ``scan_mode`` switches off, and
+  ``clk_q`` at the lane. All 20 views load, and the view check passes its 22
+  items (``runs/excerpts/handoff-views-merge.txt``).
+
+These remain:
+
+- The lane's shift views relate every arc to ``clk`` (see Hand-off views).
 - The hand-off SDC files name a reference pin inside the block, and their
   driving cells stand for the chip's drivers. At the chip, the budgets
   become the chip's own constraints.

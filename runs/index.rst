@@ -400,3 +400,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - lane SIGNOFF PASS (and ``--release``); top SIGNOFF OPEN on the fragment rate goal (97.7%), ``--release`` FAIL on it; every own part passes, lane pins on 22 listed ports; IR 1.54%; 16 views load
      - ``release.rst``
+   * - hand-off views on the release layout: GDS merged by KLayout, Liberty area at the outline, shift-mode Liberty; ``--only`` sign-off runs of the checks that read the GDS and a whole lane run
+     - both
+     - hand-off
+     - +21.0 (lane)
+     - 0
+     - +4.8 (lane)
+     - n/a
+     - 0
+     - DRC and LVS pass at both levels on the new GDS; lane SIGNOFF PASS; top levels passes; 20 views load, 0 doubled cells (221 before)
+     - ``handoff-views.rst``
