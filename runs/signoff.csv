@@ -19,16 +19,16 @@ sgw,bench_cycles,3714
 sgw,bench_fragment_rate_pct,97.7
 sgw,bench_line_rate_pct,98.9
 sgw,bench_snoop_fragment_rate_pct,82.3
-sgw,cell_area_um2,10665.4
+sgw,cell_area_um2,10111.5
 sgw,core_area_um2,152313
 sgw,die_area_um2,152605
 sgw,excepted_endpoints,500
 sgw,exceptions,14
-sgw,hold_slack_ns,0.016928
+sgw,hold_slack_ns,0.006057
 sgw,max_delays_ns,0.78125
 sgw,period_ns,0.78125
-sgw,power_mw,539.313
-sgw,setup_slack_ns,0.010679
+sgw,power_mw,538.899
+sgw,setup_slack_ns,0.011256
 sgw,synth_cells,31790
 sgw,timed_endpoints,59402
-sgw,wire_length_um,1.17569e+06
+sgw,wire_length_um,1.18624e+06
