@@ -6,9 +6,9 @@ placed eight times inside it. The chip places ``sgw`` as a macro, joins its
 supply at the M7 straps, routes its own buses over it on the M7 tracks that
 the block keeps free, and times it from the block's Liberty or flat from the
 netlists. These notes give what the chip needs for that. Figures come from
-the twentieth routed top and its lane, the layout of release 1.0, as written
-by ``make handoff`` and ``make clock-report`` on that layout, unless a row
-names another run. The block is not signed off (see Open items).
+the twenty-first routed top and its lane, the layout of release 1.1, as
+written by ``make handoff`` and ``make clock-report`` on the build of ``make
+signoff`` at commit 774bb77, unless a row names another run. The block is not signed off (see Open items).
 
 Hand-off views
 --------------
@@ -160,18 +160,18 @@ Clocks
    * - ``clk``
      - 1.28 GHz
      - 645 ps (clk), 765 ps (clk_h and clk_q), each mean within 25 ps
-     - clk 634.2 ps, clk_h 767.8 ps, clk_q 768.7 ps
-     - 381.3, 425.7 and 427.0 ps
+     - clk 648.4 ps, clk_h 757.3 ps, clk_q 766.7 ps
+     - 393.1, 424.6 and 432.4 ps
    * - ``pclk``
      - 100 MHz, asynchronous
      - none
-     - 643.6 ps
-     - 391.3 ps
+     - 647.5 ps
+     - 392.3 ps
    * - ``scan_clk``
      - 100 MHz, shift mode only
      - none
-     - 925.5 ps
-     - 505.9 ps
+     - 921.9 ps
+     - 497.7 ps
 
 clk_h and clk_q are made inside the block, at the clock center, from
 ``clk``. The chip therefore sees one clock pin for the whole family. Its tree
@@ -195,32 +195,32 @@ every lane port is registered in the clock of its pin.
      - FF
      - limit
    * - skew clk, clk_h, clk_q
-     - 85.1, 15.2, 60.3 ps
-     - 56.1, 10.0, 28.6 ps
+     - 89.7, 18.1, 94.8 ps
+     - 66.2, 8.0, 52.6 ps
      - 120 ps
    * - clk to clk_h, inside the top (119 pairs)
-     - +65.1 to +84.4 ps
-     - +4.9 to +19.6 ps
+     - +59.8 to +71.3 ps
+     - -3.9 to +7.8 ps
      - 120 ps
    * - clk to clk_q, inside the lanes (2,512 pairs)
-     - +64.4 to +102.3 ps
-     - +3.4 to +30.4 ps
+     - +57.7 to +88.5 ps
+     - +0.3 to +23.5 ps
      - 120 ps
    * - clk to clk_q, inside the top (11 pairs)
-     - +26.3 to +34.6 ps
-     - -9.5 to -4.6 ps
+     - -1.1 to +0.7 ps
+     - -31.0 to -29.5 ps
      - 120 ps
    * - clk_h to clk, inside the top (2,692 pairs)
-     - -87.8 to -65.7 ps
-     - -21.8 to -1.5 ps
+     - -78.6 to -40.8 ps
+     - -12.6 to +16.4 ps
      - 120 ps
    * - clk_q to clk, inside the lanes (16 pairs)
-     - -92.4 to -69.3 ps
-     - -27.0 to -7.2 ps
+     - -78.5 to -62.5 ps
+     - -20.1 to -4.2 ps
      - 120 ps
    * - clk_q to clk, inside the top (268 pairs)
-     - -49.2 to -26.5 ps
-     - -0.0 to +10.9 ps
+     - -6.0 to +17.1 ps
+     - +22.0 to +38.4 ps
      - 120 ps
 
 Skew is the capture flop's latency less the launch flop's. The insertion
@@ -236,7 +236,7 @@ phase with the link controller and the queue manager. ``rst_n`` never moves
 the phase, and the dividers have no reset, so the chip must pulse
 ``div_sync`` before ``por_n`` ends.
 
-The divider registers take clk at the trunk, 148.7 ps behind the pin at SS,
+The divider registers take clk at the trunk, 163.3 ps behind the pin at SS,
 ahead of the tree, so that the divided clocks reach their registers at their
 targets. ``div_sync`` is therefore timed from the clock's edge at the pin, not
 from the tree's mean. Its budget, in the specification's limits, is an input
@@ -340,10 +340,13 @@ matter only to a chip flow that times the lanes apart from the top.
 
 The clk budgets count from the clock of the lane's reference register and
 are listed port by port in ``constraints/lane/budgets.tcl``, derived as
-``doc/plan.rst`` (Lane pin budgets) gives. On the release layout the top
-takes more than the budget at 22 of the 26 ports, up to 139.4 ps
-(``runs/lane-pins.rst``), while flat timing meets every path, so a chip flow
-that times the lanes apart from the top must use the flat figures. In the
+``doc/plan.rst`` (Lane pin budgets) gives. The top's placement and repairs
+are bounded by these budgets, and on this layout every port meets its
+budget in flat timing, setup at SS with at least 13.2 ps to spare
+(``rel_slot``) and hold at FF with at least 45.0 ps (``lr_addr``)
+(``runs/lane-pins.rst``, ``runs/excerpts/lane-pins-layout21.txt``). A chip
+flow that times the lanes apart from the top can therefore use the lane's
+views with these budgets. In the
 lane's shift mode every pin has 0 to 4.0 ns against scan_clk.
 
 The hand-off SDC files give these budgets as plain numbers, each with a
@@ -478,15 +481,15 @@ top at three points on every landing of the pairs above.
      - 0.8%
      - 0.342% (2.16 mV)
      - 0.373% (2.35 mV)
-     - lane sign-off of release 1.0
+     - lane sign-off of release 1.1
    * - top
      - 1.7%
      - 1.217% (7.67 mV, at ``u_lane_1``)
      - 1.540% (9.70 mV, at ``u_lane_5``)
-     - top sign-off of release 1.0
+     - top sign-off of release 1.1
 
 The drops add to at most 0.37 + 1.54 = 1.91% for VSS, against 2.5%. Power
-at SS with the workload's activity is 42.9 mW a lane and 539.3 mW for the
+at SS with the workload's activity is 42.9 mW a lane and 538.9 mW for the
 block.
 
 SRAM power for IR is an estimate, added by sign-off to each SRAM's own
@@ -518,7 +521,7 @@ Open items
 ----------
 
 The lane is signed off. The block is not: its sign-off is open on one
-goal, and one of the project's own checks passes only on listed misses.
+goal. Every one of the project's own checks passes with nothing listed.
 
 .. list-table::
    :header-rows: 1
@@ -527,13 +530,10 @@ goal, and one of the project's own checks passes only on listed misses.
      - figure
    * - fragment rate of the slowest lane
      - 97.7% against 100% in the workload run (line rate 98.9%)
-   * - lane pins against their budgets
-     - the top takes more than the lane's budget at 22 of its 26 clk ports,
-       up to 139.4 ps (``st_squash``), while flat timing across both levels
-       meets every path in both modes at SS and FF
 
 Three weaknesses of the hand-off that the view check showed at release 1.0
-are mended on the release layout (``runs/handoff-views.rst``):
+are mended (``runs/handoff-views.rst``, on the release 1.0 layout), and
+release 1.1 is handed off with the mended views:
 
 - The top's GDS held the shapes of the 221 cells that the lane's GDS also
   defines twice. KLayout now streams each level's DEF and merges in the

@@ -410,3 +410,23 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - DRC and LVS pass at both levels on the new GDS; lane SIGNOFF PASS; top levels passes; 20 views load, 0 doubled cells (221 before)
      - ``handoff-views.rst``
+   * - twenty-first routed top: the top's placement and repairs bounded by the lane pin budgets (a second checkout)
+     - top
+     - route, flat timing
+     - +6.2 flat (clk)
+     - 0
+     - +8.1 flat (FF)
+     - n/a
+     - 0
+     - every lane pin within its budget at SS and FF, where 22 of 26 were over; placed area 117,514 um2 (118,068 before)
+     - ``lane-pins.rst``
+   * - release 1.1 on the layout of commit 774bb77: ``make signoff`` from a clean checkout, lane twelfth and top fourteenth runs, top fifteenth run with ``--record``, ``--release`` on each level, ``make handoff``
+     - both
+     - sign-off, release
+     - +21.0 (lane), +11.3 (top), +6.2 flat
+     - 0
+     - +4.8 (lane), +6.1 (top), +8.1 flat
+     - n/a
+     - 0
+     - lane SIGNOFF PASS (and ``--release``); top SIGNOFF OPEN on the fragment rate goal (97.7%) after renewing its record, ``--release`` FAIL on that goal alone; every own part passes, lane pins on every port with nothing listed; IR 1.54%; 20 views load, worst crossing 88.5 ps
+     - ``release.rst``, ``lane-signoff.rst``, ``sgw-signoff.rst``

@@ -273,3 +273,13 @@ wire length (um)           258,832   257,904
 Run 9 read its worst ``scan_out`` slew at SS and run 10 at TT, where the pin
 comes nearest its limit. At SS the lane's worst slew is now an inner pin at
 0.2944 ns against Liberty's 0.32 ns.
+
+Twelfth run: release 1.1
+------------------------
+
+``make signoff`` from a clean checkout of commit 774bb77 rebuilt the lane
+unchanged by the top's budget bounds, since those act only in the top's
+sessions, and its run (``build/signoff/lane``,
+``runs/excerpts/lane-signoff-12.txt``) gave SIGNOFF PASS on 29 checks with
+the figures of run 10: setup +21.0 ps, hold +4.8 ps, 42.9 mW, cell area
+5,758 um2. Its record check passed against the figures of run 10.

@@ -1,5 +1,86 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 19a5a4a, on the layout of commit 774bb77: the
+twenty-first routed top and its lane. That layout differs from release
+1.0's in the top's flow, whose placement and repairs are bounded by the
+lane pin budgets (``lane-pins.rst``, Twenty-first layout), and in the
+hand-off, whose GDS, Liberty area and shift-mode Liberty were mended
+(``handoff-views.rst``). Commit 19a5a4a adds only the top's recorded figures
+to it. We built commit 774bb77 from a clean checkout with an empty build
+folder, renewed the top's record on that build, and ran the release bars of
+each level from the same build at commit 19a5a4a.
+
+.. code-block:: text
+
+   make signoff THREADS=8
+   signoff run signoff/sgw.toml --record --out build/signoff/sgw-rec
+   signoff run signoff/lane.toml --release --out build/signoff/lane-release
+   signoff run signoff/sgw.toml --release --out build/signoff/sgw-release
+   make handoff THREADS=8
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - excerpt
+   * - ``make signoff``, 71 minutes at eight threads beside a CI run
+     - every part passed but ``signoff-sgw``, which failed on its record
+       check alone
+     - ``excerpts/make-signoff-1.1.txt``
+   * - lane sign-off inside ``make signoff`` (twelfth run)
+     - SIGNOFF PASS, 29 checks
+     - ``excerpts/lane-signoff-12.txt``
+   * - top sign-off inside ``make signoff`` (fourteenth run)
+     - SIGNOFF FAIL: 28 checks passed, the fragment rate goal open, record
+       failed on the cell area (10,112 um2 against the recorded 10,665 um2)
+     - ``excerpts/sgw-signoff-14.txt``
+   * - top with ``--record`` (fifteenth run)
+     - SIGNOFF OPEN, 28 checks passed, the fragment rate goal open
+     - ``excerpts/sgw-signoff-15.txt``
+   * - lane ``--release``
+     - SIGNOFF PASS, 29 checks, record passed
+     - ``excerpts/lane-release-1.1.txt``
+   * - top ``--release``
+     - SIGNOFF FAIL: 29 checks passed, record among them, goals failed on the listed fragment rate (a listed item fails under --release)
+     - ``excerpts/sgw-release-1.1.txt``
+   * - ``make handoff``
+     - 20 views load, every crossing within 120 ps (worst 88.5 ps)
+     - ``excerpts/handoff-views-1.1.txt``,
+       ``excerpts/crossing-report-1.1.txt``
+   * - lane pin check inside ``make signoff``
+     - PASS at SS and FF, no item listed
+     - ``excerpts/lane-pins-layout21.txt``
+
+The same layout had been built before, on an earlier machine, in a second
+checkout for the twenty-first layout's records (``lane-pins.rst``) and once
+more by ``make signoff``; those two builds' finished DEF files were equal
+byte for byte. This build on the present machine gives the same figures:
+flat timing +6.2 ps of setup at SS and +8.1 ps of hold at FF, the same lane
+pin table, and a finished top area of 117,514 um2. The README's table was
+compared with these runs.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The fragment rate of the slowest lane is 97.7% against the goal of 100%
+  in the workload run (line rate 98.9%), after three attempts
+  (``sgw-line-rate.rst``). It stays in ``signoff/pending``.
+- Eight mutants survive at the bench (five at the lane, three at the top),
+  each argued through the RTL and not proved by a tool (``mutants.rst``).
+- The lane's shift-mode Liberty relates every arc to ``clk``, and the
+  hand-off SDC files name a reference pin inside the block
+  (``doc/integration.rst``, Open items).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit d7d37e0, the twentieth routed top and its lane. We
 built it from a clean checkout with an empty build folder and ran the
@@ -12,8 +93,8 @@ release bars of each level from that build.
    signoff run signoff/sgw.toml --release --out build/signoff/sgw-release
    make handoff THREADS=8
 
-Results
--------
+Results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +130,8 @@ timing summaries were equal. The figures of the ``--release`` runs equal
 those of the runs inside ``make signoff``. The
 README's table was compared with these runs.
 
-Open at release
----------------
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - The fragment rate of the slowest lane is 97.7% against the goal of 100%
   in the workload run (line rate 98.9%). Two attempts after the RTL freeze

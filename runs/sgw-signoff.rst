@@ -625,3 +625,32 @@ wire length (um)        1,188,900   1,175,690
 power (mW)              539.7       539.3
 synthesized cells       31,790      31,790
 ======================  ==========  ==========
+
+Fourteenth and fifteenth runs, twenty-first layout
+==================================================
+
+The twenty-first routed top is placed and repaired with the lane pin
+budgets as path delay bounds (``runs/lane-pins.rst``, Twenty-first layout).
+``make signoff`` from a clean checkout of commit 774bb77 ran the fourteenth
+run (``build/signoff/sgw``, ``runs/excerpts/sgw-signoff-14.txt``): 28 checks
+passed, the fragment rate goal stayed open at 97.7%, and record failed on
+the cell area alone, 10,112 um2 against the recorded 10,665 um2 (5% under,
+against 2%). The fifteenth run, a whole run on the same build with
+``--record`` (``build/signoff/sgw-rec``,
+``runs/excerpts/sgw-signoff-15.txt``), renewed ``runs/signoff.csv``.
+
+======================  ==========  ==========
+figure                  run 12      run 14
+======================  ==========  ==========
+setup slack (ps)        +10.7       +11.3
+hold slack (ps)         +16.9       +6.1
+cell area (um2)         10,665      10,112
+wire length (um)        1,175,690   1,186,240
+power (mW)              539.3       538.9
+synthesized cells       31,790      31,790
+======================  ==========  ==========
+
+The hold slack is the shift mode's at TT (+6.1 ps); in the functional mode
+it is +8.2 ps at FF. Both lie inside the top, since the lanes are timed by
+their views here. The top's placed cells fell from 83,648 to 75,394 with
+the bounds. Which repair steps gave up those cells was not traced.
