@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # CORE GRID
-# Straps are sized for the lane's share of the static drop, 1.0% at SS. M6
+# Straps are sized for the lane's share of the static drop, 0.8% at SS. M6
 # straps span the whole width, so the top's M7 straps can land on them
 # anywhere.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
