@@ -374,7 +374,8 @@ Resets
      - each ready rises one cycle of its port's clock after the reset, and
        all clk, clk_h and clk_q resets end on one clk_q edge
    * - ``rst_n`` (warm)
-     - lanes, dispatcher, arbiter, tag valid bits, configuration
+     - lanes, dispatcher, arbiter, tag valid bits, configuration, the WALKS,
+       SNOOPS and SQUASHES counters
      - outstanding reads (their data is dropped on arrival and the tag freed
        then), owed snoop responses (answered in order)
      - as for ``por_n``, and an APB access to a clk-side register during the

@@ -110,7 +110,9 @@ Walk request and fragment
 A walk request is ``qm_req = {context[15:0], function[15:0],
 total_length[31:0], head_address[63:0]}``. ``context[9:7]`` is the lane and
 ``context[6:0]`` the walk's entry in that lane. ``head_address`` is the byte
-address of the first descriptor of the first segment.
+address of the first descriptor of the first segment. ``qm_ready`` stays low
+while the walk in the port waits for an admission credit of its lane, so a
+lane whose DMA port is held can hold walks for every lane.
 
 A fragment is ``{last, context[6:0], length[31:0], kind[1:0], code[9:0],
 address[51:0]}`` (104 bits, ``last`` at bit 103).
@@ -159,7 +161,9 @@ Error codes
      - ``context[15:10]`` is not zero
    * - 3
      - BUSY
-     - the walk's entry is still running a walk; that walk goes on
+     - the walk's entry is still running a walk; that walk goes on. A walk
+       stops running when the release of its last line is answered, before
+       its last fragment leaves the DMA port.
    * - 4
      - RANGE
      - a head, Data Block or segment address is at or above 2^52
@@ -188,8 +192,10 @@ CONTEXT, FUNCTION, ZERO, and 3, 4 and 5 (head address) by walk admission, in
 the order BUSY, RANGE, ALIGN, the rest while parsing. A refused walk's error
 fragment leaves on the lane that ``context[9:7]`` names, with
 ``context[6:0]``, also when ``context[15:10]`` is not zero. The address field
-of an error fragment holds bits 51 to 0 of the address that failed. An error found at admission or
-dispatch gives one error fragment with ``last`` set and no line read.
+of an error fragment holds bits 51 to 0 of the failing descriptor's address,
+or of the head address for codes found by the dispatcher or at admission. An
+error found at admission or dispatch gives one error fragment with ``last``
+set and no line read.
 
 Descriptors
 -----------
@@ -266,7 +272,8 @@ squash comes meanwhile.
   resident prefetched line of that set that no walk can parse before it,
   unparsed, and gives its way to the demand request, ahead of any prefetch.
 - Inside the unbounded first segment the prefetcher works as in a bounded
-  one, with the same two-line lead. The segment's end is known only once its
+  one, with the same two-line lead. No line ahead of a walk's first line is
+  requested until that line has been parsed. The segment's end is known only once its
   Segment or Last Segment descriptor is parsed, so up to two lines past that
   end can be read. They are released unparsed once resident, and the host
   must allow a RdShared of up to two lines (128 bytes) past a first
@@ -304,7 +311,9 @@ Top side:
   every lane squashed, and ``cxl_rsp_hit`` is 1 if any matching slot was
   resident. With no match the response is a miss.
 - A read is outstanding from the transfer of its RdShared until its data
-  transfer. The host never sends data for a tag before its RdShared.
+  transfer. The host never sends data for a tag before its RdShared. For a
+  RdShared that it receives after sending a SnpInv of the same line, the host
+  returns data no older than that snoop.
 - Data. Data for a pending, not squashed tag makes the slot resident and is
   sent to the lane. Data for a squashed tag is dropped and the RdShared is
   sent again for the same tag and address. Data for a tag with no read
@@ -384,7 +393,8 @@ Resets
      - everything in the clk family but the dividers
      - the pclk domain, the divider phase
    * - ``rst_n``
-     - lanes, dispatcher, arbiter, tag valid bits, configuration
+     - lanes, dispatcher, arbiter, tag valid bits, configuration, the WALKS,
+       SNOOPS and SQUASHES counters
      - ORT pending and squashed state, owed snoop responses
    * - ``presetn``
      - APB side and its handshake state
@@ -460,7 +470,7 @@ cycles (``apb_pready`` low meanwhile).
      - clk
      - 0x0000_0013
      - bit 0 ENABLE (walks accepted), bit 1 PREFETCH, bits 7 to 4 WIN_EN
-       (one per function window)
+       (one per function window). Bits not listed read 0 and ignore writes.
    * - 0x010 + 4w, w = 0 to 3
      - FUNC_WIN[w]
      - RW

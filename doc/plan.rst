@@ -118,7 +118,7 @@ outputs of their clock muxes, never on a divider register's own output. pclk
 is asynchronous to the clk family. In ``shift`` only scan_clk is created, on
 its port, with ``scan_mode`` at 1. At the lane level the ``func`` SDC creates
 clk and clk_q on the lane's clock ports, with the top's arrival at those pins
-as source latency (495 ps on clk and 615 ps on clk_q, see Clock tree), so that
+as source latency (460 ps on clk and 645 ps on clk_q at SS, see Clock tree), so that
 the crossings inside the lane are timed at their real phase. The lane's
 ``shift`` SDC creates scan_clk on both lane clock ports.
 
@@ -753,20 +753,18 @@ divided clocks drive mostly crossing registers and keep 765 ps.
   directions. Paths from a divided clock into clk lose 60 ps of setup instead
   of 120, and paths from clk into a divided clock carry 60 ps of hold risk at
   FF instead of 120, which hold repair covers.
-- The lane's arrival at its clock pins is 645 - 150 = 495 ps on clk and
-  765 - 150 = 615 ps on clk_q, which the lane SDC uses as source latency.
-  Inside the lane, crossing clk registers are 210 ps from the pin and the
-  others 150 ps.
+- The lane's tree takes 150 ps from its pins, and 210 ps to its crossing clk
+  registers. The lane's functional SDC takes the top's arrivals at its clock
+  pins as source latency, 460 ps on clk and 645 ps on clk_q at SS (the
+  integration notes give TT and FF).
 - The top's own band registers get the same totals through their local trees.
 
 The band's registers sit deeper in the top's tree than the lanes' registers
 behind their pins, so buffers in front of every lane's clk and clk_q pins
 bring the lanes' clk registers up to the band's plain ones, the same number
-on both pins, and the trunk then sets both to the target. On the thirteenth
-routed top that took three buffers a pin and brought the clk skew in flat
-timing from 148.6 to 99.4 ps. The pins then lie about 194 ps apart at SS
-where the lane's SDC takes 235 ps, which the lane's clk to clk_q paths miss
-in flat timing (``runs/sgw-clocks.rst``).
+on both pins, and the trunk then sets both to the target. The lane's
+constraints take the two pins 185 ps apart at SS, as the top delivers them,
+and the lane's clk to clk_q paths pass in flat timing (``runs/sgw-clocks.rst``).
 
 In shift mode the four scan muxes take ``scan_clk`` directly, past the
 dividers. Left so, the divided trees would run about 190 ps earlier against
