@@ -932,13 +932,18 @@ it stopped.
      - what it drives
      - what it checks or prints
    * - workload
-     - 64 walks, eight per lane, Last Segment lists of Data Blocks
-       (page-aligned and unaligned), host data after 96 clk_h cycles,
-       DMA ready high
-     - ``FIGURE fragment_rate_pct`` (the slowest lane's fragments per clk_q
-       cycle in the steady window, in percent) and ``FIGURE line_rate_pct``
-       (lines accepted per clk_h cycle in the same window). The goal is a
-       fragment rate of 100. The run also gives the activity for power.
+     - three batches in turn of 64 walks, eight per lane, each a head line
+       whose Last Segment descriptor points to 480 Data Blocks (half of them
+       page-aligned 4096 bytes), host data after 96 clk_h cycles, every
+       ready high and no snoops. Two batches place the segments anywhere,
+       and one starts the eight segments of each lane in one set.
+     - the slowest lane's fragments per clk_q cycle and the lines accepted
+       per clk_h cycle, in percent, from 3000 clk cycles after a batch starts
+       to 400 clk cycles before its first walk ends, printed per batch and as
+       ``FIGURE fragment_rate_pct`` and ``FIGURE line_rate_pct`` for the
+       lowest batch. The run fails below the testbench's fragment rate floor
+       or on a window under 4000 clk cycles. The goal is a fragment rate of
+       100. The run also gives the activity for power.
    * - snoops
      - snoops on pending, allocating, resident and releasing lines, a snoop
        and an allocation on one slot in adjacent cycles, two walks on one line

@@ -74,6 +74,8 @@ module sgw_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    if (test == "workload")
+      watchdog_us = 100;
     trace = $test$plusargs("trace");
     void'($value$plusargs("max_failures=%d", max_failures));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -516,7 +518,7 @@ module sgw_tb;
     return 46'h3F00_0000_0000 | 46'(rng.next());
   endfunction
 
-  // RATE WINDOW
+  // SNOOP RATE WINDOW
   // The window opens when every walk has sent a fragment, so all head lines
   // are behind it, and closes when the first walk ends, so every lane still
   // runs all eight of its walks throughout.
@@ -563,6 +565,101 @@ module sgw_tb;
       fail($sformatf("%s window is only %0d clk_q cycles long", label, u_dma.edge_count - start_q));
   endtask
 
+  // WORKLOAD BATCHES
+  // A window under WINDOW_MIN_CLKS fails the run, because below 1000 clk_q
+  // cycles one fragment moves the rate by more than the figure's last digit.
+  localparam real FRAGMENT_RATE_FLOOR = 94.0;   // percent, slowest lane
+  localparam int  WORKLOAD_BLOCKS = 480;
+  localparam int  WINDOW_START_CLKS = 3000;
+  localparam int  WINDOW_END_CLKS = 400;        // before the first walk ends
+  localparam int  WINDOW_MIN_CLKS = 4000;
+
+  // A head line whose one Last Segment descriptor, at a random slot, points
+  // to a last segment of count Data Blocks, half of them page-aligned 4096
+  // bytes and half of any address and length, in random order. The segment
+  // starts at a random line, or at the first line of set_index (0 to 31).
+  function automatic sgw_walk workload_walk(input int lane, input int count, input int set_index,
+                                            input string label);
+    logic [63:0] base = model.region(64 * 64 + 16 * count);
+    logic [63:0] head = base + 64'(16 * rng.range(0, 3));
+    logic [45:0] first = line_of(base) + 46'(rng.range(1, 32));
+    logic [63:0] segment;
+    logic [31:0] total = 0;
+    logic [31:0] length;
+    int          aligned_left = count / 2;
+    bit          aligned;
+    if (set_index >= 0)
+      first = line_in_set(line_of(base) + 46'd1, 5'(set_index));
+    segment = line_address(first);
+    model.write_descriptor(head, descriptor(DESC_LAST_SEGMENT, segment, 32'(16 * count)));
+    for (int i = 0; i < count; i++) begin
+      aligned = rng.range(1, count - i) <= aligned_left;
+      if (aligned)
+        aligned_left--;
+      length = aligned ? 32'd4096 : 32'(rng.range(1, 8192));
+      model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(aligned), length));
+      total += length;
+    end
+    return model.submit_walk(lane, walk_function, total, head, label);
+  endfunction
+
+  // Eight walks a lane, counted at every clk_q edge from the batch start
+  // until the first walk ends. The window is then cut from the counts.
+  task automatic workload_batch(input int batch, input bit one_set, output real fragment_out,
+                                output real line_out);
+    int     set_index[8];
+    int     fragments_at[8][$];
+    int     lines_at[$];
+    longint q_at[$];
+    longint h_at[$];
+    int     ended = model.walks_ended;
+    int     start = WINDOW_START_CLKS / 4;
+    int     stop;
+    int     slowest = 0;
+    int     fragment_count[8];
+    string  layout = one_set ? "of each lane in one set" : "anywhere";
+
+    q_cycles(1);
+    for (int lane = 0; lane < 8; lane++)
+      set_index[lane] = one_set ? rng.range(0, 31) : -1;
+    for (int i = 0; i < 64; i++)
+      void'(workload_walk(i % 8, WORKLOAD_BLOCKS, set_index[i % 8], $sformatf("workload %0d.%0d", batch, i)));
+
+    // counts
+    forever begin
+      for (int lane = 0; lane < 8; lane++)
+        fragments_at[lane].push_back(model.fragments[lane]);
+      lines_at.push_back(model.lines_accepted);
+      q_at.push_back(u_dma.edge_count);
+      h_at.push_back(u_host.edge_count);
+      if (model.walks_ended != ended)
+        break;
+      @(posedge clk_q_bench);
+      #(sample_ns);
+    end
+    stop = q_at.size() - 1 - WINDOW_END_CLKS / 4;
+
+    // window
+    fragment_out = 0.0;
+    line_out = 0.0;
+    if (4 * (stop - start) < WINDOW_MIN_CLKS) begin
+      fail($sformatf("workload batch %0d: window of %0d clk cycles, under %0d", batch, 4 * (stop - start),
+                     WINDOW_MIN_CLKS));
+      return;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      fragment_count[lane] = fragments_at[lane][stop] - fragments_at[lane][start];
+      if (fragment_count[lane] < fragment_count[slowest])
+        slowest = lane;
+    end
+    fragment_out = 100.0 * real'(fragment_count[slowest]) / real'(q_at[stop] - q_at[start]);
+    line_out = 100.0 * real'(lines_at[stop] - lines_at[start]) / real'(h_at[stop] - h_at[start]);
+    note($sformatf("workload batch %0d, segments %s: window %0d clk cycles, slowest lane %0d at %0.2f%% (%0d fragments in %0d clk_q cycles), line rate %0.2f%% (%0d lines in %0d clk_h cycles)",
+                   batch, layout, 4 * (stop - start), slowest, fragment_out, fragment_count[slowest],
+                   q_at[stop] - q_at[start], line_out, lines_at[stop] - lines_at[start], h_at[stop] - h_at[start]));
+    wait_until_done(8000, $sformatf("workload batch %0d", batch));
+  endtask
+
   // SNOOP TRAFFIC
   // One snoop every period clk_h cycles on the line that a running walk
   // works on now, or on a line that was never requested.
@@ -591,26 +688,42 @@ module sgw_tb;
   endtask
 
   // TESTS
-  task automatic run_workload(input bit with_snoops);
+  // Two batches with the segments anywhere, then one with the eight
+  // segments of each lane starting in one set, as buffers aligned alike
+  // place them.
+  task automatic run_workload();
+    real fragment_batch;
+    real line_batch;
+    real fragment_worst = 100.0;
+    real line_worst = 100.0;
+    for (int batch = 1; batch <= 3; batch++) begin
+      workload_batch(batch, batch == 3, fragment_batch, line_batch);
+      if (fragment_batch < fragment_worst)
+        fragment_worst = fragment_batch;
+      if (line_batch < line_worst)
+        line_worst = line_batch;
+    end
+    $display("FIGURE fragment_rate_pct %0.1f", fragment_worst);
+    $display("FIGURE line_rate_pct %0.1f", line_worst);
+    if (fragment_worst < FRAGMENT_RATE_FLOOR)
+      fail($sformatf("workload: slowest lane at %0.2f%%, under the floor of %0.1f%%", fragment_worst,
+                     FRAGMENT_RATE_FLOOR));
+  endtask
+
+  // 64 walks of 80 Data Blocks, a third of them cut short, with snoops.
+  task automatic run_snoop_rate();
     for (int i = 0; i < 64; i++)
-      void'(data_walk(i % 8, 80, (i / 8) % 2 == 0, 0, i % 3 == 0, $sformatf("workload %0d", i)));
-    if (with_snoops) begin
-      snoop_traffic = 1;
-      fork
-        snoop_lines_in_use(32, 0);
-      join_none
-    end
-    measure_rates(with_snoops ? "snoop_rate" : "workload");
+      void'(data_walk(i % 8, 80, (i / 8) % 2 == 0, 0, i % 3 == 0, $sformatf("snoop rate %0d", i)));
+    snoop_traffic = 1;
+    fork
+      snoop_lines_in_use(32, 0);
+    join_none
+    measure_rates("snoop_rate");
     snoop_traffic = 0;
-    wait_until_done(20000, "workload");
-    if (with_snoops) begin
-      note($sformatf("snoop rate: one snoop per 32 clk_h cycles on lines in use, %0d snoops, %0d hits",
-                     model.snoops_answered, model.hits));
-      $display("FIGURE snoop_fragment_rate_pct %0.1f", fragment_rate);
-    end else begin
-      $display("FIGURE fragment_rate_pct %0.1f", fragment_rate);
-      $display("FIGURE line_rate_pct %0.1f", line_rate);
-    end
+    wait_until_done(20000, "snoop rate");
+    note($sformatf("snoop rate: 64 walks of 80 Data Blocks, one snoop per 32 clk_h cycles on lines in use, %0d snoops, %0d hits",
+                   model.snoops_answered, model.hits));
+    $display("FIGURE snoop_fragment_rate_pct %0.1f", fragment_rate);
   endtask
 
   task automatic run_snoops();
@@ -2562,8 +2675,8 @@ module sgw_tb;
 
     power_up();
     case (test)
-      "workload":     run_workload(0);
-      "snoop_rate":   run_workload(1);
+      "workload":     run_workload();
+      "snoop_rate":   run_snoop_rate();
       "snoops":       run_snoops();
       "warm_reset":   run_warm_reset();
       "apb_reset":    run_apb_reset();
