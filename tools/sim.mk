@@ -37,6 +37,39 @@ sim-run:
 	grep -m 3 '^BENCH FAIL' $$log; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]
 
+# WORKLOAD OVER SEEDS
+# The workload run at seeds 1 to 8 in poppy, four runs at a time. The window
+# line of every batch goes into build/sim/workload/seeds.txt, and the target
+# fails where a run lacks its BENCH PASS line.
+WORKLOAD_SEEDS := 1 2 3 4 5 6 7 8
+WORKLOAD_DIR := $(SIM_DIR)/workload
+
+.PHONY: workload-seeds
+workload-seeds:
+	mkdir -p $(WORKLOAD_DIR)
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $(WORKLOAD_DIR)/files.f
+	@printf '%s\n' $(WORKLOAD_SEEDS) | xargs -P 4 -I{} sh -c '$(POPPY) sim -f $(WORKLOAD_DIR)/files.f $(SIM_CELLS) \
+	  --top sgw_tb --seed 1 -nospecify --threads 1 +test=workload +seed={} +period_ns=0.78125 \
+	  > $(WORKLOAD_DIR)/seed{}.log 2>&1; echo "poppy +test=workload +seed={}: $$(tail -n 1 $(WORKLOAD_DIR)/seed{}.log)"'
+	@status=0; \
+	printf '%-5s %-6s %-11s %-13s %-13s %-9s %s\n' seed batch window_clk slowest_lane fragment_pct line_pct segments \
+	  > $(WORKLOAD_DIR)/seeds.txt; \
+	for seed in $(WORKLOAD_SEEDS); do \
+	  log=$(WORKLOAD_DIR)/seed$$seed.log; \
+	  sed -nE 's/.*workload batch ([0-9]+), segments (.*): window ([0-9]+) clk cycles, slowest lane ([0-9]+) at ([0-9.]+)%.*line rate ([0-9.]+)%.*/\1|\2|\3|\4|\5|\6/p' $$log | \
+	    awk -F'|' -v seed=$$seed '{ printf "%-5s %-6s %-11s %-13s %-13s %-9s %s\n", seed, $$1, $$3, $$4, $$5, $$6, $$2 }' \
+	    >> $(WORKLOAD_DIR)/seeds.txt; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	    status=1; echo "seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log || echo no BENCH PASS line)" >> $(WORKLOAD_DIR)/seeds.txt; \
+	  fi; \
+	done; \
+	awk '$$1 ~ /^[0-9]+$$/ && $$5 ~ /^[0-9.]+$$/ { if (n == 0 || $$5 < low) { low = $$5; at = "seed " $$1 " batch " $$2 } \
+	  if (n == 0 || $$5 > high) high = $$5; n++ } \
+	  END { printf "slowest lane %s%% to %s%% over %d batches, lowest at %s\n", low, high, n, at }' \
+	  $(WORKLOAD_DIR)/seeds.txt >> $(WORKLOAD_DIR)/seeds.txt; \
+	cat $(WORKLOAD_DIR)/seeds.txt; \
+	exit $$status
+
 # DIRECTED RUNS
 # Runs that the sign-off bench does not list, because they fail on the RTL
 # and the mutant check needs every listed run to pass. A failing run passes
