@@ -71,12 +71,13 @@ module sgw (
   logic              data_valid;
   logic [8:0]        data_tag;
   logic [511:0]      data_line;
-  logic              data_hold;
+  logic              reissue_note;
   logic              snoop_valid;
   logic [45:0]       snoop_addr;
   logic              req_valid;
   logic [45:0]       req_addr;
   logic [8:0]        req_tag;
+  logic              req_reissue;
   logic              req_taken;
   logic              rsp_valid;
   logic              rsp_hit;
@@ -230,12 +231,13 @@ module sgw (
     .data_valid     (data_valid),
     .data_tag       (data_tag),
     .data_line      (data_line),
-    .data_hold      (data_hold),
+    .reissue_note   (reissue_note),
     .snoop_valid    (snoop_valid),
     .snoop_addr     (snoop_addr),
     .req_valid      (req_valid),
     .req_addr       (req_addr),
     .req_tag        (req_tag),
+    .req_reissue    (req_reissue),
     .req_taken      (req_taken),
     .rsp_valid      (rsp_valid),
     .rsp_hit        (rsp_hit),
@@ -424,8 +426,9 @@ module sgw (
     .req_valid       (req_valid),
     .req_addr        (req_addr),
     .req_tag         (req_tag),
+    .req_reissue     (req_reissue),
     .req_taken       (req_taken),
-    .data_hold       (data_hold)
+    .reissue_note    (reissue_note)
   );
 
   // WALK DISPATCH

@@ -24,12 +24,13 @@ module sgw_cxl_port (
   output logic         data_valid,
   output logic [8:0]   data_tag,
   output logic [511:0] data_line,
-  input  logic         data_hold,
+  input  logic         reissue_note,
   output logic         snoop_valid,
   output logic [45:0]  snoop_addr,
   input  logic         req_valid,
   input  logic [45:0]  req_addr,
   input  logic [8:0]   req_tag,
+  input  logic         req_reissue,
   output logic         req_taken,
   input  logic         rsp_valid,
   input  logic         rsp_hit,
@@ -37,11 +38,15 @@ module sgw_cxl_port (
 );
 
   logic       data_accept;
+  logic [2:0] reissue_waiting;
+  logic [2:0] reissue_waiting_next;
+  logic       reissue_sent;
   logic       snoop_accept;
   logic       rsp_done;
   logic [3:0] owed;
   logic [3:0] owed_next;
   logic       req_port_valid;
+  logic       req_port_reissue;
   logic       req_load;
   logic       rsp_port_valid;
   logic       rsp_load;
@@ -66,11 +71,26 @@ module sgw_cxl_port (
     data_line <= cxl_data;
   end
 
+  // REISSUE HOLD
+  // The count holds every reissue from its note until its RdShared transfer,
+  // and the data port is held while two wait. The count survives rst_n,
+  // because a queued reissue is still sent after it.
+  assign reissue_sent = cxl_req_valid && cxl_req_ready && req_port_reissue;
+  assign reissue_waiting_next = reissue_waiting + {2'd0, reissue_note} - {2'd0, reissue_sent};
+
+  always_ff @(posedge clk_h) begin
+    if (!por_h_n) begin
+      reissue_waiting <= 3'd0;
+    end else begin
+      reissue_waiting <= reissue_waiting_next;
+    end
+  end
+
   always_ff @(posedge clk_h) begin
     if (!rst_h_n) begin
       cxl_data_ready <= 1'b0;
     end else begin
-      cxl_data_ready <= !data_hold;
+      cxl_data_ready <= reissue_waiting_next < 3'd2;
     end
   end
 
@@ -124,6 +144,7 @@ module sgw_cxl_port (
     if (req_load && req_valid) begin
       cxl_req_addr <= req_addr;
       cxl_req_tag <= req_tag;
+      req_port_reissue <= req_reissue;
     end
   end
 

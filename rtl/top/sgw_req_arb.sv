@@ -48,8 +48,9 @@ module sgw_req_arb (
   output logic              req_valid,
   output logic [45:0]       req_addr,
   output logic [8:0]        req_tag,
+  output logic              req_reissue,
   input  logic              req_taken,
-  output logic              data_hold
+  output logic              reissue_note  // a reissue queued, for the port's count of reissues not yet sent
 );
 
   logic                  phase_h;
@@ -99,21 +100,27 @@ module sgw_req_arb (
   logic                  read_room;
   logic                  inflight;
   logic [8:0]            inflight_tag;
+  logic                  inflight_reissue;
   logic                  fetched_valid;
   logic [8:0]            fetched_tag;
   logic [45:0]           fetched_addr;
+  logic                  fetched_reissue;
   logic [2:0]            fifo_count;
   logic [2:0]            fifo_count_next;
   logic [3:0][8:0]       fifo_tag;
   logic [3:0][45:0]      fifo_addr;
+  logic [3:0]            fifo_reissue;
   logic [1:0]            fifo_read;
   logic [1:0]            fifo_write;
   logic [8:0]            stay_tag;
   logic [45:0]           stay_addr;
+  logic                  stay_reissue;
   logic [8:0]            move_tag;
   logic [45:0]           move_addr;
+  logic                  move_reissue;
   logic [8:0]            head_next_tag;
   logic [45:0]           head_next_addr;
+  logic                  head_next_reissue;
   logic                  fifo_pop;
   logic                  fifo_push;
   logic [7:0]            release_capture;
@@ -369,8 +376,11 @@ module sgw_req_arb (
   assign read_tag = reissue_issue ? reissue_queue[0] : new_tag;
 
   // REISSUE QUEUE
-  // Data keeps flowing while the RdShared port is held, so the data port is
-  // held once two reissues wait, leaving room for the lines already in flight.
+  // The port counts the reissues whose RdShared has not left and holds
+  // cxl_data_ready while two wait. A reissue reaches its count two clk_h
+  // cycles after its line's transfer, so at most three lines taken with the
+  // ready still high join the one already counted, and four entries never
+  // fill over.
   always_ff @(posedge clk) begin
     if (!por_n) begin
       reissue_count <= 3'd0;
@@ -389,11 +399,14 @@ module sgw_req_arb (
     end
   end
 
+  // A reissue comes only in the cycle before a clk edge without a clk_h
+  // edge, so the note is loaded at those edges alone and the port samples it
+  // exactly once.
   always_ff @(posedge clk) begin
     if (!por_n) begin
-      data_hold <= 1'b0;
+      reissue_note <= 1'b0;
     end else if (!phase_h) begin
-      data_hold <= reissue_count >= 3'd2;
+      reissue_note <= reissue_valid;
     end
   end
 
@@ -412,10 +425,12 @@ module sgw_req_arb (
   always_ff @(posedge clk) begin
     if (read_valid) begin
       inflight_tag <= read_tag;
+      inflight_reissue <= reissue_issue;
     end
     if (inflight) begin
       fetched_tag <= inflight_tag;
       fetched_addr <= read_addr;
+      fetched_reissue <= inflight_reissue;
     end
   end
 
@@ -447,6 +462,7 @@ module sgw_req_arb (
     if (fifo_push) begin
       fifo_tag[fifo_write] <= fetched_tag;
       fifo_addr[fifo_write] <= fetched_addr;
+      fifo_reissue[fifo_write] <= fetched_reissue;
     end
   end
 
@@ -456,23 +472,29 @@ module sgw_req_arb (
     if (fifo_count == 3'd0) begin
       stay_tag = fetched_tag;
       stay_addr = fetched_addr;
+      stay_reissue = fetched_reissue;
     end else begin
       stay_tag = fifo_tag[fifo_read];
       stay_addr = fifo_addr[fifo_read];
+      stay_reissue = fifo_reissue[fifo_read];
     end
     if (fifo_count == 3'd1) begin
       move_tag = fetched_tag;
       move_addr = fetched_addr;
+      move_reissue = fetched_reissue;
     end else begin
       move_tag = fifo_tag[fifo_read + 2'd1];
       move_addr = fifo_addr[fifo_read + 2'd1];
+      move_reissue = fifo_reissue[fifo_read + 2'd1];
     end
     if (fifo_pop) begin
       head_next_tag = move_tag;
       head_next_addr = move_addr;
+      head_next_reissue = move_reissue;
     end else begin
       head_next_tag = stay_tag;
       head_next_addr = stay_addr;
+      head_next_reissue = stay_reissue;
     end
   end
 
@@ -492,6 +514,7 @@ module sgw_req_arb (
     if (!phase_h) begin
       req_addr <= head_next_addr;
       req_tag <= head_next_tag;
+      req_reissue <= head_next_reissue;
     end
   end
 
