@@ -131,6 +131,8 @@ package sgw_ref_pkg;
     logic [45:0]    visits[$];
     logic [45:0]    reach[$];
     int             first_lines;   // visits in the unbounded first segment
+    logic [45:0]    segment_first[$];
+    logic [45:0]    segment_last[$];
 
     int      next;
     bit      accepted;
@@ -237,6 +239,8 @@ package sgw_ref_pkg;
     longint       last_delivery_edge[8];
     logic [8:0]   last_tag;
     logic [7:0]   read_lanes = 8'h00;
+    logic [7:0]   segment_lanes = 8'h00;   // inside a segment of a walk of the lane
+    logic [7:0]   past_lanes = 8'h00;      // just past a segment of a walk of the lane
     sgw_walk      users[$];
   endclass
 
@@ -260,6 +264,7 @@ package sgw_ref_pkg;
     sgw_read  outstanding[TAGS];
     logic [45:0] reissue_line[TAGS];
     bit       reissue_due[TAGS];
+    int       reissues_due;   // dropped data whose RdShared is not yet sent again
 
     sgw_snoop snoops[$];
     sgw_snoop unanswered[$];
@@ -404,6 +409,8 @@ package sgw_ref_pkg;
       w.expected.delete();
       w.visits.delete();
       w.reach.delete();
+      w.segment_first.delete();
+      w.segment_last.delete();
       w.first_lines = -1;
 
       // dispatcher
@@ -477,6 +484,8 @@ package sgw_ref_pkg;
             add_error(w, ERR_ALIGN, address, remaining, 1);
             return;
           end
+          w.segment_first.push_back(line_of(target));
+          w.segment_last.push_back(line_of(target + 64'(length) - 64'd16));
           address = target;
           bounded = 1;
           last_segment = (kind == DESC_LAST_SEGMENT);
@@ -553,7 +562,48 @@ package sgw_ref_pkg;
         end
     endfunction
 
+    // SEGMENT ENDS
+    // A lane may read the lines of its walks' segments, and two lines past
+    // the last line of a first segment, whose end it learns late. The two
+    // lines past that allowance are marked, so a read of one of them that no
+    // walk of the lane allows lies past a segment's end.
+    function void mark_segments(sgw_walk w, input int computed_reach);
+      logic [45:0] first_last;
+      int          lead;
+      sgw_line     record;
+      if (w.visits.size() == 0)
+        return;
+      first_last = (w.first_lines < 0) ? w.visits[$] : w.visits[w.first_lines - 1];
+      for (logic [45:0] line = w.visits[0]; line <= first_last + 46'd2; line++) begin
+        record = line_record(line);
+        record.segment_lanes[w.lane] = 1'b1;
+      end
+      for (int i = computed_reach; i < w.reach.size(); i++) begin
+        record = line_record(w.reach[i]);
+        record.segment_lanes[w.lane] = 1'b1;
+      end
+      foreach (w.visits[i]) begin
+        record = line_record(w.visits[i]);
+        record.segment_lanes[w.lane] = 1'b1;
+      end
+      foreach (w.segment_first[s])
+        for (logic [45:0] line = w.segment_first[s]; line <= w.segment_last[s] && line < w.segment_first[s] + 46'd4096;
+             line++) begin
+          record = line_record(line);
+          record.segment_lanes[w.lane] = 1'b1;
+        end
+      for (int s = -1; s < w.segment_first.size(); s++) begin
+        logic [45:0] last = (s < 0) ? first_last : w.segment_last[s];
+        lead = (s < 0) ? 2 : 0;
+        for (int k = 1; k <= 2; k++) begin
+          record = line_record(last + 46'(lead + k));
+          record.past_lanes[w.lane] = 1'b1;
+        end
+      end
+    endfunction
+
     function void walk_accepted(sgw_walk w, input realtime now);
+      int computed_reach;
       if (trace)
         note($sformatf("walk %0d (%s) accepted: lane %0d entry %0d request %032h", w.id, w.label, w.lane, w.entry,
                        w.request));
@@ -569,7 +619,9 @@ package sgw_ref_pkg;
       if (active[w.lane][w.entry] != null)
         fail($sformatf("bench: walk %0d reuses busy lane %0d entry %0d", w.id, w.lane, w.entry));
       compute(w);
+      computed_reach = w.reach.size();
       extend_reach(w);
+      mark_segments(w, computed_reach);
       active[w.lane][w.entry] = w;
       foreach (w.reach[i]) begin
         sgw_line record = line_record(w.reach[i]);
@@ -624,8 +676,12 @@ package sgw_ref_pkg;
           fail($sformatf("RdShared tag %03h after dropped data: line %012h, the reissue of %012h was due", tag,
                          line, reissue_line[tag]));
         reissue_due[tag] = 0;
+        reissues_due--;
       end
       fetch_order(tag, line);
+      if (record.past_lanes[tag[8:6]] && !record.segment_lanes[tag[8:6]])
+        fail($sformatf("RdShared tag %03h on clk_h edge %0d: line %012h lies past the end of a segment of a walk of lane %0d and in no segment of its walks",
+                       tag, clock_edge, line, tag[8:6]));
       if (first_segment_check)
         first_segment_order(tag, line, clock_edge);
       if (single_read && record.read_lanes[tag[8:6]])
@@ -751,6 +807,7 @@ package sgw_ref_pkg;
       lines_accepted++;
       if (r.poison && !r.owed) begin
         reissue_due[tag] = 1;
+        reissues_due++;
         reissue_line[tag] = r.line;
       end
       if (r.poison || r.owed)
@@ -972,6 +1029,7 @@ package sgw_ref_pkg;
           outstanding[tag].owed = 1;
         reissue_due[tag] = 0;
       end
+      reissues_due = 0;
       foreach (walks[i])
         if (walks[i].accepted && !walks[i].done)
           walks[i].abandoned = 1;
@@ -997,6 +1055,7 @@ package sgw_ref_pkg;
         outstanding[tag] = null;
         reissue_due[tag] = 0;
       end
+      reissues_due = 0;
       unanswered.delete();
     endfunction
 

@@ -29,14 +29,14 @@ module sgw_tb;
   logic presetn = 0;
   wire  in_reset = !por_n || !rst_n;
 
-  // Ports must be quiet once the reset has passed the clk synchronizer,
-  // which is allowed six clk cycles.
+  // Every ready and valid of the CXL.cache, queue manager and DMA ports is
+  // low from the fifth clk edge after rst_n or por_n falls.
   int   reset_clks = 0;
   logic reset_settled = 0;
 
   always @(posedge clk) begin
     reset_clks = in_reset ? reset_clks + 1 : 0;
-    reset_settled = clocks_settled && reset_clks >= 6;
+    reset_settled = clocks_settled && reset_clks >= 5;
   end
 
   // DUT PORTS
@@ -987,6 +987,95 @@ module sgw_tb;
     wait_until_done(800, "presented");
 
     acks_behind_held();
+    squashed_reads();
+    squashed_random();
+  endtask
+
+  // SQUASHED READS BEHIND A HELD RDSHARED PORT
+  // Ten single-line walks over the lanes, with prefetch off. The host holds
+  // every line, a SnpInv of each is accepted while its read is pending, and
+  // with cxl_req_ready low the ten data are sent back to back, so each one is
+  // dropped and its tag must be sent again exactly once. cxl_req_ready rises
+  // once the block has stopped taking data.
+  task automatic squashed_reads();
+    sgw_walk     walks[$];
+    logic [45:0] heads[$];
+    int          start;
+    int          quiet = 0;
+
+    apb_write(12'h004, 32'h0000_0011, 0);
+    clk_cycles(16);
+    u_host.latency_min = 20;
+    u_host.latency_max = 20;
+    for (int i = 0; i < 10; i++) begin
+      logic [63:0] base = model.region(64);
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      model.write_descriptor(base + 16, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      heads.push_back(line_of(base));
+      u_host.hold_line(line_of(base));
+      walks.push_back(model.submit_walk(i % 8, 16'h0001, 32'd1024, base, $sformatf("squashed %0d", i)));
+    end
+    foreach (heads[i])
+      wait_requested(heads[i], 300, "squashed reads");
+    foreach (heads[i])
+      void'(u_host.snoop(heads[i], 0));
+    wait_answered(200);
+
+    u_host.req_ready_hold_low = 1;
+    h_cycles(4);
+    start = model.lines_accepted;
+    foreach (heads[i])
+      u_host.release_line(heads[i]);
+    while (model.lines_accepted - start < 10 && quiet < 24) begin
+      int seen = model.lines_accepted;
+      h_cycles(1);
+      quiet = (model.lines_accepted == seen) ? quiet + 1 : 0;
+    end
+    note($sformatf("squashed reads: %0d of 10 data taken with cxl_req_ready low", model.lines_accepted - start));
+    u_host.req_ready_hold_low = 0;
+    wait_walks(walks, 600, "squashed reads");
+    for (int tag = 0; tag < TAGS; tag++)
+      if (model.reissue_due[tag])
+        fail($sformatf("squashed reads: the data of tag %03h was dropped and its RdShared was never sent again", tag));
+    apb_write(12'h004, 32'h0000_0013, 0);
+    clk_cycles(16);
+  endtask
+
+  // Single-line walks whose reads, prefetches included, are snooped while
+  // pending, with cxl_req_ready low at random half of the time.
+  task automatic squashed_random();
+    sgw_walk     walks[$];
+    bit          snooped[logic [45:0]];
+    bit          open = 1;
+    u_host.latency_min = 8;
+    u_host.latency_max = 40;
+    u_host.req_ready_pct = 50;
+    for (int i = 0; i < 64; i++) begin
+      logic [63:0] base = model.region(256);
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      model.write_descriptor(base + 16, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      walks.push_back(model.submit_walk(i % 8, 16'h0001, 32'd1024, base, $sformatf("squashed random %0d", i)));
+    end
+    for (int cycles = 0; open && cycles < 4000; cycles++) begin
+      h_cycles(1);
+      for (int tag = 0; tag < TAGS; tag++)
+        if (model.outstanding[tag] != null && !model.outstanding[tag].presented &&
+            !snooped.exists(model.outstanding[tag].line)) begin
+          snooped[model.outstanding[tag].line] = 1;
+          void'(u_host.snoop(model.outstanding[tag].line, -1));
+        end
+      open = 0;
+      foreach (walks[i])
+        if (!walks[i].done)
+          open = 1;
+    end
+    u_host.req_ready_pct = 100;
+    note($sformatf("squashed random: %0d lines snooped while pending", snooped.size()));
+    wait_walks(walks, 1000, "squashed random");
+    wait_answered(200);
+    for (int tag = 0; tag < TAGS; tag++)
+      if (model.reissue_due[tag])
+        fail($sformatf("squashed random: the data of tag %03h was dropped and its RdShared was never sent again", tag));
   endtask
 
   // ACKNOWLEDGEMENTS BEHIND HELD RESPONSES
@@ -1178,6 +1267,7 @@ module sgw_tb;
 
     // first segments of every length and ending
     run_first_segment();
+    bounded_ends();
   endtask
 
   task automatic run_apb();
@@ -1418,6 +1508,100 @@ module sgw_tb;
 
     for (int fall_cycle = 0; fall_cycle < 2; fall_cycle++)
       cold_reset(fall_cycle);
+    reset_points();
+    short_pulses();
+  endtask
+
+  // RESETS AT ANY POINT OF A CLK CYCLE
+  // rst_n and por_n in turn fall at a random point of a clk cycle while
+  // every port is busy and stay low for 12 to 20 clk cycles. The port
+  // monitors check every ready and valid from the fifth clk edge on, and
+  // that no ready rises before the reset ends.
+  task automatic reset_points();
+    u_host.latency_min = 10;
+    u_host.latency_max = 40;
+    for (int trial = 0; trial < 16; trial++) begin
+      bit cold = trial % 2 == 1;
+      for (int lane = 0; lane < 8; lane++)
+        void'(data_walk(lane, 6, lane % 2 == 0, 10, 0, $sformatf("reset point %0d", trial)));
+      snoop_traffic = 1;
+      fork
+        snoop_lines_in_use(6, 20);
+      join_none
+      clk_cycles(rng.range(40, 120));
+      for (int lane = 0; lane < 8; lane++)
+        void'(data_walk(lane, 2, 1, 0, 0, $sformatf("reset point %0d queued", trial)));
+      #(period_ns * real'(rng.range(1, 99)) / 100.0);
+      if (cold)
+        por_n = 0;
+      else begin
+        rst_n = 0;
+        model.warm_reset_start();
+      end
+      snoop_traffic = 0;
+      if (cold) begin
+        q_cycles(2);
+        model.cold_reset_start();
+        u_host.cold_reset();
+      end
+      clk_cycles(rng.range(12, 20));
+      por_n = 1;
+      rst_n = 1;
+      model.warm_reset_end();
+      q_cycles(8);
+    end
+    wait_until_done(3000, "reset points");
+    wait_answered(200);
+  endtask
+
+  // SHORT RST_N PULSES
+  // With the walker idle, rst_n is low for 1 to 6 clk cycles from a random
+  // point of a clk cycle, and the queue manager offers a walk from the first
+  // clk_q edge after the release. Every pulse must bring cxl_data_ready,
+  // cxl_snp_ready and qm_ready low before the walk is taken, and the walk
+  // must be served.
+  task automatic short_pulses();
+    u_host.latency_min = 8;
+    u_host.latency_max = 8;
+    for (int trial = 0; trial < 18; trial++) begin
+      int          length = 1 + trial % 6;
+      logic [63:0] base = model.region(64);
+      sgw_walk     walks[$];
+      bit          qm_low = 0;
+      bit          data_low = 0;
+      bit          snoop_low = 0;
+      model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+      @(posedge clk);
+      #(period_ns * real'(rng.range(1, 99)) / 100.0);
+      rst_n = 0;
+      model.warm_reset_start();
+      fork
+        for (int cycle = 0; cycle < 24 && !(walks.size() != 0 && walks[0].accepted); cycle++) begin
+          @(posedge clk_q_bench);
+          #(sample_ns);
+          if (qm_ready === 1'b0)
+            qm_low = 1;
+        end
+        for (int cycle = 0; cycle < 48 && !(walks.size() != 0 && walks[0].accepted); cycle++) begin
+          @(posedge clk_h_bench);
+          #(sample_ns);
+          if (cxl_data_ready === 1'b0)
+            data_low = 1;
+          if (cxl_snp_ready === 1'b0)
+            snoop_low = 1;
+        end
+        begin
+          #(period_ns * real'(length));
+          rst_n = 1;
+          model.warm_reset_end();
+          walks.push_back(model.submit_walk(trial % 8, 16'h0001, 32'd512, base, $sformatf("pulse %0d", length)));
+        end
+      join
+      if (!qm_low || !data_low || !snoop_low)
+        fail($sformatf("rst_n low for %0d clk cycles: a ready stayed high (low seen: qm_ready %0d, cxl_data_ready %0d, cxl_snp_ready %0d)",
+                       length, qm_low, data_low, snoop_low));
+      wait_walks(walks, 300, $sformatf("rst_n low for %0d clk cycles, walk offered after the release", length));
+    end
   endtask
 
   // COLD RESET
@@ -2528,6 +2712,31 @@ module sgw_tb;
       first_segment_released(walks);
     end
     model.first_segment_check = 0;
+  endtask
+
+  // LAST SEGMENTS INSIDE A LINE
+  // Four walks at a time on lane 5, each a head line whose Last Segment
+  // descriptor points at descriptor slot 1, 2 or 3 of a line, with 9 to 12
+  // descriptors, under host latencies of 0 to 80 clk_h cycles. The model
+  // fails any RdShared past the last line of a segment.
+  task automatic bounded_ends();
+    u_host.latency_min = 0;
+    u_host.latency_max = 80;
+    for (int round = 0; round < 9; round++) begin
+      sgw_walk walks[$];
+      for (int k = 0; k < 4; k++) begin
+        int          slot = 1 + (round + k) % 3;
+        int          count = 9 + (round + 2 * k) % 4;
+        logic [63:0] base = model.region(1024);
+        logic [63:0] segment = base + 64'd256 + 64'(16 * slot);
+        model.write_descriptor(base, descriptor(DESC_LAST_SEGMENT, segment, 32'(16 * count)));
+        for (int i = 0; i < count; i++)
+          model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        walks.push_back(model.submit_walk(5, 16'h0001, 32'(512 * count), base,
+                                          $sformatf("bounded end slot %0d count %0d", slot, count)));
+      end
+      wait_walks(walks, 2000, "bounded ends");
+    end
   endtask
 
   // One walk refused by the dispatcher and one short walk.

@@ -39,6 +39,7 @@ module sgw_tb_host
   int  data_gap_pct = 0;
   int  snoop_gap_pct = 0;
   bit  rsp_ready_hold_low = 0;
+  bit  req_ready_hold_low = 0;
   bit  rush = 0;                   // present waiting data at once
   bit  freeze = 0;                 // present no new data
   bit  held[logic [45:0]];
@@ -68,6 +69,12 @@ module sgw_tb_host
   logic         hold_rsp;
   logic         hold_rsp_hit;
   sgw_read      accepted_read;
+  int           req_held_edges = 0;
+  logic [2:0]   reissues_waiting = '0;
+  bit           data_hold_missed = 0;
+  logic         last_data_ready = 0;
+  logic         last_snp_ready = 0;
+  bit           last_in_reset = 0;
 
   // TEST INTERFACE
   function automatic void hold_line(input logic [45:0] line);
@@ -205,6 +212,11 @@ module sgw_tb_host
         current = null;
       end
 
+      // Two or more dropped data whose RdShared waits behind cxl_req_ready
+      // held low, seen at each of the last three edges.
+      req_held_edges = cxl_req_ready ? 0 : req_held_edges + 1;
+      reissues_waiting = {reissues_waiting[1:0], model.reissues_due >= 2 && !model.in_warm_reset};
+
       // snoop response
       if (!cxl_rsp_ready)
         rsp_low_edge = edge_count;
@@ -258,7 +270,7 @@ module sgw_tb_host
         cxl_snp_addr = snoop_current.line;
 
       // readies
-      cxl_req_ready = powered && rng.chance(req_ready_pct);
+      cxl_req_ready = powered && !req_ready_hold_low && rng.chance(req_ready_pct);
       cxl_rsp_ready = powered && !rsp_ready_hold_low && rng.chance(rsp_ready_pct);
 
       #(sample_ns - drive_ns);
@@ -281,6 +293,28 @@ module sgw_tb_host
       hold_rsp_hit = s_rsp_hit;
       if ($isunknown({s_req_valid, s_rsp_valid, s_data_ready, s_snp_ready}) && !in_reset && clocks_settled)
         fail("CXL.cache valid or ready is unknown out of reset");
+
+      // Data held while squashed reads wait. The ready is registered and the
+      // drop of a data is known only after its tag check, so two more data
+      // may be taken after the one that makes two waiting reads, and the
+      // ready must be low from the second clk_h edge after it.
+      if (s_data_ready === 1'b1 && reissues_waiting == 3'b111 && req_held_edges >= 3 && !in_reset) begin
+        if (!data_hold_missed)
+          fail($sformatf("cxl_data_ready high on clk_h edge %0d while %0d squashed reads have waited for their RdShared behind cxl_req_ready low for 3 edges",
+                         edge_count, model.reissues_due));
+        data_hold_missed = 1;
+      end else if (reissues_waiting == 3'b000)
+        data_hold_missed = 0;
+
+      // A ready that the reset brought down rises only after the reset.
+      // A rise on the first clk_h edge after the pin falls is allowed.
+      if (clocks_settled && in_reset && last_in_reset && ((s_data_ready === 1'b1 && last_data_ready === 1'b0) ||
+                                                          (s_snp_ready === 1'b1 && last_snp_ready === 1'b0)))
+        fail($sformatf("CXL.cache ready rose in reset: data_ready %b to %b, snp_ready %b to %b", last_data_ready,
+                       s_data_ready, last_snp_ready, s_snp_ready));
+      last_data_ready = s_data_ready;
+      last_snp_ready = s_snp_ready;
+      last_in_reset = in_reset;
 
       // quiet in reset
       if (reset_settled && (s_req_valid !== 1'b0 || s_rsp_valid !== 1'b0 || s_data_ready !== 1'b0 ||

@@ -25,6 +25,8 @@ module sgw_tb_qm
   realtime edge_time;
   sgw_walk current;
   logic    s_ready;
+  logic    last_ready = 0;
+  bit      last_in_reset = 0;
 
   initial begin
     qm_valid = 0;
@@ -59,9 +61,13 @@ module sgw_tb_qm
       if ($isunknown(s_ready) && !in_reset && clocks_settled)
         fail("qm_ready is unknown out of reset");
 
-      // quiet in reset
+      // quiet in reset, and no rise after the first clk_q edge of a reset
       if (reset_settled && s_ready !== 1'b0)
         fail("qm_ready high in reset");
+      else if (clocks_settled && in_reset && last_in_reset && s_ready === 1'b1 && last_ready === 1'b0)
+        fail("qm_ready rose in reset");
+      last_ready = s_ready;
+      last_in_reset = in_reset;
     end
   end
 
