@@ -7,7 +7,7 @@ BUILD := build
 export ROOT := $(CURDIR)
 
 .PHONY: all model function function-lane function-sgw early check ci clean routed flow-gate \
-  flow-gate-fails equiv-final equiv-placed signoff signoff-lane signoff-sgw
+  flow-gate-fails equiv-final equiv-placed signoff signoff-lane signoff-sgw reset-paths reset-paths-fails
 
 all: sgw
 
@@ -57,7 +57,23 @@ flow-gate-fails: lane
 equiv-final: routed
 	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/6_final.v SGW_EQUIV_NETLIST=$(SGW_DIR)/6_final.v
 
-ci: function sim directed synth lane sgw early check flow-gate flow-gate-fails equiv-final
+# RESET PATHS
+# Yosys reads the RTL, and the check fails where a reset port, or a register
+# that it clears asynchronously, reaches a register pin other than an
+# asynchronous clear outside its one capture register. The damaged case must
+# fail with its two parallel samplers named.
+reset-paths:
+	python3 tests/reset_paths.py
+
+reset-paths-fails:
+	@out=$$(python3 tests/reset_paths.py --top reset_paths_bad tests/cases/reset_paths_bad.sv); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q '^FAULT register busy pin D: synced_n' && \
+	  echo "$$out" | grep -q '^FAULT register idle pin D: synced_n'; then \
+	  echo "reset-paths-fails: the damaged case fails as it must"; \
+	else echo "reset-paths-fails: the damaged case was not caught"; exit 1; fi
+
+ci: function sim directed synth lane sgw early check flow-gate flow-gate-fails equiv-final reset-paths
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
