@@ -1,5 +1,7 @@
-// Reset synchronizer that asserts at once and releases on the second clock edge.
-module sgw_reset_sync (
+// Reset synchronizer that asserts at once and releases on clock edge STAGES.
+module sgw_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic reset_n,
   output logic synced_n
@@ -10,11 +12,25 @@ module sgw_reset_sync (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       first <= 1'b0;
-      synced_n <= 1'b0;
     end else begin
       first <= 1'b1;
-      synced_n <= first;
     end
+  end
+
+  if (STAGES == 1) begin : g_single
+    assign synced_n = first;
+  end else begin : g_chain
+    logic [STAGES-2:0] later;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        later <= '0;
+      end else begin
+        later <= (STAGES-1)'({later, first});
+      end
+    end
+
+    assign synced_n = later[STAGES-2];
   end
 
 endmodule

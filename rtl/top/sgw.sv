@@ -179,6 +179,7 @@ module sgw (
   logic [7:0]        st_busy;
   logic [7:0]        st_walk_done;
   logic [7:0]        st_squash;
+  logic [7:0]        frag_valid;
 
   // CLOCK CENTER
   sgw_clocks u_clocks (
@@ -508,7 +509,7 @@ module sgw (
     .st_busy          (st_busy[0]),
     .st_walk_done     (st_walk_done[0]),
     .st_squash        (st_squash[0]),
-    .frag_valid       (dma_valid[0]),
+    .frag_valid       (frag_valid[0]),
     .frag_ready       (dma_ready[0]),
     .frag_data        (dma_frag[103:0])
   );
@@ -545,7 +546,7 @@ module sgw (
     .st_busy          (st_busy[1]),
     .st_walk_done     (st_walk_done[1]),
     .st_squash        (st_squash[1]),
-    .frag_valid       (dma_valid[1]),
+    .frag_valid       (frag_valid[1]),
     .frag_ready       (dma_ready[1]),
     .frag_data        (dma_frag[207:104])
   );
@@ -582,7 +583,7 @@ module sgw (
     .st_busy          (st_busy[2]),
     .st_walk_done     (st_walk_done[2]),
     .st_squash        (st_squash[2]),
-    .frag_valid       (dma_valid[2]),
+    .frag_valid       (frag_valid[2]),
     .frag_ready       (dma_ready[2]),
     .frag_data        (dma_frag[311:208])
   );
@@ -619,7 +620,7 @@ module sgw (
     .st_busy          (st_busy[3]),
     .st_walk_done     (st_walk_done[3]),
     .st_squash        (st_squash[3]),
-    .frag_valid       (dma_valid[3]),
+    .frag_valid       (frag_valid[3]),
     .frag_ready       (dma_ready[3]),
     .frag_data        (dma_frag[415:312])
   );
@@ -656,7 +657,7 @@ module sgw (
     .st_busy          (st_busy[4]),
     .st_walk_done     (st_walk_done[4]),
     .st_squash        (st_squash[4]),
-    .frag_valid       (dma_valid[4]),
+    .frag_valid       (frag_valid[4]),
     .frag_ready       (dma_ready[4]),
     .frag_data        (dma_frag[519:416])
   );
@@ -693,7 +694,7 @@ module sgw (
     .st_busy          (st_busy[5]),
     .st_walk_done     (st_walk_done[5]),
     .st_squash        (st_squash[5]),
-    .frag_valid       (dma_valid[5]),
+    .frag_valid       (frag_valid[5]),
     .frag_ready       (dma_ready[5]),
     .frag_data        (dma_frag[623:520])
   );
@@ -730,7 +731,7 @@ module sgw (
     .st_busy          (st_busy[6]),
     .st_walk_done     (st_walk_done[6]),
     .st_squash        (st_squash[6]),
-    .frag_valid       (dma_valid[6]),
+    .frag_valid       (frag_valid[6]),
     .frag_ready       (dma_ready[6]),
     .frag_data        (dma_frag[727:624])
   );
@@ -767,10 +768,15 @@ module sgw (
     .st_busy          (st_busy[7]),
     .st_walk_done     (st_walk_done[7]),
     .st_squash        (st_squash[7]),
-    .frag_valid       (dma_valid[7]),
+    .frag_valid       (frag_valid[7]),
     .frag_ready       (dma_ready[7]),
     .frag_data        (dma_frag[831:728])
   );
+
+  // DMA VALID
+  // Each lane's fragment valid is gated with that lane's clk_q reset, so
+  // dma_valid falls on the clk_q edge on which the lane enters reset.
+  assign dma_valid = frag_valid & lane_rst_q_n;
 
   // SCAN
   // The top's own chains are not stitched yet.

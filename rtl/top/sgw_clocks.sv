@@ -85,15 +85,22 @@ module sgw_clocks (
   end
 
   // RESET SYNCHRONIZERS
+  // The clk synchronizers hold their output low for five clk edges after the
+  // reset pin rises, so even the shortest pulse gives four clean samples, one
+  // in every phase, and the release registers cannot miss it.
   assign warm_n = rst_n && por_n;
 
-  sgw_reset_sync u_por_sync (
+  sgw_reset_sync #(
+    .STAGES (5)
+  ) u_por_sync (
     .clk      (clk),
     .reset_n  (por_n),
     .synced_n (por_synced_n)
   );
 
-  sgw_reset_sync u_warm_sync (
+  sgw_reset_sync #(
+    .STAGES (5)
+  ) u_warm_sync (
     .clk      (clk),
     .reset_n  (warm_n),
     .synced_n (warm_synced_n)
@@ -112,21 +119,16 @@ module sgw_clocks (
   );
 
   // RESET RELEASE ON A CLK_Q EDGE
-  // The release registers rise in the clk cycle before a clk_q edge, so the
-  // clk, clk_h and clk_q reset registers all leave reset on that edge. They
-  // change only at clk edges without a clk_h edge, like every clk register
-  // that a divided clock samples, so simulation sees no race at the
-  // crossing.
+  // The release registers are the only registers that sample the clk
+  // synchronizers, and they do so only in the clk cycle before a clk_q edge.
+  // Every clk, clk_h and clk_q reset register therefore enters and leaves
+  // reset on that edge, for a pulse of any length. They change only at a clk
+  // edge without a clk_h edge, like every clk register that a divided clock
+  // samples, so simulation sees no race at the crossing.
   always_ff @(posedge clk) begin
-    if (!phase[0] && !por_synced_n) begin
-      por_release <= 1'b0;
-    end else if (phase == 2'd2) begin
-      por_release <= 1'b1;
-    end
-    if (!phase[0] && !warm_synced_n) begin
-      warm_release <= 1'b0;
-    end else if (phase == 2'd2) begin
-      warm_release <= 1'b1;
+    if (phase == 2'd2) begin
+      por_release <= por_synced_n;
+      warm_release <= warm_synced_n;
     end
   end
 

@@ -37,6 +37,8 @@ module sgw_cxl_port (
 );
 
   logic       data_accept;
+  logic       data_ready;
+  logic       snoop_ready;
   logic       snoop_accept;
   logic       rsp_done;
   logic [3:0] owed;
@@ -66,13 +68,17 @@ module sgw_cxl_port (
     data_line <= cxl_data;
   end
 
+  // Both readies are gated with rst_h_n so that they fall on the clk_h edge
+  // on which the clk side enters reset, not one clk_h cycle later.
   always_ff @(posedge clk_h) begin
     if (!rst_h_n) begin
-      cxl_data_ready <= 1'b0;
+      data_ready <= 1'b0;
     end else begin
-      cxl_data_ready <= !data_hold;
+      data_ready <= !data_hold;
     end
   end
+
+  assign cxl_data_ready = data_ready && rst_h_n;
 
   // SNOOPS
   // The owed count holds every snoop accepted and not yet answered at the
@@ -97,11 +103,13 @@ module sgw_cxl_port (
 
   always_ff @(posedge clk_h) begin
     if (!rst_h_n) begin
-      cxl_snp_ready <= 1'b0;
+      snoop_ready <= 1'b0;
     end else begin
-      cxl_snp_ready <= owed_next != 4'd8;
+      snoop_ready <= owed_next != 4'd8;
     end
   end
+
+  assign cxl_snp_ready = snoop_ready && rst_h_n;
 
   // RDSHARED
   // A request loaded before rst_n stays in the register and leaves after the

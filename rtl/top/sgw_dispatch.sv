@@ -25,6 +25,7 @@ module sgw_dispatch (
 
   logic             accept;
   logic             port_valid;
+  logic             port_ready;
   logic [127:0]     port_req;
   logic [127:0]     walk_copy;
   logic             port_next;
@@ -68,16 +69,19 @@ module sgw_dispatch (
   // PORT REGISTER
   // The register is free again at the clk_q edge after the clk side has taken
   // its walk, so qm_ready stays low while the target lane has no credit.
+  // qm_ready is gated with rst_q_n so that it falls on the clk_q edge on
+  // which the clk side enters reset, not one clk_q cycle later.
+  assign qm_ready = port_ready && rst_q_n;
   assign accept = qm_valid && qm_ready;
   assign port_next = accept || (port_valid && !taken);
 
   always_ff @(posedge clk_q) begin
     if (!rst_q_n) begin
       port_valid <= 1'b0;
-      qm_ready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
       port_valid <= port_next;
-      qm_ready <= !port_next;
+      port_ready <= !port_next;
     end
   end
 
