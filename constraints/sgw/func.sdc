@@ -86,7 +86,8 @@ set_input_delay -clock clk 0 [get_ports {rst_n por_n}]
 set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n and por_n are asynchronous and reach only the clear pins of reset
-# synchronizers, so their wires are bounded to one clk period.
+# synchronizers, so their wires are bounded to one clk period. Each
+# synchronizer output is taken by one capture register of its own clock.
 set_max_delay -ignore_clock_latency 781.25 -from [get_ports {rst_n por_n}]
 # Assertion is asynchronous and release is synchronized, so no hold check.
 set_false_path -hold -from [get_ports {rst_n por_n}]

@@ -37,6 +37,7 @@ module sgw_apb_regs (
   logic        is_id;
   logic        is_core;
   logic        waiting;
+  logic        access_ready;
   logic        request;
   logic        ack_pclk;
   logic [11:0] access_addr;
@@ -62,7 +63,7 @@ module sgw_apb_regs (
   // PCLK SIDE
   // An access starts on psel alone, so one whose setup phase fell in the last
   // cycles of the reset synchronizer is still served.
-  assign setup = apb_psel && !waiting && !apb_pready;
+  assign setup = apb_psel && !waiting && !access_ready;
   assign is_id = apb_paddr == 12'h000;
 
   always_comb begin
@@ -72,6 +73,10 @@ module sgw_apb_regs (
     endcase
   end
 
+  // apb_pready is gated with prst_n, so it falls on the pclk edge that
+  // captures presetn, one cycle before the pclk side resets.
+  assign apb_pready = access_ready && prst_n;
+
   // An access to a clk register while the clk side is in reset ends with an
   // error. A new request rises only after the acknowledgement of the last one
   // has fallen.
@@ -79,15 +84,15 @@ module sgw_apb_regs (
     if (!prst_n) begin
       waiting <= 1'b0;
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      access_ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      if (apb_pready && apb_psel && apb_penable) begin
-        apb_pready <= 1'b0;
+      if (access_ready && apb_psel && apb_penable) begin
+        access_ready <= 1'b0;
       end
       if (setup && (is_id || !is_core || !core_reset_pclk_n)) begin
-        apb_pready <= 1'b1;
+        access_ready <= 1'b1;
         apb_pslverr <= !is_id;
         apb_prdata <= is_id ? ID_VALUE : '0;
       end else if (setup) begin
@@ -95,7 +100,7 @@ module sgw_apb_regs (
       end else if (waiting && !core_reset_pclk_n) begin
         waiting <= 1'b0;
         request <= 1'b0;
-        apb_pready <= 1'b1;
+        access_ready <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= '0;
       end else if (waiting && !request && !ack_pclk) begin
@@ -103,7 +108,7 @@ module sgw_apb_regs (
       end else if (waiting && request && ack_pclk) begin
         waiting <= 1'b0;
         request <= 1'b0;
-        apb_pready <= 1'b1;
+        access_ready <= 1'b1;
         apb_pslverr <= 1'b0;
         apb_prdata <= read_data;
       end

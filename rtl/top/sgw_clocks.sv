@@ -34,6 +34,9 @@ module sgw_clocks (
   logic por_release;
   logic warm_release;
   logic core_async_n;
+  logic core_seen_n;
+  logic apb_state_n;
+  logic presetn_caught_n;
   logic core_running;
   logic rst_clk_n;
 
@@ -106,17 +109,32 @@ module sgw_clocks (
     .synced_n (warm_synced_n)
   );
 
-  sgw_reset_sync u_presetn_sync (
+  // presetn is caught asynchronously and taken into pclk and clk by one
+  // capture register each, because the registers that use it reset
+  // synchronously. All of them then see its assertion on the same edge.
+  sgw_reset_sync #(
+    .STAGES (1)
+  ) u_presetn_sync (
     .clk      (pclk),
     .reset_n  (presetn),
-    .synced_n (prst_n)
+    .synced_n (presetn_caught_n)
   );
 
-  sgw_reset_sync u_apb_state_sync (
+  always_ff @(posedge pclk) begin
+    prst_n <= presetn_caught_n;
+  end
+
+  sgw_reset_sync #(
+    .STAGES (1)
+  ) u_apb_state_sync (
     .clk      (clk),
     .reset_n  (presetn),
-    .synced_n (apb_reset_clk_n)
+    .synced_n (apb_state_n)
   );
+
+  always_ff @(posedge clk) begin
+    apb_reset_clk_n <= apb_state_n;
+  end
 
   // RESET RELEASE ON A CLK_Q EDGE
   // The release registers are the only registers that sample the clk
@@ -153,14 +171,20 @@ module sgw_clocks (
   end
 
   // CLK STATE FOR THE APB SIDE
-  // The asynchronous path catches a reset pulse too short for pclk to sample,
-  // and the synchronized reset register holds the pclk side off until the clk
-  // side has really left reset.
-  sgw_reset_sync u_core_state_sync (
+  // The pulse catcher holds a reset pulse too short for pclk to sample, and
+  // one capture register takes it into pclk. The synchronized reset register
+  // holds the pclk side off until the clk side has really left reset.
+  sgw_reset_sync #(
+    .STAGES (1)
+  ) u_core_state_sync (
     .clk      (pclk),
     .reset_n  (warm_n),
     .synced_n (core_async_n)
   );
+
+  always_ff @(posedge pclk) begin
+    core_seen_n <= core_async_n;
+  end
 
   sgw_sync u_core_running_sync (
     .clk (pclk),
@@ -168,6 +192,6 @@ module sgw_clocks (
     .out (core_running)
   );
 
-  assign core_reset_pclk_n = core_async_n && core_running;
+  assign core_reset_pclk_n = core_seen_n && core_running;
 
 endmodule
