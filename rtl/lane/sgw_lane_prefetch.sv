@@ -176,7 +176,7 @@ module sgw_lane_prefetch
       stage_valid <= 1'b0;
       stage_waited <= 1'b0;
     end else if (pick_load) begin
-      stage_valid <= prefetch_enable && (pick_count != 2'd0);
+      stage_valid <= prefetch_enable && (pick_ahead <= pick_count);
       stage_waited <= 1'b0;
     end else if (stage_taken) begin
       stage_valid <= 1'b0;
