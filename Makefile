@@ -73,7 +73,7 @@ reset-paths-fails:
 	  echo "reset-paths-fails: the damaged case fails as it must"; \
 	else echo "reset-paths-fails: the damaged case was not caught"; exit 1; fi
 
-ci: function sim directed synth lane sgw early check flow-gate flow-gate-fails equiv-final reset-paths
+ci: function sim directed synth lane sgw early check flow-gate flow-gate-fails equiv-final reset-paths workload-seeds
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each

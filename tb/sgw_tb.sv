@@ -568,7 +568,7 @@ module sgw_tb;
   // WORKLOAD BATCHES
   // A window under WINDOW_MIN_CLKS fails the run, because below 1000 clk_q
   // cycles one fragment moves the rate by more than the figure's last digit.
-  localparam real FRAGMENT_RATE_FLOOR = 94.0;   // percent, slowest lane
+  localparam real FRAGMENT_RATE_FLOOR = 95.1;   // percent, slowest lane: the lowest of seeds 1 to 8
   localparam int  WORKLOAD_BLOCKS = 480;
   localparam int  WINDOW_START_CLKS = 3000;
   localparam int  WINDOW_END_CLKS = 400;        // before the first walk ends
