@@ -379,17 +379,24 @@ Resets
      - outstanding reads (their data is dropped on arrival and the tag freed
        then), owed snoop responses (answered in order)
      - as for ``por_n``, and an APB access to a clk-side register during the
-       reset ends with ``apb_pslverr`` and no effect
+       reset, or within three pclk cycles after the readies rise, ends with
+       ``apb_pslverr`` and no effect
    * - ``presetn``
      - APB side and its handshake state
      - the configuration in clk registers, so walks go on
      - an APB write in the first pclk cycle after the reset takes effect
        (the testbench's preset run)
 
-All three are asynchronous on assertion and synchronized on release in
-their own domain. While the logic behind a port is in reset its ready and
-valid are low, and a ready falls within three clk cycles of ``rst_n``
-falling. A transfer taken before it falls is honoured.
+All three are asynchronous on assertion and synchronized in their own
+domain. A pulse of ``rst_n`` or ``por_n`` of any length resets the clk,
+clk_h and clk_q sides together. While the logic behind a port is in reset its
+ready and valid are low. The readies and valids of the CXL.cache, queue
+manager and DMA ports fall on one clk_q edge, the second to the fifth clk
+edge after ``rst_n`` or ``por_n`` falls, and the reset ends on the seventh to
+the tenth clk edge after the pin rises. A walk taken before ``qm_ready``
+falls is dropped with the walks that were running, and a walk taken after it
+rises again is served. ``apb_pready`` is low from the first pclk edge after
+``presetn`` falls.
 
 Test
 ----

@@ -405,30 +405,44 @@ Resets
 
 - The dividers have no reset. Their phase is set by ``div_sync`` alone, so
   the chip must pulse ``div_sync`` before ``por_n`` ends.
-- ``rst_n`` and ``por_n`` are synchronized in clk, and the clk_h and clk_q
-  resets are taken from that synchronizer synchronously, so all three end on
-  the same clk_q edge. The dividers run through every reset.
+- ``rst_n`` and ``por_n`` are synchronized in clk, and every clk, clk_h and
+  clk_q reset register takes the synchronizer's state on the same clk_q edge,
+  so the three sides enter reset together and leave it together, for a pulse
+  of any length. The dividers run through every reset.
 - While the logic behind a port is in reset, its ready and its valid are low.
-  Readies are registered, so they rise one cycle of their clock after the
-  reset ends, and fall within three clk cycles after ``rst_n`` falls (its
-  synchronizer). A transfer that a port takes before they fall is
-  honoured.
-- ``cxl_data_ready`` also falls while two squashed reads wait for their
-  RdShared behind a held ``cxl_req_ready``.
-  That holds for every CXL.cache, queue manager and DMA port during
-  ``rst_n``, and for the APB port during ``presetn``.
+  That holds for every CXL.cache, queue manager and DMA port during ``rst_n``
+  and ``por_n``, and for the APB port during ``presetn``.
+- The readies and valids of the CXL.cache, queue manager and DMA ports fall
+  on the clk_q edge on which the logic behind them enters reset, which is the
+  second to the fifth clk edge after ``rst_n`` or ``por_n`` falls. The reset
+  ends on a clk_q edge, the seventh to the tenth clk edge after the pin
+  rises, and each ready rises one cycle of its own clock later.
+  ``apb_pready`` is low from the first pclk edge after ``presetn`` falls.
+- A transfer that a port takes before its ready falls is handled as one
+  taken before the reset: a walk is dropped with the walks that were
+  running, data is dropped as owed, and a snoop is answered after the
+  reset. A walk taken after ``qm_ready`` rises again is served.
+- ``cxl_data_ready`` is also low while two squashed reads wait to send their
+  RdShared again. A read counts as waiting from the second clk_h edge after
+  its dropped data until its RdShared transfer, so up to two more data can
+  be taken after the data that makes the second one wait.
 - After ``rst_n`` alone, every read that was outstanding stays outstanding as
   owed: its data is dropped when it comes, and its tag is freed then, and
   not before. A tag is never reused while its read is outstanding. A
   squashed pending entry becomes owed too, and its RdShared is not sent
-  again. ``rst_n`` drops the line request and release queues and everything
-  on its way to the lanes.
+  again. A read that was allocated before ``rst_n`` and whose RdShared has
+  not been sent is sent after the reset as an owed read, and so is a read
+  whose RdShared waits to be sent again. ``rst_n`` drops the line request
+  and release queues and everything on its way to the lanes.
 - After ``rst_n`` alone, every snoop that was accepted and not answered is
-  answered, in order, with hit 1 if it had matched a resident slot. A
-  response that waited for a squash acknowledgement is sent with the hit
-  bit it had.
+  answered, in order. The hit bit is the one decided at the snoop's clear
+  stage, so a snoop that reaches it after ``rst_n`` has cleared the tag
+  valid bits answers miss. A response that waited for a squash
+  acknowledgement is sent with the hit bit it had.
 - An APB access to a clk-side register while the clk side is in reset ends
-  with ``apb_pslverr`` and has no effect. A reset of ``presetn`` alone leaves
+  with ``apb_pslverr`` and has no effect. An access to a clk-side register
+  that starts within three pclk cycles after the readies rise can still end
+  with ``apb_pslverr``. A reset of ``presetn`` alone leaves
   the walker running on the configuration that it holds.
 
 Dividers

@@ -156,10 +156,13 @@ stays owed until its data arrives, and a snoop that was accepted before it is
 still answered (the interface specification, Resets). Without a separate cold
 reset that state would have no defined start.
 
-- ``por_n`` and ``rst_n`` are synchronized in clk. The clk_h and clk_q resets
-  are taken synchronously from that synchronizer, so all three end on the same
-  clk_q edge. The lane resets ``rst_n`` and ``rst_q_n`` are registered at the
-  column copies with equal depth, so they also end together on a clk_q edge.
+- ``por_n`` and ``rst_n`` are synchronized in clk. The clk, clk_h and clk_q
+  reset registers take the synchronizer's state only on a clk_q edge, so all
+  three sides enter and leave reset on the same clk_q edge. The lane resets
+  ``rst_n`` and ``rst_q_n`` are registered at the clock center, one copy for
+  each lane, and the lane registers ``rst_n`` once more, so a lane's clk side
+  enters and leaves reset one clk cycle after its clk_q side and after the
+  top.
 - ``presetn`` is synchronized in pclk. Each reset is also synchronized into
   the other domain, and a side whose partner is in reset clears its handshake
   state and ignores the crossing.
