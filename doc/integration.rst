@@ -537,7 +537,9 @@ goal. Every one of the project's own checks passes with nothing listed.
    * - item
      - figure
    * - fragment rate of the slowest lane
-     - 97.7% against 100% in the workload run (line rate 98.9%)
+     - 95.1% against 100%, the lowest of the plan's workload at seeds 1 to 8
+       in both layouts (``make workload-seeds``), and 96.6% in the sign-off
+       run at seed 1; line rate 100%
 
 Three weaknesses of the hand-off that the view check showed at release 1.0
 are mended (``runs/handoff-views.rst``, on the release 1.0 layout), and

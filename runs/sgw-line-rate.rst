@@ -191,3 +191,70 @@ sign-off run judges it (``runs/sgw-signoff.rst``).
 
 The lock check was N/A above only because the scratch working copy had no
 lock folder beside it; the sign-off runs of the repository ran it.
+
+The plan's workload over seeds and layouts
+------------------------------------------
+
+The 97.7% above came from one run of a shorter workload (80 Data Blocks a
+walk, one seed) and did not hold. The workload run now drives the plan's
+workload: 64 walks, eight per lane, each a first segment whose one Last
+Segment descriptor, at a random slot of its line, points to a last segment
+of 480 Data Blocks (240 page-aligned 4096-byte blocks and 240 random ones),
+host data exactly 96 clk_h cycles after each RdShared, every ready high and
+no snoops. It runs three batches in a row: twice with the segments
+anywhere, and once with the eight segments of each lane starting in one set.
+Each batch's window runs from 3000 clk cycles after the batch starts to 400
+clk cycles before its first walk ends, and the run prints the worst batch
+and fails below a floor. ``make workload-seeds`` runs it at seeds 1 to 8 in
+the simulator and writes the table of every batch.
+
+Slowest lane's fragment rate in percent (lane in brackets), from ``make
+workload-seeds`` on commit 5c3ad8b, the RTL of the twenty-second layout. The
+line rate was 100.00% in all 24 batches. On commit c592f03, before the
+repairs at the ports, every batch gave the same figure.
+
+======  =================  =================  ==================
+seed    anywhere, batch 1  anywhere, batch 2  one set, batch 3
+======  =================  =================  ==================
+1       97.60 (5)          98.52 (2)          96.62 (6)
+2       97.07 (3)          98.46 (6)          95.31 (5)
+3       98.14 (7)          98.31 (0)          97.83 (6)
+4       98.11 (3)          98.62 (4)          96.69 (3)
+5       97.34 (3)          99.12 (4)          97.12 (3)
+6       96.41 (4)          97.52 (3)          97.05 (2)
+7       98.20 (0)          95.93 (6)          95.13 (7)
+8       99.15 (4)          97.44 (6)          96.49 (5)
+======  =================  =================  ==================
+
+- The figure that holds is 95.1%: the lowest of the 24 batches (seed 7, one
+  set). With the segments anywhere the slowest lane gave 95.93% to 99.15%
+  (mean 97.9%), and with the segments of a lane in one set 95.13% to 97.83%
+  (mean 96.5%).
+- The run's floor is 95.1%, so it fails below the stated figure. The floor
+  was seen to fail once: with a prefetcher trial (below) seed 1 gave
+  ``BENCH FAIL workload: slowest lane at 92.42%, under the floor of 94.0%``
+  while the floor stood at 94.0%.
+- The sign-off bench runs the workload at seed 1, whose worst batch is
+  96.62% (``bench_fragment_rate_pct`` 96.6).
+
+What limits it, from the batches above and a scratch build that counted
+lines and fragments of every lane:
+
+- The port is saturated. Eight lanes at one fragment per clk_q cycle need one
+  line per clk_h cycle, and the line rate in every window is 100%.
+- A lane needs 0.2505 to 0.2537 lines a fragment against 0.25, because a
+  segment that starts inside a line reads that line's other slots, and 176 to
+  251 of about 23,600 reads are read again. That caps the mean lane at about
+  98.5% to 99.8%.
+- The slowest lane then lies 0.5 to 4.5 points under that mean, because one
+  lane loses its share of the port for a stretch, for example seven lanes at
+  99.0% to 100% and one at 94.99%.
+- With the segments of a lane in one set, eight walks that move in step want
+  their lines ahead in the same few sets of two ways, so prefetches wait for
+  a way more often.
+
+A prefetcher trial that set the replaced release hint's first-line flag
+afresh from the slot table removed a skipped first line ahead, but lowered
+the lowest batch from 95.13% to 92.42%, so it is not in the RTL
+(``runs/port-repairs.rst``). The fragment rate goal stays
+open at 95.1% against 100%.
