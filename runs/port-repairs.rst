@@ -1,0 +1,190 @@
+Repairs at the ports: resends, bounded segments, resets
+=======================================================
+
+Four faults broke rules of the interface specification at the ports on
+commit c592f03, the RTL of release 1.1. We mended each in the RTL, added a
+testbench case or check that fails on c592f03, and built the twenty-second
+layout of both levels with all of them. The testbench cases were written
+from the specification apart from the RTL changes.
+
+Bench runs on c592f03 and on the mended RTL (commit 5c3ad8b), under the
+sign-off command's bench check:
+
+==================  ========================  ==========
+run                 c592f03                   mended
+==================  ========================  ==========
+workload            fails (read past a        passes
+                    segment's end)
+snoop_rate          fails (same)              passes
+snoops              fails (cxl_data_ready)    passes
+warm_reset          fails (walk lost)         passes
+descriptors         fails (read past end)     passes
+hazards             fails (cxl_data_ready)    passes
+apb                 fails (qm_ready in        passes
+                    reset)
+the other five      pass                      pass
+==================  ========================  ==========
+
+Squashed reads
+--------------
+
+The data port was held only while two reissues waited in the reissue queue
+itself, behind the four reads that the address read, the request FIFO and the
+port register take first, and the hold reached ``cxl_data_ready`` a clk_h
+cycle late. With two to six squashed reads behind a held ``cxl_req_ready``
+the port never fell, and data taken meanwhile brought a fifth reissue into
+the queue of four. That tag was never sent again, and at the next issue one
+entry kept its old tag while another took it too, so one tag went out twice.
+
+The arbiter now carries a reissue bit with every read to the port, and the
+port counts each reissue from its note to its RdShared transfer and holds
+``cxl_data_ready`` low while two wait (``rtl/top/sgw_req_arb.sv``,
+``rtl/top/sgw_cxl_port.sv``). A reissue is counted two clk_h cycles after its
+data, so at most four ever wait, which the queue holds.
+
+The bench's host fails when ``cxl_data_ready`` is high while two squashed
+reads have waited three clk_h edges behind a low ``cxl_req_ready``, and the
+snoops run drives the step-by-step case (ten single-line walks squashed while
+pending, their data back to back) and a random one. On c592f03::
+
+   BENCH FAIL cxl_data_ready high on clk_h edge 16344 while 4 squashed reads
+   have waited for their RdShared behind cxl_req_ready low for 3 edges
+   BENCH FAIL RdShared tag 009 reused while its read of line 000000042400 is
+   outstanding
+   BENCH FAIL squashed reads: the data of tag 04b was dropped and its RdShared
+   was never sent again
+
+The specification now gives the port's lag: a read counts as waiting from
+the second clk_h edge after its dropped data, so two more data can be taken
+after the one that makes the second read wait.
+
+Reads past a bounded segment
+----------------------------
+
+The release table loads a new hint on every answer of a parsed line, also
+while its old hint is still up, and the flag that marks a hint's first line
+ahead as handled stayed set across that load. The new hint's pick then went
+to its second line ahead, and the stage took any pick while the hint's count
+was not zero, so with one line left in a bounded segment the lane read the
+line after its end. The stage now takes a pick only when the line lies
+within the hint's count, for every hint source
+(``rtl/lane/sgw_lane_prefetch.sv``).
+
+The reference model marks, for every walk, the lines that its lane may read,
+and the host fails on a RdShared of a line past a segment's end that no walk
+of the lane may read, in every run. The descriptors run adds
+``bounded_ends``: rounds of four walks on lane 5 whose last segments start at
+descriptor slot 1 to 3 and hold 9 to 12 descriptors, with host latency 0 to
+80 clk_h cycles. On c592f03::
+
+   BENCH FAIL RdShared tag 163 on clk_h edge 6057: line 000000043947 lies past
+   the end of a segment of a walk of lane 5 and in no segment of its walks
+
+The flag still carries over a replaced release hint, so with two lines left
+the first line ahead can be left to the walk's demand request, which the
+specification's "up to two lines ahead" allows. A trial that set the flag
+afresh from the slot table at each load removed that as well, but moved the
+workload's slowest lane as below, and is not in the RTL.
+
+=========================  ================  =====================
+workload batch             count bound only  flag set at the load
+=========================  ================  =====================
+seed 1, anywhere, batch 2  98.52%            94.17%
+seed 1, one set            96.62%            92.42% (run fails)
+lowest of seeds 1 to 8     95.13%            92.42%
+=========================  ================  =====================
+
+With the count bound alone, every batch of seeds 1 to 8 gives the figure of
+c592f03 (``runs/sgw-line-rate.rst``).
+
+Resets at any point of a clk cycle
+----------------------------------
+
+The release registers took the clk reset synchronizers at the clk edges
+before phase 1 and phase 3, while ``rst_h_n`` and ``rst_q_n`` took the
+release registers only at their own edges. The clk side could enter reset up
+to four clk cycles before the clk_q port register and ``qm_ready``, which
+took walks meanwhile that the reset then dropped, also after the pin's
+release. A low of two clk cycles could fall between two clk_q edges and never
+reach the clk_q resets.
+
+- The release registers now take the synchronizers only in the clk cycle
+  before a clk_q edge, for assertion as for release, so every clk, clk_h and
+  clk_q reset register of the top and the lanes falls and rises on one clk_q
+  edge (``rtl/top/sgw_clocks.sv``).
+- The rst_n and por_n synchronizers release on their fifth clk edge, which
+  holds even the shortest pulse over one sample in every phase
+  (``rtl/common/sgw_reset_sync.sv`` takes the number of stages).
+- ``cxl_data_ready``, ``cxl_snp_ready`` and ``qm_ready`` are gated with
+  ``rst_h_n`` and ``rst_q_n``, and each lane's ``dma_valid`` with its
+  ``lane_rst_q_n`` at the top, so they fall on the edge on which their logic
+  enters reset.
+
+=======================================  ==============  ================
+after rst_n or por_n falls, in scratch   c592f03         mended
+runs of 16 resets and 36 pulses
+=======================================  ==============  ================
+``qm_ready`` still high at clk edge      8th             4th at most
+``dma_valid`` still high at clk edge     5th             4th at most
+walks lost after short pulses            14 of 36        0 of 36
+=======================================  ==============  ================
+
+With the mend, every ready and valid of the three ports falls on the same
+clk_q edge, the second to the fifth clk edge after the pin.
+
+The warm_reset run adds ``reset_points`` (16 resets of ``rst_n`` and
+``por_n`` at random points of a clk cycle in traffic, every ready and valid
+low from the fifth clk edge) and ``short_pulses`` (18 pulses of 1 to 6 clk
+cycles, a walk offered from the first clk_q edge after the release, which
+must be served). On c592f03::
+
+   BENCH FAIL rst_n low for 1 clk cycles, walk offered after the release:
+   walks still open after 300 clk_q cycles
+
+and the apb run ended on ``BENCH FAIL qm_ready high in reset``. The reset
+now ends on the seventh to the tenth clk edge after the pin rises, up to one
+clk_q cycle later than before.
+
+Asynchronous reset edges
+------------------------
+
+Three outputs of reset synchronizers, which the reset ports clear
+asynchronously, reached the next-state logic of registers that they do not
+clear, so one edge could be taken by some of those registers and missed by
+others: ``core_reset_pclk_n`` in the APB side's ``waiting``, ``request``,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, ``apb_reset_clk_n`` in
+``ack``, ``armed`` and the CTRL and FUNC_WIN write enables, and ``prst_n`` in
+the synchronous reset of the pclk registers. Each now comes from a pulse
+catcher and one capture register of its own clock, whose output feeds the
+logic (``rtl/top/sgw_clocks.sv``, ``rtl/top/sgw_apb_regs.sv``).
+
+``tests/reset_paths.py`` (``make reset-paths``, in CI) reads the RTL into
+Yosys, follows every reset port and every register output that a reset port
+clears asynchronously through the logic, and fails on any register pin it
+reaches other than an asynchronous clear, unless the register is cleared by
+the same reset or is the one register of its clock that captures the
+signal. On c592f03 it gave 208 faults, for example::
+
+   FAULT register u_apb_regs.waiting pin D: u_clocks.core_async_n
+   (asynchronous from por_n, rst_n), sampled by 36 register bits of its clock
+
+On the mended RTL it gives ``reset_paths: no fault`` in 46 s, and ``make
+reset-paths-fails`` shows it naming both faults of
+``tests/cases/reset_paths_bad.sv``.
+
+Not checked
+-----------
+
+- The lane alone with one engine was said to read past a segment's end too.
+  A top built with one engine a lane read nothing past the end on c592f03,
+  so that case was not reproduced.
+- A scratch test with ``por_n`` in mid-traffic broke the bench's host model
+  on both RTL versions and was dropped; ``por_n`` is covered by
+  ``reset_points`` and by idle pulses.
+- The snoop_rate figure depends on the order in which the simulator runs the
+  snoop process and the host and DMA loops, which all act at the same time
+  after a clock edge: seed 1 gives 90.0% in Verilator and 82.3% in the
+  four-state simulator with the same bench. It is recorded and not judged.
+- The APB error window after the readies rise (three pclk cycles, the
+  interface specification, Resets) is derived from the two-register
+  synchronizer of the clk side's release.
