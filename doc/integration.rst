@@ -379,7 +379,7 @@ Resets
      - outstanding reads (their data is dropped on arrival and the tag freed
        then), owed snoop responses (answered in order)
      - as for ``por_n``, and an APB access to a clk-side register during the
-       reset, or within three pclk cycles after the readies rise, ends with
+       reset, or within two pclk cycles after the readies rise, ends with
        ``apb_pslverr`` and no effect
    * - ``presetn``
      - APB side and its handshake state

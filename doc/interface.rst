@@ -441,7 +441,7 @@ Resets
   acknowledgement is sent with the hit bit it had.
 - An APB access to a clk-side register while the clk side is in reset ends
   with ``apb_pslverr`` and has no effect. An access to a clk-side register
-  that starts within three pclk cycles after the readies rise can still end
+  that starts within two pclk cycles after the readies rise can still end
   with ``apb_pslverr``. A reset of ``presetn`` alone leaves
   the walker running on the configuration that it holds.
 

@@ -185,6 +185,11 @@ Not checked
   snoop process and the host and DMA loops, which all act at the same time
   after a clock edge: seed 1 gives 90.0% in Verilator and 82.3% in the
   four-state simulator with the same bench. It is recorded and not judged.
-- The APB error window after the readies rise (three pclk cycles, the
-  interface specification, Resets) is derived from the two-register
-  synchronizer of the clk side's release.
+- The APB error window after the readies rise (two pclk cycles, the
+  interface specification, Resets) comes from the two-register synchronizer
+  that takes the clk side's release into pclk. A scratch run of 6100 resets
+  of ``rst_n`` and ``por_n``, with pclk at random phases and an access to
+  CTRL or WALKS 0 to 12 pclk cycles after the readies rose, gave
+  ``apb_pslverr`` only at the first and second pclk edge (16.9 ns at the
+  latest) and never later, in Verilator and in the four-state simulator.
+  A metastable first register is covered by reasoning only.
