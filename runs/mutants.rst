@@ -45,6 +45,28 @@ pass. Coverage passed in all four runs.
      - 19 of 20
      - 16, 29; 108
 
+The repairs at the ports (``runs/port-repairs.rst``) moved the top's draw:
+the release registers were rewritten, so the earlier top 29 (a clear of
+``por_release``) no longer exists, and the earlier top 108 is now top 107
+with the same change. On the RTL and bench of commit 73b8e5e,
+``--only lock,design,bench,mutants,coverage`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - survivors
+   * - lane (``build/signoff/lane.function``)
+     - 28 of 30
+     - 17 of 20
+     - 20, 28; 91, 98, 106
+   * - top (``build/signoff/sgw.function``)
+     - 29 of 30
+     - 19 of 20
+     - 16; 107
+
 The twelve runs took 23.6 s together in Verilator at the top level in the
 last run, against 17.7 s before, on a machine shared with another sign-off
 run. The survivors that the fifth runs' answers caught (lane 22 and 110,
@@ -112,11 +134,7 @@ Top
      - ``u_snoop.entry_wait[17]`` stuck at 0 in the ``ack_older`` chain
      - equivalent at the ports
      - ``acks_behind_held`` reaches it; argument below
-   * - 29
-     - ``!phase[0]`` stuck at 1 in the ``por_release`` clear
-     - outside the specification
-     - cold reset cases of ``warm_reset``; argument below
-   * - 108
+   * - 107
      - engine 0 of lane 5, ``step == WAIT && desc_valid`` inverted
        (``segment_less``)
      - equivalent
@@ -226,62 +244,17 @@ run, with times, was the same as on the RTL. The argument was worked through
 the RTL and was not proved by a tool; signoff's own proof did not finish on
 the top ("the design is too large").
 
-Cold reset (top 29)
--------------------
-
-``por_release`` normally falls at the first clk edge after ``por_n`` falls
-that leaves an even phase, an edge without a clk_h edge. The mutant clears
-it at the first clk edge. When ``por_n`` falls in phase 1 or 3, that edge is
-also a clk_h edge, so the clk side enters the cold reset one clk cycle
-earlier, and in simulation ``por_h_n`` takes the new value at the same edge,
-which puts the CXL.cache port into reset one clk_h cycle earlier. The
-release is unchanged, so every reset still ends on one clk_q edge.
-
-The specification bounds how late a port goes quiet after a reset starts,
-not how early, and a cold reset clears the CXL.cache transaction state, so
-no transfer that the port took stays owed. The mutant is therefore outside
-what the specification fixes. In hardware, the clk_h register would take
-the old value at the shared edge, and the port would not move at all.
-
-The bench had no cold reset model. The ``warm_reset`` run now ends with two
-cold resets, ``por_n`` falling in the first and in the second clk cycle
-after a clk_q edge, during traffic, with a head line of every lane held at
-the host, three snoop responses held back and CTRL changed. No response of
-those snoops and no data of those reads may follow, the clk side registers
-read their reset values, ID reads during the reset, and walks on the same
-head lines, which take the same tags, must end.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run (simulator, ``+test=warm_reset``, seed 1)
-     - result
-   * - RTL
-     - BENCH PASS
-   * - scratch copy of ``sgw_clocks.sv`` with the mutant
-     - BENCH PASS
-   * - scratch copy of the bench that pulses ``rst_n`` in place of
-       ``por_n``
-     - fails on the owed responses, the SNOOPS count and the walks that
-       wait for owed tags
-
-::
-
-  BENCH FAIL snoop response (hit 0) with no snoop outstanding (at 1223.000 ns)
-  BENCH FAIL APB read 024: 00000002, expected 00000000 (at 1536.000 ns)
-  BENCH FAIL cold reset: walks or snoops still open after 3000 clk_q cycles (at 11054.000 ns)
-
 Open
 ----
 
-- Lane 20 and top 16 and 29 survive, and so do the equivalent lane 28, 91
-  and 98 and top 108, and lane 106, which the top cannot reach. Their
+- Lane 20 and top 16 survive, and so do the equivalent lane 28, 91 and 98
+  and top 107, and lane 106, which the top cannot reach. Their
   arguments were worked through the RTL and were not proved by a tool. The scratch copies in ``build/`` change one
   RTL file and run in the simulator, not in the mutant check.
 - The 400 clk_h cycle bound of ``demand_turns`` is the bench's. The
   specification fixes the order of no two demands and gives no bound.
-- The cold reset cases do not catch top 29, and no case reaches a port
-  difference for lane 20 that the specification rules out.
+- No case reaches a port difference for lane 20 that the specification
+  rules out.
 - The gate-level runs (``--only gatesim``) were not repeated on this bench.
   ``make sim`` ran every bench run in the four-state simulator at the end of
   this pass (runs table).
