@@ -7,7 +7,8 @@ BUILD := build
 export ROOT := $(CURDIR)
 
 .PHONY: all model function function-lane function-sgw early check ci clean routed flow-gate \
-  flow-gate-fails equiv-final equiv-placed signoff signoff-lane signoff-sgw reset-paths reset-paths-fails
+  flow-gate-fails equiv-final equiv-placed signoff signoff-lane signoff-sgw reset-paths reset-paths-fails \
+  flow-gate-lane equiv-ci
 
 all: sgw
 
@@ -50,6 +51,14 @@ flow-gate: routed
 	python3 tests/flow_gate.py lane $(LANE_DIR)/reports signoff/pending
 	python3 tests/flow_gate.py sgw $(SGW_DIR)/reports signoff/pending
 
+# CI routes the lane alone, because the top's route and ECO take about two
+# hours; make signoff runs the whole flow gate and equivalence.
+flow-gate-lane: lane
+	python3 tests/flow_gate.py lane $(LANE_DIR)/reports signoff/pending
+
+equiv-ci: lane sgw
+	$(MAKE) equiv LANE_EQUIV_NETLIST=$(LANE_DIR)/6_final.v SGW_EQUIV_NETLIST=$(SGW_DIR)/3_place.v
+
 # The damaged copies are made from the lane's reports, which pass.
 flow-gate-fails: lane
 	tests/cases/flow_gate_cases.sh lane $(LANE_DIR)/reports signoff/pending $(BUILD)/flow_gate_cases/lane
@@ -73,7 +82,7 @@ reset-paths-fails:
 	  echo "reset-paths-fails: the damaged case fails as it must"; \
 	else echo "reset-paths-fails: the damaged case was not caught"; exit 1; fi
 
-ci: function sim directed synth lane sgw early check flow-gate flow-gate-fails equiv-final reset-paths workload-seeds
+ci: function sim directed synth lane sgw early check flow-gate-lane flow-gate-fails equiv-ci reset-paths workload-seeds
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
