@@ -528,8 +528,13 @@ cells are empty abstracts, so the block's GDS has no SRAM layout in them.
 Open items
 ----------
 
-The lane is signed off. The block is not: its sign-off is open on one
-goal. Every one of the project's own checks passes with nothing listed.
+At release 1.1 the lane is signed off and the block is open on one goal.
+The twenty-second layout carries the repairs at the ports (the interface
+specification as it now stands, Resets above among them) and is not signed
+off: its lane is open on the slew of 78 scan enable pins (worst 0.390 ns
+against 0.32 ns at SS, ``runs/port-repairs.rst``).
+Its top's last route left 14 router violations, and flat timing fails in
+shift mode at SS on hold from the ``cxl_data`` inputs (-3.6 ps).
 
 .. list-table::
    :header-rows: 1

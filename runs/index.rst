@@ -430,3 +430,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - lane SIGNOFF PASS (and ``--release``); top SIGNOFF OPEN on the fragment rate goal (97.7%) after renewing its record, ``--release`` FAIL on that goal alone; every own part passes, lane pins on every port with nothing listed; IR 1.54%; 20 views load, worst crossing 88.5 ps
      - ``release.rst``, ``lane-signoff.rst``, ``sgw-signoff.rst``
+   * - twenty-second layout: the repairs at the ports, ``make signoff`` on the RTL and flow of commit 5c3ad8b, lane sign-off with ``--record``
+     - both
+     - route, sign-off
+     - +13.9 (lane), +7.6 (top), +15.3 flat
+     - 0
+     - +36.3 (lane), +13.8 (top), -3.6 flat (shift SS, ``cxl_data`` inputs)
+     - n/a
+     - lane 0; top 14 (M7 shorts)
+     - lane SIGNOFF OPEN on the slew of 78 scan enable pins (0.390 ns against 0.32 ns); top flow gate fails on its 14 router violations; 351,369 leaf cells in flat timing
+     - ``port-repairs.rst``

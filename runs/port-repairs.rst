@@ -193,3 +193,55 @@ Not checked
   ``apb_pslverr`` only at the first and second pclk edge (16.9 ns at the
   latest) and never later, in Verilator and in the four-state simulator.
   A metastable first register is covered by reasoning only.
+
+Twenty-second layout
+--------------------
+
+``make signoff THREADS=8`` rebuilt both levels from the RTL and flow of
+commit 5c3ad8b, starting at 20:55 UTC with an empty build folder.
+
+- The lane's first detailed route stopped with 356 violations, 242 of them
+  in one 10 um square at the lower end of the pin channel of the segment
+  buffer RAM ``u_segbuf.u_half_1``, where the route of commit c592f03's
+  netlist closed in the router. The four ECO sessions then closed it, and
+  the last route has no violation, but they took 47 minutes. A placement
+  blockage below that channel end, tried in a scratch copy, gave 14,345
+  violations after the first route and was dropped.
+- The lane's finished timing: setup +13.9 ps on clk and +15.6 ps on clk_q,
+  hold +36.3 ps at SS and +10.7 ps at FF, and its flow gate passes.
+- Its sign-off (``runs/excerpts/lane-signoff-13.txt``) gave SIGNOFF OPEN on
+  one item: 78 scan enable pins over the 0.32 ns slew limit at SS (worst
+  0.390 ns in the lane's north half, 52 at TT and 44 at FF). The lane's
+  routed repair never sees scan_en, which its functional constraints hold
+  at 0, because the lane's flow settings do not free it for the slew repair
+  as the top's do (``slew_ports``). Freeing it changes the lane's views and
+  therefore the top's layout, so it waits for the next layout and stands in
+  ``signoff/pending``.
+- A first lane sign-off run, started before the flow had merged the lane's
+  GDS, ended with DRC and LVS unable to run and its record check failing on
+  the new workload's figures. The whole run with ``--record`` that followed
+  the GDS merge is the one above.
+- The top's first detailed route left 190 violations after its ten rounds,
+  and its four ECO sessions ran from 22:17 to 23:37 UTC. The last left 14:
+  13 M7 shorts in a 12 um stretch at x 191 to 204 um, y 171 um, and one cut
+  spacing. The flow gate fails on them alone:
+
+  ::
+
+     FAIL   sgw_route_drc            14 router violations in 5_eco_FF_drc.rpt
+     PASS   sgw_unrouted             0 unrouted signal nets
+     PASS   sgw_setup_SS             WNS +7.6 ps, 0 failing endpoints
+     PASS   sgw_hold_SS              WNS +13.8 ps, 0 failing endpoints
+     PASS   sgw_setup_FF             WNS +5.6 ps, 0 failing endpoints
+     PASS   sgw_hold_FF              WNS +7.3 ps, 0 failing endpoints
+
+- ``make flat-timing`` across both levels (351,369 leaf cells): func SS
+  passes (clk setup +15.3 ps, hold +28.5 ps; clk_q +72.5 and +35.4 ps), func
+  FF passes, shift FF passes, and shift SS fails on hold from the
+  ``cxl_data`` inputs to ``u_cxl_port.data_line`` (-3.6 ps), a path of the
+  port's input delay in shift mode. The lane pins meet their budgets at SS.
+- The 14 violations want a scripted ECO on the routed top, and the shift
+  hold a repair at the port registers; both wait for the next layout,
+  together with the lane's scan enable slew. Until then the twenty-second
+  layout is not signed off at either level, and release 1.1 stays the last
+  release.
