@@ -240,6 +240,9 @@ commit 5c3ad8b, starting at 20:55 UTC with an empty build folder.
   FF passes, shift FF passes, and shift SS fails on hold from the
   ``cxl_data`` inputs to ``u_cxl_port.data_line`` (-3.6 ps), a path of the
   port's input delay in shift mode. The lane pins meet their budgets at SS.
+- ``doc/sgw_final_layout22.png`` shows the finished top (``make
+  sgw-route-picture`` on this build). The 14 violations lie where the
+  band meets the south edge of the second north lane.
 - The 14 violations want a scripted ECO on the routed top, and the shift
   hold a repair at the port registers; both wait for the next layout,
   together with the lane's scan enable slew. Until then the twenty-second
