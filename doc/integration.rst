@@ -533,8 +533,9 @@ The twenty-second layout carries the repairs at the ports (the interface
 specification as it now stands, Resets above among them) and is not signed
 off: its lane is open on the slew of 78 scan enable pins (worst 0.390 ns
 against 0.32 ns at SS, ``runs/port-repairs.rst``).
-Its top's last route left 14 router violations, and flat timing fails in
-shift mode at SS on hold from the ``cxl_data`` inputs (-3.6 ps).
+Its top's last route left 14 router violations, flat timing fails in
+shift mode at SS on hold from the ``cxl_data`` inputs (-3.6 ps), and
+``apb_pready`` leaves an AND gate with no port buffer.
 
 .. list-table::
    :header-rows: 1

@@ -243,8 +243,17 @@ commit 5c3ad8b, starting at 20:55 UTC with an empty build folder.
 - ``doc/sgw_final_layout22.png`` shows the finished top (``make
   sgw-route-picture`` on this build). The 14 violations lie where the
   band meets the south edge of the second north lane.
+- The top's whole sign-off run gave no verdict before this pass ended
+  (``runs/excerpts/sgw-signoff-16.txt``). LVS failed on 11 shorts, those of
+  the router violations. Electrical failed on 84 slews at SS: SE pins of
+  the top's scan enable tree near 0.43 ns, two buffers at the west edge's
+  ports at 0.88 and 0.84 ns, against 0.32 ns. It failed as well on
+  ``apb_pready``, which the reset mend gates with ``prst_n`` at the port, so
+  an AND gate now drives the port with no port buffer. Bench, mutants,
+  coverage, equivalence, crossings, slack, gate-level runs and power passed.
 - The 14 violations want a scripted ECO on the routed top, and the shift
-  hold a repair at the port registers; both wait for the next layout,
-  together with the lane's scan enable slew. Until then the twenty-second
+  hold a repair at the port registers; the slews, the port buffer of
+  ``apb_pready`` and the lane's scan enable slew wait with them for the next
+  layout. Until then the twenty-second
   layout is not signed off at either level, and release 1.1 stays the last
   release.
