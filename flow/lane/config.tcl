@@ -103,6 +103,12 @@ set route_setup_margin 5       ;# ps
 set route_hold_margin 8        ;# ps
 set routed_setup_margin 15     ;# ps, room for the FF session's hold repair
 set routed_hold_margin 5       ;# ps
+# scan_en's tree is held by case analysis in both modes, so the repair never
+# saw it: the twenty-second layout reached 78 SE pins with up to 0.390 ns at
+# SS. It is freed for the routed slew repair alone, as at the top, and that
+# repair keeps the same share of each slew limit in hand.
+set slew_ports {scan_en}
+set routed_slew_margin 3       ;# percent
 # A buffer of the top's clock tree, which drives the clock pins, for the
 # insertion delay that the lane reports to the top.
 set clock_pin_driver BUFx8_ASAP7_75t_L
