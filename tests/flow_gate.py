@@ -15,9 +15,11 @@ import re
 import sys
 from pathlib import Path
 
-# The last detailed route is the FF session of the ECO stage; the SS timing
-# is the finish stage's, on the final extraction, and FF's the ECO's.
-DRC_REPORT = "5_eco_FF_drc.rpt"
+# The last detailed route is the FF session of the ECO stage at the lane and
+# the route fix after it at the top (flow/common/route_fix.tcl); the SS
+# timing is the finish stage's, on the final extraction, and FF's the ECO's
+# FF session, which at the top comes before the route fix's new wires.
+DRC_REPORTS = {"lane": "5_eco_FF_drc.rpt", "sgw": "5_fix_drc.rpt"}
 ROUTING_REPORT = "6_final_routing.rpt"
 TIMING_REPORTS = {"SS": "6_final_timing.rpt", "FF": "5_eco_FF_timing.rpt"}
 
@@ -108,8 +110,11 @@ def main():
             print(f"{'FAIL':6} {key:24} could not be read: {error}")
 
     def drc():
-        count = drc_count(reports / DRC_REPORT)
-        judge(f"{level}_route_drc", count > 0, f"{count} router violations in {DRC_REPORT}")
+        if level not in DRC_REPORTS:
+            raise Unreadable(f"no last route report is known for level {level}")
+        name = DRC_REPORTS[level]
+        count = drc_count(reports / name)
+        judge(f"{level}_route_drc", count > 0, f"{count} router violations in {name}")
 
     def unrouted():
         count = unrouted_count(reports / ROUTING_REPORT)

@@ -140,11 +140,18 @@ set routed_setup_margin 5      ;# ps
 set routed_hold_margin 5       ;# ps
 # Sign-off read two cxl_data port paths 7.7 ps worse in shift mode than the
 # flow's shift session at SS (+5.2 against -2.5 ps).
-set routed_shift_hold_margin 20 ;# ps
+# Flat timing of the twenty-second layout read the same ports 3.6 ps short in
+# shift mode at SS, where this session had aimed at 20 ps.
+set routed_shift_hold_margin 35 ;# ps
 # scan_en's tree is held by case analysis in both modes. The thirteenth
 # layout reached the ORT's SE pins with 0.534 ns at SS, from a BUFx2 that
 # drove 58 of them over 60 um.
 set slew_ports {scan_en}
+# scan_en's leaves (flow/sgw/scan_tree.tcl): a buffer for at most this many
+# SE pins within one square of the grid.
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+set scan_enable_leaf_bin 30     ;# um
+set scan_enable_leaf_loads 20
 # Sign-off read four pins on a lane's scan_out net at 0.3226 ns against the
 # 0.32 ns limit, where the flow's session met it.
 set routed_slew_margin 3       ;# percent
@@ -158,6 +165,15 @@ set routed_slew_margin 3       ;# percent
 # With the ORT's pins clear of the M5 tracks the fifth layout's detailed
 # route closed, and the ECO repairs timing on the extracted routes.
 set droute_end_iter 10
+# The route fix (flow/common/route_fix.tcl): buffers on pins over 288 ps,
+# sign-off's 0.32 ns less a tenth, with scan_en and scan_mode freed, since
+# sign-off checks slews whatever the case analysis holds; pins of a net
+# within 20 um share a buffer, up to 16 of them.
+set fix_slew_limit 288          ;# ps
+set fix_free_ports {scan_en scan_mode}
+set fix_group 20                ;# um
+set fix_group_loads 16
+set fix_buffer_cell BUFx4_ASAP7_75t_R
 set global_route_repair 1
 set global_route_repair_design 0
 set routed_repair 1

@@ -84,8 +84,14 @@ tool_global_placement $place_seed -timing_driven -routability_driven -density $p
 stitch_scan_chains $scan_chains $scan_first_bit $scan_register_pattern $scan_clock_order \
   $scan_sync_first $scan_lockup_cell $scan_out_gate $::env(RESULTS_DIR)/scan_chains.txt
 connect_clock_gates $scan_gate_pattern
-# The lockup latches and chain-end buffers are new instances: join their
-# supply pins to the grid's nets.
+# Chain-end gates at their ports, scan_en's leaves and buffers on outputs
+# that logic drives (flow/sgw/scan_tree.tcl).
+source $::env(FLOW_DIR)/sgw/scan_tree.tcl
+place_chain_end_gates
+place_scan_enable_leaves $scan_enable_leaf_cell $scan_enable_leaf_bin $scan_enable_leaf_loads
+buffer_logic_outputs $port_buffer_cell
+# The lockup latches, chain-end buffers, scan enable leaves and output
+# buffers are new instances: join their supply pins to the grid's nets.
 global_connect
 
 # The router's own settings for the repairs below come from the make line.
