@@ -77,7 +77,7 @@ $(SGW_DIR)/2_floorplan.odb: $(SGW_PNR_NETLIST) $(SGW_SETTINGS) $(SGW_SDC) flow/s
 $(SGW_DIR)/2_scan.odb: $(SGW_DIR)/2_floorplan.odb flow/sgw/scan.tcl flow/common/scan.tcl
 	$(sgw_pnr) -log $(SGW_LOGS)/2_scan.log flow/sgw/scan.tcl || (rm -f $@; false)
 
-$(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb flow/sgw/place.tcl flow/common/stitch.tcl \
+$(SGW_DIR)/3_place.odb: $(SGW_DIR)/2_scan.odb flow/sgw/place.tcl flow/sgw/scan_tree.tcl flow/common/stitch.tcl \
   tools/sgw_place_repair.tcl $(SGW_SETTINGS) $(SGW_SDC) $(SGW_BUDGETS)
 	$(sgw_pnr) -log $(SGW_LOGS)/3_place.log flow/sgw/place.tcl || (rm -f $@; false)
 
@@ -92,8 +92,10 @@ $(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/s
 # The last repairs run on extracted parasitics: shift mode at SS and at FF
 # first, a corner a session, then the functional mode at SS, and at FF in a
 # session that holds SS too, so that hold buffers at FF keep setup at SS.
-$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC) \
-  constraints/sgw/shift.sdc $(SGW_BUDGETS)
+# The route fix then routes again the nets of the router's violations that
+# are left (flow/common/route_fix.tcl).
+$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/route_fix.tcl flow/common/summary.tcl \
+  $(SGW_SETTINGS) $(SGW_SDC) constraints/sgw/shift.sdc $(SGW_BUDGETS)
 	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS $(sgw_env) \
 	  SDC_FILE=constraints/sgw/shift.sdc $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
 	  -log $(SGW_LOGS)/5_eco_shift_SS.log flow/common/eco.tcl || (rm -f $@; false)
@@ -102,8 +104,10 @@ $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/sum
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_shift_FF.log flow/common/eco.tcl || (rm -f $@; false)
 	ECO_INPUT=$(SGW_DIR)/5_eco_shift_FF.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_SS.odb CORNER=SS $(sgw_pnr) \
 	  -log $(SGW_LOGS)/5_eco_SS.log flow/common/eco.tcl || (rm -f $@; false)
-	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$@ CORNER=SS_FF ECO_TAG=FF $(sgw_env) \
+	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_FF.odb CORNER=SS_FF ECO_TAG=FF $(sgw_env) \
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
+	FIX_INPUT=$(SGW_DIR)/5_eco_FF.odb FIX_DRC_INPUT=$(SGW_REPORTS)/5_eco_FF_drc.rpt FIX_OUTPUT=$@ $(sgw_pnr) \
+	  -log $(SGW_LOGS)/5_fix.log flow/common/route_fix.tcl || (rm -f $@; false)
 
 $(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
 	$(sgw_pnr) -log $(SGW_LOGS)/6_final.log flow/common/finish.tcl || (rm -f $@; false)
