@@ -3,18 +3,18 @@ lane,bench_cycles,51850
 lane,bench_fragment_rate_pct,96.6
 lane,bench_line_rate_pct,100
 lane,bench_snoop_fragment_rate_pct,90
-lane,cell_area_um2,5786.5
+lane,cell_area_um2,5786.6
 lane,core_area_um2,12543.5
 lane,die_area_um2,13033.8
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.009332
+lane,hold_slack_ns,0.009329
 lane,period_ns,0.78125
-lane,power_mw,45.066
-lane,setup_slack_ns,0.01916
+lane,power_mw,45.0667
+lane,setup_slack_ns,0.021649
 lane,synth_cells,25394
 lane,timed_endpoints,35198
-lane,wire_length_um,258827
+lane,wire_length_um,258908
 sgw,bench_cycles,3714
 sgw,bench_fragment_rate_pct,97.7
 sgw,bench_line_rate_pct,98.9
