@@ -92,9 +92,12 @@ $(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/s
 # The last repairs run on extracted parasitics: shift mode at SS and at FF
 # first, a corner a session, then the functional mode at SS, and at FF in a
 # session that holds SS too, so that hold buffers at FF keep setup at SS.
-# The route fix then routes again the nets of the router's violations that
-# are left (flow/common/route_fix.tcl).
-$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/route_fix.tcl flow/common/summary.tcl \
+# The hold buffer recovery then takes hold buffers off paths that miss
+# setup, by the hold that four sessions of one corner and mode each measure
+# (flow/common/hold_recovery.tcl), and the route fix routes again the nets
+# of the router's violations that are left (flow/common/route_fix.tcl).
+$(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/hold_recovery.tcl flow/common/route_fix.tcl \
+  flow/common/summary.tcl \
   $(SGW_SETTINGS) $(SGW_SDC) constraints/sgw/shift.sdc $(SGW_BUDGETS)
 	ECO_INPUT=$< ECO_OUTPUT=$(SGW_DIR)/5_eco_shift.odb CORNER=SS ECO_TAG=shift_SS $(sgw_env) \
 	  SDC_FILE=constraints/sgw/shift.sdc $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) \
@@ -106,7 +109,16 @@ $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/rou
 	  -log $(SGW_LOGS)/5_eco_SS.log flow/common/eco.tcl || (rm -f $@; false)
 	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_FF.odb CORNER=SS_FF ECO_TAG=FF $(sgw_env) \
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
-	FIX_INPUT=$(SGW_DIR)/5_eco_FF.odb FIX_DRC_INPUT=$(SGW_REPORTS)/5_eco_FF_drc.rpt FIX_OUTPUT=$@ $(sgw_pnr) \
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	RECOVER_STEP=measure RECOVER_INPUT=$(SGW_DIR)/5_eco_FF.odb RECOVER_TABLE=$(SGW_REPORTS)/5_recover_$(mode)_$(corner).txt \
+	  $(sgw_env) SDC_FILE=constraints/sgw/$(mode).sdc LIB_FILES="$(LIBS_$(corner))" BLOCK_LIBS=$(BUILD)/lane/views/sgw_lane_$(corner).lib \
+	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_recover_$(mode)_$(corner).log \
+	  flow/common/hold_recovery.tcl || { rm -f $@; exit 1; };))
+	RECOVER_STEP=apply RECOVER_INPUT=$(SGW_DIR)/5_eco_FF.odb RECOVER_OUTPUT=$(SGW_DIR)/5_eco_recovered.odb \
+	  RECOVER_TABLES="$(foreach mode,func shift,$(foreach corner,SS FF,$(SGW_REPORTS)/5_recover_$(mode)_$(corner).txt))" \
+	  RECOVER_DRC_INPUT=$(SGW_REPORTS)/5_eco_FF_drc.rpt RECOVER_DRC=$(SGW_REPORTS)/5_recover_drc.rpt \
+	  $(sgw_pnr) -log $(SGW_LOGS)/5_recover.log flow/common/hold_recovery.tcl || (rm -f $@; false)
+	FIX_INPUT=$(SGW_DIR)/5_eco_recovered.odb FIX_DRC_INPUT=$(SGW_REPORTS)/5_recover_drc.rpt FIX_OUTPUT=$@ $(sgw_pnr) \
 	  -log $(SGW_LOGS)/5_fix.log flow/common/route_fix.tcl || (rm -f $@; false)
 
 $(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
