@@ -159,7 +159,7 @@ if {[dict size $removed]} {
 tool_extract_for_timing $::env(RCX_RULES)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-clock_summary $::env(REPORTS_DIR)/5_recover_timing.rpt "Setup and hold at SS after the hold buffer recovery"
+clock_summary $::env(RECOVER_TIMING) "Setup and hold at SS after the hold buffer recovery"
 
 # SAVE
 write_db $::env(RECOVER_OUTPUT)
