@@ -89,12 +89,32 @@ $(SGW_DIR)/5_route.odb: $(SGW_DIR)/4_cts.odb flow/common/route.tcl flow/common/s
   $(SGW_BUDGETS)
 	$(sgw_pnr) -log $(SGW_LOGS)/5_route.log flow/common/route.tcl || (rm -f $@; false)
 
+# One pass of the hold buffer recovery: four measuring sessions, then the
+# recovery. Its input is the ECO's FF session or the pass before, whose
+# router report it carries on.
+sgw_recover_input = $(if $(filter 1,$(1)),$(SGW_DIR)/5_eco_FF.odb,$(SGW_DIR)/5_eco_recovered_$(shell expr $(1) - 1).odb)
+sgw_recover_drc = $(if $(filter 1,$(1)),$(SGW_REPORTS)/5_eco_FF_drc.rpt,$(SGW_REPORTS)/5_recover_$(shell expr $(1) - 1)_drc.rpt)
+define sgw_recover
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	RECOVER_STEP=measure RECOVER_INPUT=$(call sgw_recover_input,$(1)) \
+	  RECOVER_TABLE=$(SGW_REPORTS)/5_recover_$(1)_$(mode)_$(corner).txt \
+	  $(sgw_env) SDC_FILE=constraints/sgw/$(mode).sdc LIB_FILES="$(LIBS_$(corner))" BLOCK_LIBS=$(BUILD)/lane/views/sgw_lane_$(corner).lib \
+	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_recover_$(1)_$(mode)_$(corner).log \
+	  flow/common/hold_recovery.tcl || { rm -f $@; exit 1; };))
+	RECOVER_STEP=apply RECOVER_INPUT=$(call sgw_recover_input,$(1)) RECOVER_OUTPUT=$(SGW_DIR)/5_eco_recovered_$(1).odb \
+	  RECOVER_TABLES="$(foreach mode,func shift,$(foreach corner,SS FF,$(SGW_REPORTS)/5_recover_$(1)_$(mode)_$(corner).txt))" \
+	  RECOVER_DRC_INPUT=$(call sgw_recover_drc,$(1)) RECOVER_DRC=$(SGW_REPORTS)/5_recover_$(1)_drc.rpt RECOVER_TIMING=$(SGW_REPORTS)/5_recover_$(1)_timing.rpt \
+	  $(sgw_pnr) -log $(SGW_LOGS)/5_recover_$(1).log flow/common/hold_recovery.tcl || (rm -f $@; false)
+
+endef
+
 # The last repairs run on extracted parasitics: shift mode at SS and at FF
 # first, a corner a session, then the functional mode at SS, and at FF in a
 # session that holds SS too, so that hold buffers at FF keep setup at SS.
-# The hold buffer recovery then takes hold buffers off paths that miss
-# setup, by the hold that four sessions of one corner and mode each measure
-# (flow/common/hold_recovery.tcl), and the route fix routes again the nets
+# Two passes of the hold buffer recovery then take hold buffers off paths
+# that miss setup, by the hold that four sessions of one corner and mode
+# each measure (flow/common/hold_recovery.tcl); the second sees the slack
+# that the first left. The route fix routes again the nets
 # of the router's violations that are left (flow/common/route_fix.tcl).
 $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/hold_recovery.tcl flow/common/route_fix.tcl \
   flow/common/summary.tcl \
@@ -109,16 +129,8 @@ $(SGW_DIR)/5_eco.odb: $(SGW_DIR)/5_route.odb flow/common/eco.tcl flow/common/hol
 	  -log $(SGW_LOGS)/5_eco_SS.log flow/common/eco.tcl || (rm -f $@; false)
 	ECO_INPUT=$(SGW_DIR)/5_eco_SS.odb ECO_OUTPUT=$(SGW_DIR)/5_eco_FF.odb CORNER=SS_FF ECO_TAG=FF $(sgw_env) \
 	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_eco_FF.log flow/common/eco.tcl || (rm -f $@; false)
-	$(foreach mode,func shift,$(foreach corner,SS FF,\
-	RECOVER_STEP=measure RECOVER_INPUT=$(SGW_DIR)/5_eco_FF.odb RECOVER_TABLE=$(SGW_REPORTS)/5_recover_$(mode)_$(corner).txt \
-	  $(sgw_env) SDC_FILE=constraints/sgw/$(mode).sdc LIB_FILES="$(LIBS_$(corner))" BLOCK_LIBS=$(BUILD)/lane/views/sgw_lane_$(corner).lib \
-	  $(LAYPNR) -exit -no_splash -threads $(SGW_THREADS) -log $(SGW_LOGS)/5_recover_$(mode)_$(corner).log \
-	  flow/common/hold_recovery.tcl || { rm -f $@; exit 1; };))
-	RECOVER_STEP=apply RECOVER_INPUT=$(SGW_DIR)/5_eco_FF.odb RECOVER_OUTPUT=$(SGW_DIR)/5_eco_recovered.odb \
-	  RECOVER_TABLES="$(foreach mode,func shift,$(foreach corner,SS FF,$(SGW_REPORTS)/5_recover_$(mode)_$(corner).txt))" \
-	  RECOVER_DRC_INPUT=$(SGW_REPORTS)/5_eco_FF_drc.rpt RECOVER_DRC=$(SGW_REPORTS)/5_recover_drc.rpt \
-	  $(sgw_pnr) -log $(SGW_LOGS)/5_recover.log flow/common/hold_recovery.tcl || (rm -f $@; false)
-	FIX_INPUT=$(SGW_DIR)/5_eco_recovered.odb FIX_DRC_INPUT=$(SGW_REPORTS)/5_recover_drc.rpt FIX_OUTPUT=$@ $(sgw_pnr) \
+	$(foreach pass,1 2,$(call sgw_recover,$(pass)))
+	FIX_INPUT=$(SGW_DIR)/5_eco_recovered_2.odb FIX_DRC_INPUT=$(SGW_REPORTS)/5_recover_2_drc.rpt FIX_OUTPUT=$@ $(sgw_pnr) \
 	  -log $(SGW_LOGS)/5_fix.log flow/common/route_fix.tcl || (rm -f $@; false)
 
 $(SGW_DIR)/6_final.odb: $(SGW_DIR)/5_eco.odb flow/common/finish.tcl flow/common/summary.tcl $(SGW_SETTINGS) $(SGW_SDC)
