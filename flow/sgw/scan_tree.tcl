@@ -56,7 +56,8 @@ proc place_scan_enable_leaves {cell bin max_loads} {
         incr sy $y
       }
       set n [llength $group]
-      set net [odb::dbNet_create $block scan_en_leaf_$leaves]
+      # A net and an instance of one name stop the Verilog readers.
+      set net [odb::dbNet_create $block scan_en_leaf_net_$leaves]
       set buffer [odb::dbInst_create $block $master scan_en_leaf_$leaves]
       $buffer setLocation [expr {$sx / $n}] [expr {$sy / $n}]
       $buffer setPlacementStatus PLACED
