@@ -529,13 +529,13 @@ Open items
 ----------
 
 At release 1.1 the lane is signed off and the block is open on one goal.
-The twenty-second layout carries the repairs at the ports (the interface
-specification as it now stands, Resets above among them) and is not signed
-off: its lane is open on the slew of 78 scan enable pins (worst 0.390 ns
-against 0.32 ns at SS, ``runs/port-repairs.rst``).
-Its top's last route left 14 router violations, flat timing fails in
-shift mode at SS on hold from the ``cxl_data`` inputs (-3.6 ps), and
-``apb_pready`` leaves an AND gate with no port buffer.
+The twenty-third layout carries the repairs at the ports (the interface
+specification as it now stands, Resets above among them). Its lane is
+signed off. Its top is not. Setup at SS misses by 57.7 ps on the
+self-loop of the warm reset's release register, whose hold padding the path
+from the phase counter shares, and its last route left 42 router
+violations (``runs/port-repairs.rst``,
+Twenty-third layout). The figures below stay those of release 1.1.
 
 .. list-table::
    :header-rows: 1

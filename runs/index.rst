@@ -440,3 +440,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - lane 0; top 14 (M7 shorts)
      - lane SIGNOFF OPEN on the slew of 78 scan enable pins (0.390 ns against 0.32 ns); top flow gate fails on its 14 router violations; 351,369 leaf cells in flat timing
      - ``port-repairs.rst``
+   * - twenty-third layout: lane flow with ``scan_en`` freed for the routed slew repair, top with scan enable leaves, chain-end gates at their ports, a port buffer on ``apb_pready``, two hold buffer recovery passes and the route fix; lane sign-off with ``--record``
+     - both
+     - route, sign-off
+     - +21.6 (lane), -57.7 (top)
+     - 0
+     - +9.3 (lane), +13.3 (top, SS)
+     - n/a
+     - lane 0; top 42
+     - lane SIGNOFF PASS; top flow gate fails on its router violations and on setup (``warm_release`` self-loop); top sign-off could not read its finished netlist (a net and a cell named alike); flat timing not run
+     - ``port-repairs.rst``

@@ -257,3 +257,74 @@ commit 5c3ad8b, starting at 20:55 UTC with an empty build folder.
   layout. Until then the twenty-second
   layout is not signed off at either level, and release 1.1 stays the last
   release.
+
+Twenty-third layout
+-------------------
+
+The lane's flow now frees ``scan_en`` for the routed slew repair
+(``slew_ports``), as the top's does. The top's placement lays a buffer for
+at most 20 SE pins within each 30 um square (612 leaves for 11,356 pins),
+puts the chain-end gates at their port buffers and buffers ``apb_pready``
+at its pin (``flow/sgw/scan_tree.tcl``). Its shift-mode ECO sessions aim at
+35 ps of hold, and two new stages follow the ECO: the hold buffer recovery
+(``flow/common/hold_recovery.tcl``) and the route fix
+(``flow/common/route_fix.tcl``).
+
+- The lane was rebuilt by ``make`` on commit adb9e4d (02:00 to 02:58 UTC)
+  and its whole sign-off with ``--record`` gave SIGNOFF PASS
+  (``runs/excerpts/lane-signoff-14.txt``): setup +21.6 ps, hold +9.3 ps,
+  every slew within its limit. The slew row left ``signoff/pending``.
+- On the twenty-second top's ECO database, the route fix alone took its 14
+  violations to none in one round of 24 nets (7.5 minutes). With its slew
+  step first (69 buffers on 48 nets), the rounds went 25, 42, 24 and 0. A
+  round that also took every net whose guides crossed a violation's box
+  grown by 2 um routed 2,778 nets and ended with thousands, so the rounds
+  take only the nets that the reports name.
+- The top's global-route repair, which loads both corners, left 20,648
+  hold buffers and 362 endpoints missing setup (clk -119.1 ps at SS). The
+  ECO sessions could not win it back (-118.8 ps after the last). Of the 134
+  failing paths read on the shift-mode database, 128 carried hold buffers,
+  and the worst, ``u_clocks.phase[0]`` to ``por_release``, held 29 of them
+  (1,059 ps) with +141 ps of hold at FF in a session of that corner alone.
+  This is the mixed-corner trap of the clock muxes, where a session with
+  both corners gives the fast corner the slow latency up to the mux.
+- The first recovery pass took 117 hold buffers off 164 paths and left clk
+  at -57.5 ps on 10 endpoints; the second took 8 more and left -57.5 ps on
+  6. The worst is the self-loop of ``u_clocks.warm_release``: its
+  hold-enable mux (``phase == 2``) and the path from ``phase[0]``, whose
+  register sits at the clock mux 600 ps ahead of the release registers,
+  share a tail of 20 hold buffers that the phase path still needs at FF.
+  Moving that padding onto the phase branch, or taking ``phase == 2``
+  through a register at the leaves, is left to the next layout.
+- The route fix put 52 buffers on 38 nets over 288 ps, and its rounds went
+  67, 75, 68, 33 and 42 violations; the M7 hotspot at the south edge of the
+  second north lane (y 171 um) stayed the worst. The finished top's flow
+  gate:
+
+  ::
+
+     FAIL   sgw_route_drc            42 router violations in 5_fix_drc.rpt
+     PASS   sgw_unrouted             0 unrouted signal nets
+     FAIL   sgw_setup_SS             WNS -57.7 ps, 32 failing endpoints (6_final_timing.rpt)
+     PASS   sgw_hold_SS              WNS +13.3 ps, 0 failing endpoints (6_final_timing.rpt)
+     FAIL   sgw_setup_FF             WNS -118.8 ps, 226 failing endpoints (5_eco_FF_timing.rpt)
+     PASS   sgw_hold_FF              WNS +6.6 ps, 0 failing endpoints (5_eco_FF_timing.rpt)
+
+  The FF rows are the ECO's last session, which holds both corners and
+  comes before the recovery; no FF session follows the recovery, so the
+  top's FF figures of this layout were not read.
+- The top's sign-off (``runs/excerpts/sgw-signoff-17.txt``) could not read
+  the finished netlist: 566 scan enable leaves named their net and their
+  buffer alike, which the Verilog reader refuses, so equivalence, power,
+  IR and the gate-level runs stopped with an error. The flow now names the
+  leaf nets apart (commit 34a3d59). ``make flat-timing`` was not run on
+  this layout.
+- While the sign-off ran, a ``make`` target without the stage files marked
+  old began to place and route the top again from its floorplan, because
+  ``flow/sgw/config.tcl`` had gained the recovery's settings; it was stopped
+  in its route stage, and the finished layout's files (``6_final``,
+  ``final.def``, ``final.gds``, the SPEF and the views) are those of the
+  run above. The floorplan to clock tree databases in the build folder are
+  that rerun's.
+- ``doc/sgw_final_layout23.png`` shows the finished top.
+- Release 1.1 stays the last release.
