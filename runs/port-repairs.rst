@@ -315,10 +315,22 @@ at its pin (``flow/sgw/scan_tree.tcl``). Its shift-mode ECO sessions aim at
   top's FF figures of this layout were not read.
 - The top's sign-off (``runs/excerpts/sgw-signoff-17.txt``) could not read
   the finished netlist: 566 scan enable leaves named their net and their
-  buffer alike, which the Verilog reader refuses, so equivalence, power,
-  IR and the gate-level runs stopped with an error. The flow now names the
-  leaf nets apart (commit 34a3d59). ``make flat-timing`` was not run on
-  this layout.
+  buffer alike, which the Verilog reader refuses, so RTL, structure,
+  crossings, equivalence, power, IR and the finished netlist's gate-level
+  run stopped with an error, and the parasitics check found those 566 nets
+  without parasitics. The flow now names the leaf nets apart (commit
+  34a3d59). ``make flat-timing`` was not run on this layout.
+- Of the checks that ran, slack fails on setup at SS (-51.3 ps, the
+  ``warm_release`` self-loop) and on hold at TT and FF (-12.1 and -26.6 ps,
+  ``u_req_arb.alloc_tag_addr[21]`` into the data pin of tag register file
+  15). The recovery's bound read that path as safe at FF, so its measure
+  of a buffer's worst hold slack does not hold for the register files'
+  data pins after the new route; this weakness of the recovery is not
+  mended. Electrical fails on 10 pins at SS, the worst 0.490 ns at the
+  input of a route-fix buffer: the fix puts its buffer at the far load, so
+  the long wire from the driver still ends on one pin. The scan enable
+  leaves, the chain-end gates and the ``apb_pready`` buffer left no slew
+  and no port buffer item.
 - While the sign-off ran, a ``make`` target without the stage files marked
   old began to place and route the top again from its floorplan, because
   ``flow/sgw/config.tcl`` had gained the recovery's settings; it was stopped
