@@ -330,7 +330,9 @@ at its pin (``flow/sgw/scan_tree.tcl``). Its shift-mode ECO sessions aim at
   input of a route-fix buffer: the fix puts its buffer at the far load, so
   the long wire from the driver still ends on one pin. The scan enable
   leaves, the chain-end gates and the ``apb_pready`` buffer left no slew
-  and no port buffer item.
+  and no port buffer item. LVS fails on 21 shorts, those of the router
+  violations. The run gave no verdict before this pass ended; what it had
+  finished by 07:17 UTC stands in the excerpt.
 - While the sign-off ran, a ``make`` target without the stage files marked
   old began to place and route the top again from its floorplan, because
   ``flow/sgw/config.tcl`` had gained the recovery's settings; it was stopped
