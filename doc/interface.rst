@@ -405,10 +405,11 @@ Resets
 
 - The dividers have no reset. Their phase is set by ``div_sync`` alone, so
   the chip must pulse ``div_sync`` before ``por_n`` ends.
-- ``rst_n`` and ``por_n`` are synchronized in clk, and every clk, clk_h and
-  clk_q reset register takes the synchronizer's state on the same clk_q edge,
-  so the three sides enter reset together and leave it together, for a pulse
-  of any length. The dividers run through every reset.
+- ``rst_n`` and ``por_n`` are synchronized in clk, and every reset register
+  of the top takes the synchronizer's state on the same clk_q edge, so the
+  three sides enter reset together and leave it together, for a pulse of any
+  length; each lane's clk side follows one clk cycle later. The dividers run
+  through every reset.
 - While the logic behind a port is in reset, its ready and its valid are low.
   That holds for every CXL.cache, queue manager and DMA port during ``rst_n``
   and ``por_n``, and for the APB port during ``presetn``.
