@@ -33,6 +33,7 @@ module sgw_clocks (
   logic warm_synced_n;
   logic por_release;
   logic warm_release;
+  logic release_phase;
   logic core_async_n;
   logic core_seen_n;
   logic apb_state_n;
@@ -139,12 +140,22 @@ module sgw_clocks (
   // RESET RELEASE ON A CLK_Q EDGE
   // The release registers are the only registers that sample the clk
   // synchronizers, and they do so only in the clk cycle before a clk_q edge.
-  // Every clk, clk_h and clk_q reset register therefore enters and leaves
-  // reset on that edge, for a pulse of any length. They change only at a clk
-  // edge without a clk_h edge, like every clk register that a divided clock
-  // samples, so simulation sees no race at the crossing.
+  // Every reset register of the top therefore enters and leaves reset on that
+  // edge, for a pulse of any length. They change only at a clk edge without a
+  // clk_h edge, like every clk register that a divided clock samples, so
+  // simulation sees no race at the crossing.
+  // release_phase is a local copy of phase == 2, decoded a cycle ahead, as the
+  // band units keep theirs: the phase counter is clocked at the clock tree's
+  // trunk, and the hold delay that its early clock needs then lies on the
+  // path into this copy alone. After an edge that samples div_sync the copy
+  // is off for one cycle; div_sync comes before por_n ends, while both
+  // synchronizers hold their outputs low, so that cycle's sample is a 0.
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    release_phase <= phase == 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_phase) begin
       por_release <= por_synced_n;
       warm_release <= warm_synced_n;
     end
