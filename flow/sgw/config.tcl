@@ -166,10 +166,12 @@ set routed_slew_margin 3       ;# percent
 # route closed, and the ECO repairs timing on the extracted routes.
 set droute_end_iter 10
 # The hold buffer recovery (flow/common/hold_recovery.tcl) takes hold
-# buffers off paths within 5 ps of setup at SS, and leaves at least 10 ps
-# of hold on each in every mode at SS and FF.
+# buffers off paths within 5 ps of setup at SS, and leaves at least 30 ps
+# of hold on each in every mode at SS and FF. Sign-off read a tag register
+# file's data pin 26.6 ps short of hold at FF where the twenty-third layout's
+# recovery had left 10 ps by its own measure.
 set recover_setup_margin 5      ;# ps
-set recover_hold_margin 10      ;# ps
+set recover_hold_margin 30      ;# ps
 # The route fix (flow/common/route_fix.tcl): buffers on pins over 288 ps,
 # sign-off's 0.32 ns less a tenth, with scan_en and scan_mode freed, since
 # sign-off checks slews whatever the case analysis holds; pins of a net
