@@ -87,23 +87,45 @@ set block [ord::get_db_block]
 # Sign-off checks the slew of every pin, in every mode, whatever the case
 # analysis holds. On extracted parasitics, with the ports of fix_free_ports
 # freed from their case analysis and a limit of fix_slew_limit ps on the
-# design, each input pin over it gets a buffer at the pin; pins of one net
-# within fix_group um of each other share one. Only the new buffers are
-# legalized, the nets that they cut are routed again, and outputs over the
-# limit, whose loads get buffers, are listed. The twenty-second layout's
-# top ended its ECO with 84 pins over sign-off's 0.32 ns at SS: the scan
-# enable tree and two chain-end nets, which the functional ECO sessions
-# hold by case analysis, and a few long nets into the lanes.
+# design, the input pins over it get buffers. Pins of one net within
+# fix_group um of each other share one, placed halfway from the net's driver
+# to them: on the twenty-third layout's top a buffer at the loads left the
+# long wire on its own input, which sign-off read at up to 0.490 ns. Only the
+# new buffers are legalized, the nets that they cut are routed again, and
+# outputs over the limit, whose loads get buffers, are listed. A second pass
+# takes the slews that the first left.
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
-if {[info exists fix_slew_limit]} {
+
+proc pin_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The driver's location: an output pin of a cell, or an input port.
+proc driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_center $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [pin_center $bterm]
+    }
+  }
+  error "ROUTE FIX no driver on [$net getName]"
+}
+
+set slew_passes 2
+for {set pass 1} {[info exists fix_slew_limit] && $pass <= $slew_passes} {incr pass} {
   tool_extract_for_timing $::env(RCX_RULES)
   if {[info exists fix_free_ports]} {
     unset_case_analysis [get_ports $fix_free_ports]
   }
   set_max_transition $fix_slew_limit [current_design]
-  set slew_report $reports/5_fix_slew.rpt
+  set slew_report $reports/5_fix_slew_${pass}.rpt
   report_check_types -max_slew -violators > $slew_report
   set file [open $slew_report]
   set over {}
@@ -128,81 +150,85 @@ if {[info exists fix_slew_limit]} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    dict lappend by_net [[$iterm getNet] getName] \
-      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+    dict lappend by_net [[$iterm getNet] getName] [concat [pin_center $iterm] [list $pin]]
   }
-  puts "ROUTE FIX [llength $over] pins over $fix_slew_limit ps, [dict size $by_net] nets to buffer; outputs left: $outputs"
-  if {[dict size $by_net]} {
-    global_route -start_incremental
-    set step [dbu $fix_group]
-    set buffers [dict create]
-    set cut {}
-    dict for {net_name members} $by_net {
-      lappend cut $net_name
-      set members [lsort -integer -index 0 $members]
-      while {[llength $members]} {
-        lassign [lindex $members 0] x0 y0
-        set group {}
-        set rest {}
-        foreach member $members {
-          lassign $member x y
-          if {[llength $group] < $fix_group_loads && abs($x - $x0) + abs($y - $y0) <= $step} {
-            lappend group $member
-          } else {
-            lappend rest $member
-          }
-        }
-        set members $rest
-        set sx 0
-        set sy 0
-        set pins {}
-        foreach member $group {
-          lassign $member x y pin
-          incr sx $x
-          incr sy $y
-          lappend pins $pin
-        }
-        set n [llength $group]
-        set buffer [insert_buffer -buffer_cell $fix_buffer_cell -load_pins $pins \
-          -location [list [um [expr {$sx / $n}]] [um [expr {$sy / $n}]]] -buffer_name slew_fix -net_name slew_fix]
-        if {[catch {get_full_name $buffer} buffer_name]} {
-          set buffer_name [$buffer getName]
-        }
-        dict set buffers $buffer_name 1
-      }
-    }
-    puts "ROUTE FIX [dict size $buffers] buffers on [llength $cut] nets"
-    # Only the new buffers move in legalization.
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-    foreach net_name $cut {
-      set wire [[$block findNet $net_name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    set slew_route $reports/5_fix_0_drc.rpt
-    detailed_route -output_drc $slew_route -verbose 1 {*}$route_args
-    tool_check_wiring
-    set records [read_violations $slew_route]
-    puts "ROUTE FIX after the slew buffers: [llength $records] violations"
-    file copy -force $slew_route $final
-  }
+  puts "ROUTE FIX slew pass $pass: [llength $over] pins over $fix_slew_limit ps, [dict size $by_net] nets to buffer; outputs left: $outputs"
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  if {![dict size $by_net]} {
+    break
+  }
+
+  global_route -start_incremental
+  set step [dbu $fix_group]
+  set buffers [dict create]
+  set cut {}
+  dict for {net_name members} $by_net {
+    lappend cut $net_name
+    lassign [driver_center [$block findNet $net_name]] dx dy
+    set members [lsort -integer -index 0 $members]
+    while {[llength $members]} {
+      lassign [lindex $members 0] x0 y0
+      set group {}
+      set rest {}
+      foreach member $members {
+        lassign $member x y
+        if {[llength $group] < $fix_group_loads && abs($x - $x0) + abs($y - $y0) <= $step} {
+          lappend group $member
+        } else {
+          lappend rest $member
+        }
+      }
+      set members $rest
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach member $group {
+        lassign $member x y pin
+        incr sx $x
+        incr sy $y
+        lappend pins $pin
+      }
+      set n [llength $group]
+      set bx [expr {($dx + $sx / $n) / 2}]
+      set by [expr {($dy + $sy / $n) / 2}]
+      set buffer [insert_buffer -buffer_cell $fix_buffer_cell -load_pins $pins \
+        -location [list [um $bx] [um $by]] -buffer_name slew_fix -net_name slew_fix]
+      if {[catch {get_full_name $buffer} buffer_name]} {
+        set buffer_name [$buffer getName]
+      }
+      dict set buffers $buffer_name 1
+    }
+  }
+  puts "ROUTE FIX slew pass $pass: [dict size $buffers] buffers on [llength $cut] nets"
+
+  # Only the new buffers move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach net_name $cut {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set slew_route $reports/5_fix_slew_${pass}_drc.rpt
+  detailed_route -output_drc $slew_route -verbose 1 {*}$route_args
+  tool_check_wiring
+  set records [read_violations $slew_route]
+  puts "ROUTE FIX after slew pass $pass: [llength $records] violations"
+  file copy -force $slew_route $final
 }
 set names {}
 for {set round 1} {$round <= $fix_rounds && [llength $records] > 0} {incr round} {
