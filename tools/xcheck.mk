@@ -76,7 +76,7 @@ xcheck-sgw-netlist:
 # Each run must end in XCHECK FAIL with the broken output among the misses:
 # the lane with the register behind sq_ack forced to X in the RTL, and with
 # that register's reset connection cut in a copy of its netlist, and the top
-# with the same cut at cxl_snp_ready.
+# with the same cut at the register behind cxl_snp_ready.
 xcheck_expect_fail = $(call xcheck_sim,$(1),$(2),$(3)); \
   [ $$status -ne 0 ] && tail -n 1 $(1) | grep -q '^XCHECK FAIL$$' && grep -q '^XCHECK MISS $(4) ' $(1) \
   && echo "xcheck $(notdir $(basename $(1))): failed as expected"
@@ -95,7 +95,7 @@ xcheck-fails-netlist:
 	@$(call xcheck_expect_fail,$(XCHECK_DIR)/fails/lane_netlist_stuck.log,xcheck_lane_tb,\
 	  $(XCHECK_DIR)/fails/sgw_lane.v $(XCHECK_MACROS) $(XCHECK_DIR)/fails/lane_cells.v $(XCHECK_LANE_TB),sq_ack)
 	@python3 tests/cases/xcheck_stuck_register.py $(XCHECK_SGW_NETLIST) $(XCHECK_DIR)/fails/sgw.v \
-	  u_cxl_port.cxl_snp_ready
+	  u_cxl_port.snoop_ready
 	@$(call xcheck_variants,$(XCHECK_DIR)/fails/sgw_cells.v,$(XCHECK_DIR)/fails/sgw.v $(XCHECK_LANE_NETLIST))
 	@$(call xcheck_expect_fail,$(XCHECK_DIR)/fails/sgw_netlist_stuck.log,xcheck_sgw_tb,\
 	  $(XCHECK_DIR)/fails/sgw.v $(XCHECK_LANE_NETLIST) $(XCHECK_MACROS) $(XCHECK_DIR)/fails/sgw_cells.v \
