@@ -38,9 +38,12 @@ sim-run:
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]
 
 # WORKLOAD OVER SEEDS
-# The workload run at seeds 1 to 8 in poppy, four runs at a time. The window
-# line of every batch goes into build/sim/workload/seeds.txt, and the target
-# fails where a run lacks its BENCH PASS line.
+# The workload run at the seeds of WORKLOAD_SEEDS in poppy, four runs at a
+# time. The window line of every batch goes into build/sim/workload/seeds.txt,
+# ending in the lowest and highest of each layout, and the target fails where
+# a run lacks its BENCH PASS line. Each run builds on one thread, because
+# poppy otherwise builds on every core and four at a time crowd out a layout
+# run.
 WORKLOAD_SEEDS := 1 2 3 4 5 6 7 8
 WORKLOAD_DIR := $(SIM_DIR)/workload
 
@@ -49,7 +52,7 @@ workload-seeds:
 	mkdir -p $(WORKLOAD_DIR)
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $(WORKLOAD_DIR)/files.f
 	@printf '%s\n' $(WORKLOAD_SEEDS) | xargs -P 4 -I{} sh -c '$(POPPY) sim -f $(WORKLOAD_DIR)/files.f $(SIM_CELLS) \
-	  --top sgw_tb --seed 1 -nospecify --threads 1 +test=workload +seed={} +period_ns=0.78125 \
+	  --top sgw_tb --seed 1 -nospecify --threads 1 --build-threads 1 +test=workload +seed={} +period_ns=0.78125 \
 	  > $(WORKLOAD_DIR)/seed{}.log 2>&1; echo "poppy +test=workload +seed={}: $$(tail -n 1 $(WORKLOAD_DIR)/seed{}.log)"'
 	@status=0; \
 	printf '%-5s %-6s %-11s %-13s %-13s %-9s %s\n' seed batch window_clk slowest_lane fragment_pct line_pct segments \
@@ -63,9 +66,18 @@ workload-seeds:
 	    status=1; echo "seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log || echo no BENCH PASS line)" >> $(WORKLOAD_DIR)/seeds.txt; \
 	  fi; \
 	done; \
-	awk '$$1 ~ /^[0-9]+$$/ && $$5 ~ /^[0-9.]+$$/ { if (n == 0 || $$5 < low) { low = $$5; at = "seed " $$1 " batch " $$2 } \
-	  if (n == 0 || $$5 > high) high = $$5; n++ } \
-	  END { printf "slowest lane %s%% to %s%% over %d batches, lowest at %s\n", low, high, n, at }' \
+	awk '$$1 ~ /^[0-9]+$$/ && $$5 ~ /^[0-9.]+$$/ { \
+	  layout = ($$7 == "anywhere") ? "segments anywhere" : "segments in one set"; \
+	  for (group = 0; group < 2; group++) { \
+	    key = group ? layout : "all batches"; \
+	    if (!(key in n)) { keys[++groups] = key; high[key] = $$5 } \
+	    if (!(key in n) || $$5 < low[key]) { low[key] = $$5; at[key] = "seed " $$1 " batch " $$2 " lane " $$4 } \
+	    if (!(key in n) || $$6 < line[key]) { line[key] = $$6; line_at[key] = "seed " $$1 " batch " $$2 } \
+	    if ($$5 > high[key]) high[key] = $$5; \
+	    sum[key] += $$5; n[key]++ } } \
+	  END { for (i = 1; i <= groups; i++) { key = keys[i]; \
+	    printf "%s: slowest lane %s%% to %s%% (mean %.2f%%) over %d batches, lowest at %s; line rate lowest %s%% at %s\n", \
+	      key, low[key], high[key], sum[key] / n[key], n[key], at[key], line[key], line_at[key] } }' \
 	  $(WORKLOAD_DIR)/seeds.txt >> $(WORKLOAD_DIR)/seeds.txt; \
 	cat $(WORKLOAD_DIR)/seeds.txt; \
 	exit $$status
