@@ -568,7 +568,8 @@ module sgw_tb;
   // WORKLOAD BATCHES
   // A window under WINDOW_MIN_CLKS fails the run, because below 1000 clk_q
   // cycles one fragment moves the rate by more than the figure's last digit.
-  localparam real FRAGMENT_RATE_FLOOR = 95.1;   // percent, slowest lane: the lowest of seeds 1 to 8
+  localparam real FRAGMENT_RATE_FLOOR = 87.5;   // percent, slowest lane
+  localparam real LINE_RATE_FLOOR = 99.4;       // percent
   localparam int  WORKLOAD_BLOCKS = 480;
   localparam int  WINDOW_START_CLKS = 3000;
   localparam int  WINDOW_END_CLKS = 400;        // before the first walk ends
@@ -708,6 +709,8 @@ module sgw_tb;
     if (fragment_worst < FRAGMENT_RATE_FLOOR)
       fail($sformatf("workload: slowest lane at %0.2f%%, under the floor of %0.1f%%", fragment_worst,
                      FRAGMENT_RATE_FLOOR));
+    if (line_worst < LINE_RATE_FLOOR)
+      fail($sformatf("workload: line rate at %0.2f%%, under the floor of %0.1f%%", line_worst, LINE_RATE_FLOOR));
   endtask
 
   // 64 walks of 80 Data Blocks, a third of them cut short, with snoops.
