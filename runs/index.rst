@@ -450,3 +450,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - lane 0; top 42
      - lane SIGNOFF PASS; top flow gate fails on its router violations and on setup (``warm_release`` self-loop); top sign-off could not read its finished netlist (a net and a cell named alike); flat timing not run
      - ``port-repairs.rst``
+   * - the plan's workload at seeds 1 to 1024 in both layouts, on the RTL and bench of commit 35c4391
+     - sgw
+     - bench (workload)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slowest lane 87.98% to 99.89% over 3,072 batches, line rate 99.53% at the lowest; stated as 87.5% and 99.4%, the run's floors
+     - ``sgw-line-rate.rst``, ``workload-draws.txt``

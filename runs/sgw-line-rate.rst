@@ -195,66 +195,126 @@ lock folder beside it; the sign-off runs of the repository ran it.
 The plan's workload over seeds and layouts
 ------------------------------------------
 
-The 97.7% above came from one run of a shorter workload (80 Data Blocks a
-walk, one seed) and did not hold. The workload run now drives the plan's
-workload: 64 walks, eight per lane, each a first segment whose one Last
-Segment descriptor, at a random slot of its line, points to a last segment
-of 480 Data Blocks (240 page-aligned 4096-byte blocks and 240 random ones),
-host data exactly 96 clk_h cycles after each RdShared, every ready high and
-no snoops. It runs three batches in a row: twice with the segments
-anywhere, and once with the eight segments of each lane starting in one set.
-Each batch's window runs from 3000 clk cycles after the batch starts to 400
-clk cycles before its first walk ends, and the run prints the worst batch
-and fails below a floor. ``make workload-seeds`` runs it at seeds 1 to 8 in
-the simulator and writes the table of every batch.
+The workload run drives the plan's workload: 64 walks, eight per lane, each
+a first segment whose one Last Segment descriptor, at a random slot of its
+line, points to a last segment of 480 Data Blocks (240 page-aligned
+4096-byte blocks and 240 random ones), host data exactly 96 clk_h cycles
+after each RdShared, every ready high and no snoops. It runs three batches
+in a row, twice with the segments anywhere and once with the eight segments
+of each lane starting in one set. Each batch's window runs from 3000 clk
+cycles after the batch starts to 400 clk cycles before its first walk ends.
+The run prints the worst batch of the slowest lane's fragment rate and of
+the line rate, and fails below the floor of either.
 
-Slowest lane's fragment rate in percent (lane in brackets), from ``make
-workload-seeds`` on commit 5c3ad8b, the RTL of the twenty-second layout. The
-line rate was 100.00% in all 24 batches. On commit c592f03, before the
-repairs at the ports, every batch gave the same figure.
+The 95.1% stated before was the lowest of seeds 1 to 8 and did not hold,
+since 169 of the 1,024 seeds below have a batch under it. We ran the
+workload at seeds 1 to 1024 on commit 35c4391, whose RTL is that of commit
+5c3ad8b, the twenty-second layout's::
 
-======  =================  =================  ==================
-seed    anywhere, batch 1  anywhere, batch 2  one set, batch 3
-======  =================  =================  ==================
-1       97.60 (5)          98.52 (2)          96.62 (6)
-2       97.07 (3)          98.46 (6)          95.31 (5)
-3       98.14 (7)          98.31 (0)          97.83 (6)
-4       98.11 (3)          98.62 (4)          96.69 (3)
-5       97.34 (3)          99.12 (4)          97.12 (3)
-6       96.41 (4)          97.52 (3)          97.05 (2)
-7       98.20 (0)          95.93 (6)          95.13 (7)
-8       99.15 (4)          97.44 (6)          96.49 (5)
-======  =================  =================  ==================
+  make workload-seeds WORKLOAD_SEEDS="$(seq -s ' ' 1 1024)"
 
-- The figure that holds is 95.1%: the lowest of the 24 batches (seed 7, one
-  set). With the segments anywhere the slowest lane gave 95.93% to 99.15%
-  (mean 97.9%), and with the segments of a lane in one set 95.13% to 97.83%
-  (mean 96.5%).
-- The run's floor is 95.1%, so it fails below the stated figure. The floor
-  was seen to fail once: with a prefetcher trial (below) seed 1 gave
-  ``BENCH FAIL workload: slowest lane at 92.42%, under the floor of 94.0%``
-  while the floor stood at 94.0%.
+That gave 3,072 batches, 2,048 with the segments anywhere and 1,024 with
+the segments of each lane in one set, and every run passed. The table of
+every batch is ``runs/workload-draws.txt``, and it ends in the spread::
+
+  all batches: slowest lane 87.98% to 99.89% (mean 97.52%) over 3072 batches, lowest at seed 275 batch 3 lane 5; line rate lowest 99.53% at seed 389 batch 3
+  segments anywhere: slowest lane 93.23% to 99.89% (mean 98.07%) over 2048 batches, lowest at seed 864 batch 2 lane 6; line rate lowest 100.00% at seed 1 batch 1
+  segments in one set: slowest lane 87.98% to 99.15% (mean 96.41%) over 1024 batches, lowest at seed 275 batch 3 lane 5; line rate lowest 99.53% at seed 389 batch 3
+
+In percent, for the slowest lane of each batch:
+
+========================  =======  ======  =======  =====  =================
+segments                  batches  lowest  highest  mean   line rate, lowest
+========================  =======  ======  =======  =====  =================
+anywhere                  2,048    93.23   99.89    98.07  100.00
+of each lane in one set   1,024    87.98   99.15    96.41  99.53
+========================  =======  ======  =======  =====  =================
+
+- The lowest batch is the third of seed 275, with lane 5 at 87.98%. It lies
+  three points under the next, the third of seed 539 with lane 0 at 90.98%,
+  and 7 of the 1,024 one-set batches fell under 92%. With the segments
+  anywhere the lowest is the second batch of seed 864, with lane 6 at
+  93.23%.
+- The line rate fell under 100% in 248 one-set batches and in no batch with
+  the segments anywhere. The lowest is 99.53% in the third batch of seed 389
+  (5,249 lines in 5,274 clk_h cycles).
+- We state 87.5% for the slowest lane and 99.4% for the line rate, 0.48 and
+  0.13 points under the lowest. The one-set batches have a long tail, so far
+  more draws may still go lower.
+- The run's floors are 87.5% and 99.4%. Each was seen to fail once, in a
+  scratch copy of commit 35c4391 with the floor raised above a seed's
+  figure (97.0% at seed 1, 99.6% at seed 389)::
+
+    BENCH FAIL workload: slowest lane at 96.62%, under the floor of 97.0% (at 40458.000 ns)
+    BENCH FAIL workload: line rate at 99.53%, under the floor of 99.6% (at 40648.000 ns)
+
 - The sign-off bench runs the workload at seed 1, whose worst batch is
   96.62% (``bench_fragment_rate_pct`` 96.6).
+- The RTL of release 1.1 gives the same figures at seeds 275 and 389 with
+  this bench. Other seeds were not run on it.
 
-What limits it, from the batches above and a scratch build that counted
-lines and fragments of every lane:
+What limits the slowest lane
+----------------------------
 
-- The port is saturated. Eight lanes at one fragment per clk_q cycle need one
-  line per clk_h cycle, and the line rate in every window is 100%.
-- A lane needs 0.2505 to 0.2537 lines a fragment against 0.25, because a
-  segment that starts inside a line reads that line's other slots, and 176 to
-  251 of about 23,600 reads are read again. That caps the mean lane at about
-  98.5% to 99.8%.
-- The slowest lane then lies 0.5 to 4.5 points under that mean, because one
-  lane loses its share of the port for a stretch, for example seven lanes at
-  99.0% to 100% and one at 94.99%.
-- With the segments of a lane in one set, eight walks that move in step want
-  their lines ahead in the same few sets of two ways, so prefetches wait for
-  a way more often.
+We probed the 20 lowest batches, ten of each layout, in a scratch copy of
+commit b2ca9b2 (the RTL and bench of commit 35c4391 but for the floors)
+with counters in the lane, the request arbiter and the bench's host model.
+Nothing of it is in the repository, and each of the 39 seeds probed gave
+the window lines of the run above. Over each batch's window the slowest
+lane was compared with the other seven lanes of its batch, and all 20 show
+the same chain.
 
-A prefetcher trial that set the replaced release hint's first-line flag
-afresh from the slot table removed a skipped first line ahead, but lowered
-the lowest batch from 95.13% to 92.42%, so it is not in the RTL
-(``runs/port-repairs.rst``). The fragment rate goal stays
-open at 95.1% against 100%.
+- The lane's slot table is crowded. Each running walk wants its current
+  line and the two after it, and the table has two ways in each of 32 sets.
+  At every clk_q cycle the bench counted, from its model of the walks, the
+  most lines that the lane's walks wanted in one set. The mean of that count
+  was 2.94 to 3.54 for the slowest lane, the highest of its batch in 19 of
+  the 20, against a median of 2.32 to 2.62 for the other lanes.
+- Its line requests find their set full. A demand for a walk's current line
+  was refused at a full set 537 to 975 times in the window (retries
+  included), the most of its batch in all 20, against a median of 37 to 195.
+  Prefetches were refused at a full set 231 to 405 times (72 to 144), and 16
+  to 29 prefetched lines were evicted for a demand (1 to 11), each of which
+  its walk must read again.
+- The lane therefore takes 0.2561 to 0.2634 lines a fragment (0.2511 to
+  0.2555 for the median lane). While its allocations wait, its queue at the
+  top runs empty, longer than the median lane's in all 20 batches and more
+  than twice as long in 17. The port runs at or near one line every clk_h
+  cycle, so the other lanes take the slots that it leaves, and it was
+  granted 18 to 55 lines fewer in the window than the best-served lane of
+  its batch (596 to 690).
+- Its engines then wait for lines. An engine was free with no line ready in
+  42% to 63% of the clk cycles (3% to 42% for the median lane), and the
+  fragment FIFO runs down. The lane lost 149 to 309 clk_q slots in 31 to 66
+  gaps, none longer than 37 clk_q cycles. At 78% of the lost slots the
+  fragment at the FIFO's head waited for its line's release to come back,
+  and at the rest the FIFO was empty.
+
+With the segments of a lane in one set, the lane's eight walks start in the
+same set and crowd more often. Over the 39 probed seeds, the crowding mean
+was 2.66 in the one-set batches against 2.48 with the segments anywhere,
+and demands were refused at a full set 231 times per lane against about
+155. All 19 batches under 93.23%, the lowest with the segments anywhere,
+are one-set batches.
+
+The line rate falls short where the port loses RdShared slots. In the three
+lowest batches (seeds 389, 316 and 755, third batch) the 25, 22 and 21 lines
+missing from the window are exactly the clk_h cycles without a RdShared 96
+clk_h cycles earlier. Over that earlier stretch of seed 389 the arbiter
+found no eligible lane at 202 grant loads. At 16 of them every queue at the
+top was empty, at 101 a head's tag was still marked busy, and at 109 a head
+was in its first cycle (one load can count under both).
+
+Not measured or not tried:
+
+- No change to the RTL was tried, because the RTL is frozen while the
+  layout is rebuilt. The probe ran on the RTL only, not on a netlist.
+- The crowding count comes from the bench's model of each walk, not from
+  the slot table's own state.
+- Batches other than the 20 lowest and the three lowest line rates were not
+  looked at lane by lane, and no draws other than the bench's seeds were
+  run.
+- Why a head's tag was still busy at those grant loads was not traced.
+
+The fragment rate goal stays open at 87.5% against 100%, with the line rate
+at 99.4%.
