@@ -543,9 +543,10 @@ Twenty-third layout). The figures below stay those of release 1.1.
    * - item
      - figure
    * - fragment rate of the slowest lane
-     - 95.1% against 100%, the lowest of the plan's workload at seeds 1 to 8
-       in both layouts (``make workload-seeds``), and 96.6% in the sign-off
-       run at seed 1; line rate 100%
+     - 87.5% against 100%, under the lowest of the plan's workload at
+       seeds 1 to 1024 in both layouts (87.98%, ``make workload-seeds`` on
+       commit 35c4391), and 96.6% in the sign-off run at seed 1. Line rate
+       99.4%, under the lowest of 99.53%.
 
 Three weaknesses of the hand-off that the view check showed at release 1.0
 are mended (``runs/handoff-views.rst``, on the release 1.0 layout), and
