@@ -15,20 +15,20 @@ lane,setup_slack_ns,0.021649
 lane,synth_cells,25394
 lane,timed_endpoints,35198
 lane,wire_length_um,258908
-sgw,bench_cycles,3714
-sgw,bench_fragment_rate_pct,97.7
-sgw,bench_line_rate_pct,98.9
-sgw,bench_snoop_fragment_rate_pct,82.3
-sgw,cell_area_um2,10111.5
+sgw,bench_cycles,51850
+sgw,bench_fragment_rate_pct,96.6
+sgw,bench_line_rate_pct,100
+sgw,bench_snoop_fragment_rate_pct,90
+sgw,cell_area_um2,10716.7
 sgw,core_area_um2,152313
 sgw,die_area_um2,152605
-sgw,excepted_endpoints,500
+sgw,excepted_endpoints,502
 sgw,exceptions,14
-sgw,hold_slack_ns,0.006057
+sgw,hold_slack_ns,0.009082
 sgw,max_delays_ns,0.78125
 sgw,period_ns,0.78125
-sgw,power_mw,538.899
-sgw,setup_slack_ns,0.011256
-sgw,synth_cells,31790
-sgw,timed_endpoints,59402
-sgw,wire_length_um,1.18624e+06
+sgw,power_mw,559.613
+sgw,setup_slack_ns,0.013132
+sgw,synth_cells,31901
+sgw,timed_endpoints,59474
+sgw,wire_length_um,1.18966e+06
