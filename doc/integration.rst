@@ -528,14 +528,17 @@ cells are empty abstracts, so the block's GDS has no SRAM layout in them.
 Open items
 ----------
 
-At release 1.1 the lane is signed off and the block is open on one goal.
-The twenty-third layout carries the repairs at the ports (the interface
-specification as it now stands, Resets above among them). Its lane is
-signed off. Its top is not. Setup at SS misses by 57.7 ps on the
-self-loop of the warm reset's release register, whose hold padding the path
-from the phase counter shares, and its last route left 42 router
-violations (``runs/port-repairs.rst``,
-Twenty-third layout). The figures below stay those of release 1.1.
+At release 1.1 the lane is signed off and the block is open on one goal. The
+twenty-fourth layout carries the repairs at the ports (the interface
+specification as it now stands, Resets above among them). Its lane is signed
+off, and its top's sign-off gave SIGNOFF OPEN on the fragment rate goal alone. Two of the project's own checks
+fail on it: the clock report at SS, where the clk_q mean is 809.7 ps against
+765 +- 25 ps and the worst crossing 121.8 ps against 120 ps (clk to clk_q
+inside the lanes), and the reset X check on the top RTL alone
+(``runs/port-repairs.rst``, Twenty-fourth layout). ``make handoff`` on it
+passes the view check (22 items), and its crossing report gives the same clk
+to clk_q miss (``runs/excerpts/handoff-views-layout24.txt``). The figures
+below stay those of release 1.1.
 
 .. list-table::
    :header-rows: 1

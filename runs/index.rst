@@ -460,3 +460,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - n/a
      - slowest lane 87.98% to 99.89% over 3,072 batches, line rate 99.53% at the lowest; stated as 87.5% and 99.4%, the run's floors
      - ``sgw-line-rate.rst``, ``workload-draws.txt``
+   * - twenty-fourth layout: the release registers' enable from a local copy of the phase decode, the route fix's slew buffers halfway from the driver, the recovery's 30 ps hold bound; the top by ``make sgw-final`` with the twenty-third layout's lane; top sign-off with ``--record``
+     - sgw
+     - route, sign-off
+     - +6.3 (top), +6.3 flat
+     - 0
+     - +34.9 (top, SS), +12.2 (top, FF), +10.7 flat
+     - n/a
+     - 0
+     - lane SIGNOFF PASS and top SIGNOFF OPEN on the fragment rate goal alone, both with ``--record`` (top hold +9.1 ps); flow gate, flat timing, lane pins, scan, SLVT share and utilization pass; clock report fails at SS (clk_q mean 809.7 ps, crossing 121.8 ps); reset X check fails on the top RTL alone
+     - ``port-repairs.rst``

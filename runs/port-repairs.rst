@@ -342,3 +342,97 @@ at its pin (``flow/sgw/scan_tree.tcl``). Its shift-mode ECO sessions aim at
   that rerun's.
 - ``doc/sgw_final_layout23.png`` shows the finished top.
 - Release 1.1 stays the last release.
+
+Twenty-fourth layout
+--------------------
+
+The twenty-third top missed setup on the self-loop of
+``u_clocks.warm_release``. The release registers took their enable
+(``phase == 2``) straight from the phase counter, which the tree clocks at
+its trunk about 600 ps ahead of them, and the hold delay that this path
+needs lay on the release register's own D input, behind the enable mux, so
+the self-loop carried it too. The enable now comes from a local copy,
+``release_phase``, decoded a cycle ahead from the phase counter (commit
+d71d1a4), as the band units keep theirs. The hold delay then lies on the
+path into that copy alone. The copy is off for one cycle after an edge that
+samples ``div_sync``; ``div_sync`` comes before ``por_n`` ends, while both
+synchronizers hold their outputs low, so that cycle's sample is a 0.
+
+Two flow changes came with it. The hold buffer recovery leaves 30 ps of
+hold by its own measure, not 10 (commit 1579e3c), and the route fix places
+each slew buffer halfway from the net's driver to its loads, with a second
+pass for the slews that the first left (commit 2885767). The lane is the
+twenty-third layout's, signed off, with its views unchanged.
+
+- Bench, coverage and mutants of the top passed on the new RTL (``make
+  function-sgw``: bench 17 of 17, mutants 2 of 2, coverage 4 of 4), the
+  placed top netlist was proved equal to the RTL, and ``make reset-paths``
+  found no fault.
+- ``make sgw-final`` built the top from synthesis to GDS in 43 minutes
+  (09:20 to 10:03 UTC). At the tree stage the worst hold miss was the new
+  copy's D input (-384.3 ps), a path of its own. Before the global-route
+  repair setup stood at -67.5 ps at SS, after it at +4.4 ps with hold at
+  +10.7 ps, and the detailed route ended with no violation.
+- Hold buffers inserted by stage: 7,663 at the tree, 9,684 in the global
+  route repair, 1,606 and 9,913 in the shift-mode ECO sessions at SS and
+  FF, and one in the functional ones. The recovery found no path within
+  5 ps of setup and took none off. The route fix found no pin over its
+  288 ps slew limit and no router violation, so it changed nothing.
+- The flow gate:
+
+  ::
+
+     PASS   sgw_route_drc            0 router violations in 5_fix_drc.rpt
+     PASS   sgw_unrouted             0 unrouted signal nets
+     PASS   sgw_setup_SS             WNS +6.3 ps, 0 failing endpoints (6_final_timing.rpt)
+     PASS   sgw_hold_SS              WNS +34.9 ps, 0 failing endpoints (6_final_timing.rpt)
+     PASS   sgw_setup_FF             WNS +5.7 ps, 0 failing endpoints (5_eco_FF_timing.rpt)
+     PASS   sgw_hold_FF              WNS +12.2 ps, 0 failing endpoints (5_eco_FF_timing.rpt)
+
+- ``make flat-timing`` across both levels passes in every mode and corner
+  (clk setup +6.3 ps and clk_q +51.9 ps at SS, the least hold +10.7 ps at
+  FF in func and in shift), and ``make lane-pins`` passes with nothing
+  listed (``runs/excerpts/flat-timing-layout24.txt``).
+- ``make clock-report`` fails at SS on two items: the clk_q mean is 809.7 ps
+  against 765 +- 25 ps, and the worst crossing skew from clk to clk_q is
+  121.8 ps against 120 ps, from ``u_frag_fifo`` to ``u_frag_out`` inside
+  the lanes. Of the 1,835 clk_q flops, 1,696 sit in the lanes behind their
+  clk_q pins. The tree stage puts the same delay buffers in front of each
+  lane's clk and clk_q pins (four each on this layout, three on the
+  twenty-third), to bring the lanes' clk registers up to the band's and keep
+  the pin offset that the lane was closed against. That took the clk_q mean
+  to 818.0 ps at placement against its aim of 785 ps, and no buffer is
+  taken off. The crossing skew follows from that offset and the lane's own
+  trees (clk 221.4 ps and clk_q 157.2 ps inside the lane), so it can only
+  move with the lane. Both items stay open. Every func item at FF passes.
+- ``make scan`` shifts through all 4 lane chains and 36 top chains with no
+  mismatch, and refuses the damaged chain. ``make slvt-share`` passes
+  (7.9% of 360,820 cells) and ``make utilization`` passes.
+- ``make xcheck`` passes on the synthesized and the finished netlists of
+  both levels and on the lane RTL. The top RTL fails in all four release
+  phases: ``apb_pslverr`` is unknown from the second to the third pclk edge
+  (clk cycles 20 to 32). In the four-state RTL the presetn capture register
+  sees no falling edge at power-up, since ``presetn`` starts at 0, so it
+  clears at the first pclk edge and ``prst_n`` at the second, and the
+  registers that ``prst_n`` resets are known from the third. The check
+  window starts at the second edge. The RTL before commit d71d1a4 fails in
+  the same way, so this came with the APB crossing repair (commit 8fd6000),
+  which added ``prst_n``. It stays a listed miss. The top's damaged netlist
+  case named a register that the port repairs had renamed and could not be
+  built; it now cuts ``u_cxl_port.snoop_ready`` and fails as it must
+  (commit df8f0f5).
+- The top's first whole sign-off with ``--record``
+  (``runs/excerpts/sgw-signoff-18.txt``) passed 27 checks, among them slack
+  (setup +13.1 ps, hold +9.1 ps), electrical, LVS, DRC, IR, equivalence and
+  the gate-level runs, with the fragment rate goal open. Its levels check
+  failed because the lane's sign-off report predated the new RTL file. The
+  lane's whole sign-off was then run again on its unchanged layout, and the
+  top's after it. The lane gave SIGNOFF PASS again (setup +21.6 ps, hold
+  +9.3 ps, ``runs/excerpts/lane-signoff-15.txt``), and the top SIGNOFF OPEN
+  on the fragment rate goal alone, with every other check passing
+  (``runs/excerpts/sgw-signoff-19.txt``). Both runs renewed their rows of
+  ``runs/signoff.csv``.
+- ``make handoff`` passes its view check (22 items) on this layout, and its
+  crossing report gives the clock report's clk to clk_q miss
+  (``runs/excerpts/handoff-views-layout24.txt``).
+- ``doc/sgw_final_layout24.png`` shows the finished top.
