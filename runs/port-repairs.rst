@@ -368,8 +368,9 @@ twenty-third layout's, signed off, with its views unchanged.
   function-sgw``: bench 17 of 17, mutants 2 of 2, coverage 4 of 4), the
   placed top netlist was proved equal to the RTL, and ``make reset-paths``
   found no fault.
-- ``make sgw-final`` built the top from synthesis to GDS in 43 minutes
-  (09:20 to 10:03 UTC). At the tree stage the worst hold miss was the new
+- ``make sgw-final`` built the top from its placement to GDS in 43 minutes
+  (09:20 to 10:03 UTC), on the floorplan and scan databases that a first
+  run of the same target wrote at 09:19 UTC before it was stopped. At the tree stage the worst hold miss was the new
   copy's D input (-384.3 ps), a path of its own. Before the global-route
   repair setup stood at -67.5 ps at SS, after it at +4.4 ps with hold at
   +10.7 ps, and the detailed route ended with no violation.
