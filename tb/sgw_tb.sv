@@ -1306,8 +1306,8 @@ module sgw_tb;
     model.write_descriptor(base + 272, descriptor(DESC_DATA_BLOCK, 64'h2000, 32'd64));
     void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd1000, base, "short segment"));
 
-    // descriptor errors
-    for (int kind = 0; kind < 11; kind++) begin
+    // descriptor errors; kinds 1 and 11 to 13 set one subtype bit each
+    for (int kind = 0; kind < 14; kind++) begin
       base = model.region(1024);
       segment = base + 256;
       model.write_descriptor(base, descriptor(DESC_DATA_BLOCK, 64'h5000, 32'd64));
@@ -1330,6 +1330,9 @@ module sgw_tb;
           model.write_descriptor(segment, descriptor(DESC_LAST_SEGMENT, segment + 256, 32'd64));
         end
         10: model.write_descriptor(base + 16, descriptor(DESC_SEGMENT, 64'h0010_0000_0000_0008, 32'd64));
+        11: model.write_descriptor(base + 16, {8'h02, 24'h0, 32'd64, 64'h6000});
+        12: model.write_descriptor(base + 16, {8'h04, 24'h0, 32'd64, 64'h6000});
+        13: model.write_descriptor(base + 16, {8'h08, 24'h0, 32'd64, 64'h6000});
       endcase
       void'(model.submit_walk(lane++ % 8, 16'h0001, 32'd10000, base, $sformatf("error %0d", kind)));
     end
@@ -1626,6 +1629,66 @@ module sgw_tb;
       cold_reset(fall_cycle);
     reset_points();
     short_pulses();
+    owed_slots();
+  endtask
+
+  // OWED SLOTS
+  // Each lane runs two walks whose head lines lie in one set, so they take
+  // both ways of it, and the host holds both head lines, so that their reads
+  // are pending and not squashed when rst_n falls. They stay outstanding as
+  // owed. After the reset, walks on the same head lines need those slots
+  // again: no RdShared may take an owed tag before its data has come (the
+  // model fails a tag reused while its read is outstanding), and the walks
+  // must end once the host sends the held data.
+  task automatic owed_slots();
+    sgw_walk     held_walks[$];
+    sgw_walk     walks[$];
+    logic [45:0] heads[$];
+
+    u_host.latency_min = 10;
+    u_host.latency_max = 40;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [45:0] first = line_of(model.region(4096));
+      logic [4:0]  set_index = 5'(rng.range(0, 31));
+      for (int way = 0; way < 2; way++) begin
+        logic [45:0] head = line_in_set(way == 0 ? first : heads[heads.size() - 1] + 46'd1, set_index);
+        logic [63:0] segment = model.region(64);
+        model.write_descriptor(line_address(head), descriptor(DESC_LAST_SEGMENT, segment, 32'd64));
+        for (int i = 0; i < 4; i++)
+          model.write_descriptor(segment + 64'(16 * i), descriptor(DESC_DATA_BLOCK, data_address(1), 32'd512));
+        u_host.hold_line(head);
+        heads.push_back(head);
+        held_walks.push_back(model.submit_walk(lane, walk_function, 32'd2048, line_address(head),
+                                               $sformatf("owed held %0d.%0d", lane, way)));
+      end
+    end
+    foreach (heads[i])
+      wait_requested(heads[i], 400, "owed slots");
+    h_cycles(16);
+
+    @(posedge clk_q_bench);
+    #(drive_ns * 1.5);
+    rst_n = 0;
+    model.warm_reset_start();
+    q_cycles(12);
+    rst_n = 1;
+    model.warm_reset_end();
+    q_cycles(8);
+
+    foreach (held_walks[i])
+      walks.push_back(model.submit_walk(held_walks[i].lane, walk_function, held_walks[i].request[95:64],
+                                        held_walks[i].request[63:0], $sformatf("owed again %0d", i)));
+    h_cycles(300);
+    foreach (walks[i])
+      if (walks[i].done)
+        fail($sformatf("owed slots: walk %s ended while the read of its head line was owed", walks[i].label));
+    foreach (heads[i])
+      u_host.release_line(heads[i]);
+    wait_walks(walks, 2000, "owed slots");
+    wait_answered(200);
+    for (int tag = 0; tag < TAGS; tag++)
+      if (model.outstanding[tag] != null)
+        fail($sformatf("owed slots: tag %03h still has a read outstanding at the end", tag));
   endtask
 
   // RESETS AT ANY POINT OF A CLK CYCLE
