@@ -107,3 +107,41 @@ else
 	@cat $(SIM_DIR)/directed/check.log
 	python3 tests/listed_fails.py bench $(SIM_DIR)/directed/check.log signoff/pending
 endif
+
+# BENCH FAULTS
+# Each case of BENCH_FAULT_CASES is a one-line fault of the RTL that a bench
+# run must show at the ports of sgw. tests/bench_fault.py writes the damaged
+# copy and its file list, and the case's run goes through poppy on it. A case
+# passes only where the run ends without BENCH PASS and its first BENCH FAIL
+# line holds the case's text, so a damaged copy that does not build, or a run
+# that stops, fails the case. bench-faults-fails gives it a change of one
+# comment line, whose run passes, and must see that case refused.
+BENCH_FAULT_CASES := tests/cases/bench_faults.txt
+BENCH_FAULT_DIR := $(SIM_DIR)/faults
+
+.PHONY: bench-faults bench-faults-fails
+bench-faults:
+	@rm -rf $(BENCH_FAULT_DIR); mkdir -p $(BENCH_FAULT_DIR); \
+	cases=$$(python3 tests/bench_fault.py $(BENCH_FAULT_CASES) --list) || exit 1; \
+	status=0; for case in $$cases; do \
+	  dir=$(BENCH_FAULT_DIR)/$$case; \
+	  if ! python3 tests/bench_fault.py $(BENCH_FAULT_CASES) $$case $$dir > $$dir.case; then \
+	    status=1; echo "FAIL $$case: no damaged copy was written"; continue; fi; \
+	  run=$$(sed -n 1p $$dir.case); expect=$$(sed -n 2p $$dir.case); \
+	  $(POPPY) sim -f $$dir/files.f $(SIM_CELLS) --top sgw_tb --seed 1 -nospecify --threads 2 \
+	    $$run +period_ns=0.78125 > $$dir.log 2>&1; \
+	  first=$$(grep -m 1 '^BENCH FAIL' $$dir.log); \
+	  if [ "$$(tail -n 1 $$dir.log)" != "BENCH PASS" ] && [ -n "$$first" ] && printf '%s\n' "$$first" | grep -qF -- "$$expect"; then \
+	    echo "PASS $$case: $$run fails on the damaged copy: $$first"; \
+	  else \
+	    status=1; echo "FAIL $$case: $$run on the damaged copy ends in '$$(tail -n 1 $$dir.log)', first BENCH FAIL line: $${first:-none} ($$dir.log)"; \
+	  fi; \
+	done; exit $$status
+
+bench-faults-fails:
+	@out=$$($(MAKE) --no-print-directory bench-faults BENCH_FAULT_CASES=tests/cases/bench_faults_harmless.txt \
+	  BENCH_FAULT_DIR=$(SIM_DIR)/faults_harmless 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -q "^FAIL comment_only: +test=warm_reset on the damaged copy ends in 'BENCH PASS'"; then \
+	  echo "bench-faults-fails: the comment change is refused as it must"; \
+	else echo "bench-faults-fails: the comment change was not refused"; exit 1; fi
