@@ -82,7 +82,8 @@ reset-paths-fails:
 	  echo "reset-paths-fails: the damaged case fails as it must"; \
 	else echo "reset-paths-fails: the damaged case was not caught"; exit 1; fi
 
-ci: function sim directed synth lane sgw early check flow-gate-lane flow-gate-fails equiv-ci reset-paths workload-seeds
+ci: function sim directed bench-faults bench-faults-fails synth lane sgw early check flow-gate-lane flow-gate-fails equiv-ci \
+  reset-paths workload-seeds
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each
