@@ -470,3 +470,13 @@ routing. Each record gives the failing paths, the cause and the fix.
      - 0
      - lane SIGNOFF PASS and top SIGNOFF OPEN on the fragment rate goal alone, both with ``--record`` (top hold +9.1 ps); flow gate, flat timing, lane pins, scan, SLVT share and utilization pass; clock report fails at SS (clk_q mean 809.7 ps, crossing 121.8 ps); reset X check fails on the top RTL alone
      - ``port-repairs.rst``
+   * - bench fault cases: two one-line faults (the TYPE check's subtype bit 3, the ORT's owed term at a warm reset) on the bench of commit 8038314 and on the bench with the subtype error kinds and ``owed_slots`` (commit 5878aaf); ``make function`` and ``make sim`` on the new bench
+     - both
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both faults pass every run of the old bench and fail their run on the new one; bench, coverage and mutants pass at both levels with the same survivors; gate-level runs not run
+     - ``mutants.rst``, ``excerpts/bench-faults.txt``

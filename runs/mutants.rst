@@ -244,6 +244,84 @@ run, with times, was the same as on the RTL. The argument was worked through
 the RTL and was not proved by a tool; signoff's own proof did not finish on
 the top ("the design is too large").
 
+Faults outside the mutant check's draw
+--------------------------------------
+
+Two one-line faults that the mutant check does not draw passed every run of
+the bench of commit 8038314, and each is shown at the ports of ``sgw``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it breaks
+     - why no run showed it
+     - case
+   * - ``sgw_lane_engine.sv``, the TYPE check reads subtype bits 2 to 0
+       (``desc_data[98:96]``) in place of 3 to 0
+     - a descriptor whose subtype is 8 is parsed as its type instead of
+       ending the walk with TYPE (Error codes, code 6)
+     - the descriptor errors of the ``descriptors`` run set subtype bit 0
+       alone (error 1) and never bit 3
+     - error kinds 11 to 13 of ``descriptors`` set subtype bits 1, 2 and 3
+       alone on a Data Block, each in a walk of its own
+   * - ``sgw_ort.sv``, the warm reset's owed term ANDs the pending and the
+       squashed terms
+     - a read that is pending and not squashed when ``rst_n`` falls is not
+       kept owed, so its tag can be allocated again while the read is
+       outstanding (Resets: a tag is never reused while its read is
+       outstanding)
+     - every warm reset of the bench let the host send the waiting data at
+       once after the reset, so every owed read ended before a lane asked
+       for its slot again
+     - ``owed_slots`` at the end of ``warm_reset``: in every lane two walks
+       with head lines in one set, so that both ways of it are taken, and
+       the host holds both head lines across ``rst_n``; after the reset,
+       walks on the same head lines wait 300 clk_h cycles for those slots,
+       then the host sends the held data and the walks must end. The model
+       fails a RdShared whose tag has a read outstanding
+
+``tests/cases/bench_faults.txt`` holds both faults with the first BENCH FAIL
+text each must give, and ``make bench-faults``, which CI runs, writes each
+damaged copy (``tests/bench_fault.py``), runs its bench run in the
+four-state simulator and fails unless the run fails with that text. ``make
+bench-faults-fails`` gives it a copy changed in one comment line and sees it
+refused. With the bench of commit 8038314 both cases fail, since their runs
+pass (``runs/excerpts/bench-faults.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (simulator, seed 1)
+     - bench of 8038314
+     - bench of 5878aaf
+   * - ``descriptors`` on the RTL
+     - BENCH PASS
+     - BENCH PASS
+   * - ``descriptors``, subtype bits 2 to 0 only
+     - BENCH PASS
+     - fails: lane 2 walk 18 (error 13) gives a Data Block fragment where
+       code 6 is due
+   * - ``warm_reset`` on the RTL
+     - BENCH PASS
+     - BENCH PASS; in ``owed_slots`` the owed data of tag 006 came at
+       7318 ns and the tag's new RdShared at 7329 ns
+   * - ``warm_reset``, owed term ANDed
+     - BENCH PASS
+     - fails: RdShared tag 006 reused while its read of line 0000000452c4 is
+       outstanding, 6868 ns
+
+With the bench of 5878aaf, ``make function`` (bench, mutants and coverage
+under the sign-off command at both levels) passed: bench 17 of 17 items at
+the top and 16 of 16 at the lane, coverage 4 of 4 at each, and the mutant
+check as before (top 29 of 30 and 19 of 20, survivors 16 and 107; lane 28
+of 30 and 17 of 20, survivors 20, 28, 91, 98 and 106). The lane's bench
+runs took 42 s together, over the design's 40 s, in a run that shared the
+machine with the top's and with ``make sim``; the check notes that and
+passes. ``make sim`` passed all twelve runs. The gate-level runs and the
+whole sign-off were not run on this bench: the RTL did not change, and the
+finished netlists of the twenty-fourth layout were not on this machine.
+
 Open
 ----
 
